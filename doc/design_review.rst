@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and received only the requirements and the plan. Each finding below was
+shown with a failing case and fixed in the plan or in the specification
+(``doc/interface.rst``). The last column names the bench run
+(``+test=NAME`` of ``tb/bpu_tb.sv``) or flow run that covers it. Runs are
+described in ``doc/verification.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Gated clocks never see the core reset. A partition whose gate enable
+       starts at 0 leaves reset with random buffer entries and a stuck
+       credit, and the top then overfills its buffer.
+     - high
+     - The synchronized reset is ORed into every clock gate's enable. The
+       minimum reset length covers every gated branch.
+     - ``reset_both`` (resets from a running state), signoff gate-level
+       runs from random starts, the four-state Icarus reset run
+   * - DR-2
+     - Sensor crossings lose or mix trim and carry no reset. Two trim
+       packets on consecutive cycles flip a toggle twice, a packet near a
+       capture edge gives mixed bits, and a sensor reset alone gives a false
+       sample or leaves trim unsent.
+     - high
+     - Trim and enable cross by request and acknowledge, the newest pending
+       write is sent next, each reset is synchronized into the other domain,
+       trim is sent again after a reset, and the readout stays invalid until
+       a new sample.
+     - ``config`` at two phases of ``sensor_clk``, ``reset_sensor``,
+       ``reset_core``, ``reset_both``, signoff crossings check
+   * - DR-3
+     - Sums wrap at 9 or 10 weight tables. At 10 tables with every weight at
+       127 an 11-bit partial sum wraps to -778. Ten SRAMs also need 167 um
+       along a 160 um edge.
+     - high
+     - Partial sums are 8 + clog2(``WEIGHT_TABLES``) bits wide and the total
+       two more. The partition floorplan is derived from the parameter.
+     - ``saturate`` (every weight at +127 and at -128); elaboration at 6 and
+       10 tables
+   * - DR-4
+     - A repair meets a request in its own cycle. ``upd_valid`` arrives too
+       late to lower ``req_ready``, so the request is indexed on the old
+       history and lost at the reload.
+     - high
+     - The front end offers no request in a repair's cycle nor until the
+       repair is accepted and ``req_ready`` is 1 again. ``req_ready`` is 0
+       until the reload is done. The outcome of a violating request is
+       specified.
+     - ``repair`` (with and without a request in the repair's cycle)
+   * - DR-5
+     - Updates starve at one request per cycle. No SRAM is ever idle, the
+       buffer fills and a repair waits without bound.
+     - medium
+     - While any update buffer is at least half full, ``req_ready`` is 0 in
+       one cycle of four.
+     - ``backpressure``
+   * - DR-6
+     - Ready stays 1 for a cycle inside reset, so a transfer offered then is
+       accepted and discarded.
+     - medium
+     - Each ready output is its register ANDed with the inverted
+       synchronized reset.
+     - ``reset_core`` and ``reset_both`` (transfers offered in every cycle of
+       reset entry and exit)
+   * - DR-7
+     - The top SRAMs' rows are overwritten before use. All SRAMs read at
+       ``n+1``, but the bimodal counter is used at ``n+3`` and the chooser
+       at ``n+4``.
+     - high
+     - The bimodal and chooser indices are piped so that each SRAM reads in
+       the cycle before its data is used.
+     - ``workload`` and every run (each prediction checked against the
+       model); placed timing of the chooser stage
+   * - DR-8
+     - The column cannot carry its north-south wiring past the sensor: 1,600
+       to 1,860 wires against about 1,950 usable tracks.
+     - high
+     - History and folded copies move south beside the fold unit, the
+       chooser goes south and the bimodal north, and the column width is set
+       from the track demand.
+     - Track demand in ``doc/plan.rst``; top-level global route and its
+       congestion map at the sensor row
+   * - DR-9
+     - The platform's 256x64 model ORs each write into the old word, so
+       every decrement reads back wrong.
+     - medium
+     - The project has its own models of both macros, with a plain write.
+     - ``saturate`` (training down and reading back); signoff macros check
+   * - DR-10
+     - No SRAM is initialized. After power-up a lookup sums 32 random
+       weights and a model cannot predict the outputs. The plan did not say
+       whether a later core reset keeps the tables.
+     - high
+     - After each core reset every row of all 43 SRAMs is written to 0,
+       with both ready outputs at 0, before the first transfer.
+     - ``reset_core`` (tables cleared, first access after ready);
+       signoff gate-level runs from random starts
+   * - DR-11
+     - Requests that the front end discards stay in the history. A
+       redirected block is indexed with the discarded blocks' path bits, so
+       the same program path gets different indices on each pass.
+     - medium
+     - A rewind transfer on the request port removes the path bits of the
+       youngest K requests. The history keeps 14 extra bits, and the fold
+       unit rebuilds the folded copies.
+     - ``rewind``
+   * - DR-12
+     - Allocation decided from old metadata puts the same tag and slot into
+       two ways when two updates of one block allocate in turn.
+     - medium
+     - Allocation is decided against the row as read. A way that already
+       holds the tag and slot takes a counter update instead.
+     - ``alias``
+   * - DR-13
+     - The sensor views turn a maximum output delay into a hold guarantee.
+       Outputs valid 1.2 ns after the clock say nothing about their earliest
+       change, so hold analysis would be optimistic.
+     - medium
+     - The earliest change of ``data`` is taken as 0 ns in every corner.
+       ``data`` is captured, and ``trim`` and ``enable`` are launched, on
+       the falling edge of ``sensor_clk``.
+     - Sensor Liberty views; signoff hold timing on ``sensor_clk``;
+       ``config`` and ``reset_both``
+   * - DR-14
+     - Up to three buffered updates never progress while requests arrive in
+       every cycle, because the half-full throttle never starts.
+     - medium
+     - The throttle also starts when the head of any buffer has waited 24
+       cycles.
+     - ``backpressure``
