@@ -138,3 +138,15 @@ described in ``doc/verification.rst``.
      - The throttle also starts when the head of any buffer has waited 24
        cycles.
      - ``backpressure``
+   * - DR-15
+     - The plan's single top buffer serves both the bimodal and the chooser
+       SRAMs, which one lookup reads two cycles apart. At three requests in
+       four cycles they are never idle in the same cycle, so the head
+       waits for a bank that the previous lookup did not use, the buffer
+       fills and 166 updates of the workload were refused in the reference
+       model.
+     - high
+     - The top has two buffers, one for the bimodal table and one for the
+       chooser, each with its own credit, and the ready rule counts six
+       buffers.
+     - ``workload`` (no refused update), ``backpressure``

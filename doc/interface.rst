@@ -379,13 +379,18 @@ history.
 Update buffers and SRAM cycles
 ------------------------------
 
-Each partition has an eight-entry update buffer, and the top has one for the
-bimodal and chooser tables. A command enters a buffer only if it changes
-something there. A partition's command touches its weight SRAMs when any slot
+Each partition has an eight-entry update buffer, and the top has two more,
+one for the bimodal table and one for the chooser. The bimodal banks and the
+chooser are read two cycles apart by one lookup, so at three requests in four
+cycles they are never idle in the same cycle, and one buffer serving both
+would fall behind. A command enters a buffer only if its decoded actions
+touch that buffer's tables, even when the values would not change (a
+saturated weight, or a tag that no way holds). A partition's command touches its weight SRAMs when any slot
 trains weights, and the tagged bank of the update's set when any tagged
-counter, useful bit or allocation falls in that partition. The top's command
-touches the bimodal bank of the update's block when any bimodal counter
-moves, and the chooser when any slot trains it.
+counter, useful bit or allocation falls in that partition. The bimodal command
+touches the bimodal bank of the update's block and is sent when any bimodal
+counter moves. The chooser command touches the chooser and is sent when any
+slot trains it.
 
 An SRAM is busy in a cycle when a lookup presents its address in that cycle,
 and idle otherwise. For a request accepted at edge ``n``, the weight SRAMs
@@ -409,12 +414,14 @@ the previous one has written. A lookup never meets a write in the same cycle.
 Ready and back-pressure
 -----------------------
 
-The top counts free entries ``avail(b)`` for each of the five buffers. It
+The top counts free entries ``avail(b)`` for each of the six buffers. It
 falls by one at edge ``m+1`` for each command of an update accepted at edge
 ``m``, and rises by one at the edge after the buffer reports that an entry
 has left (a partition reports it in the cycle after edge ``w+1``, so
-``avail`` rises at edge ``w+2``). ``age(b)`` counts the cycles since
-``avail(b)`` last rose, while ``avail(b) < 8``, and is 0 otherwise.
+``avail`` rises at edge ``w+2``). ``age(b)`` is a register that is cleared at an edge
+before which ``avail(b)`` was 8 or a credit was reported, and otherwise
+counts up by one, up to 63. It therefore counts the cycles since the buffer
+last reported an entry leaving, while the buffer is in use.
 
 The unit throttles requests while some buffer is at least half full
 (``avail(b) <= 4``) or its head has waited long (``age(b) >= 24``). A 2-bit

@@ -1,0 +1,36 @@
+// 64x256 SRAM wrapper
+
+module bpu_sram_64x256 (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         test_mode,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [5:0]   address,
+  input  logic [255:0] write_data,
+  output logic [255:0] read_data
+);
+
+  logic gate_enable;
+  logic gated_clk;
+
+  // open the clock for every access and during reset
+  assign gate_enable = enable | reset;
+
+  bpu_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (test_mode),
+    .gated_clk   (gated_clk)
+  );
+
+  fakeram7_64x256 u_ram (
+    .rd_out  (read_data),
+    .addr_in (address),
+    .we_in   (write),
+    .wd_in   (write_data),
+    .clk     (gated_clk),
+    .ce_in   (enable)
+  );
+
+endmodule
