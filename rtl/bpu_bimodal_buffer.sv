@@ -101,11 +101,15 @@ module bpu_bimodal_buffer
   // step the counters of the block
   assign head_row_data = bimodal_read_data[bimodal_bank];
 
+  // Every block is stepped with a constant base, because Verilator misreads the Yosys netlist
+  // of a part-select target whose base is a signal.
   always_comb begin
     modified = head_row_data;
-    for (int s = 0; s < SLOTS; s++) begin
-      if (head_count[s]) begin
-        modified[16*head_block+2*s +: 2] = step_counter(head_row_data[16*head_block+2*s +: 2], head_taken[s]);
+    for (int block = 0; block < 4; block++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (head_block == block && head_count[s]) begin
+          modified[16*block+2*s +: 2] = step_counter(head_row_data[16*block+2*s +: 2], head_taken[s]);
+        end
       end
     end
   end

@@ -85,10 +85,14 @@ module bpu_part_tagged
   always_comb begin
     hit = '0;
     counter = '0;
+    // Every slot is tested with a constant base, because Verilator misreads the Yosys netlist
+    // of a part-select target whose base is a signal.
     for (int way = WAYS - 1; way >= 0; way--) begin
-      if (lookup_row[ENTRY_BITS*way+7 +: TAG_BITS] == lookup_tag_q) begin
-        hit[lookup_row[ENTRY_BITS*way+4 +: 3]] = 1'b1;
-        counter[3*lookup_row[ENTRY_BITS*way+4 +: 3] +: 3] = lookup_row[ENTRY_BITS*way+1 +: 3];
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (lookup_row[ENTRY_BITS*way+7 +: TAG_BITS] == lookup_tag_q && lookup_row[ENTRY_BITS*way+4 +: 3] == slot) begin
+          hit[slot] = 1'b1;
+          counter[3*slot +: 3] = lookup_row[ENTRY_BITS*way+1 +: 3];
+        end
       end
     end
   end
