@@ -1,0 +1,103 @@
+# Manning-BPU implementation
+
+ROOT := $(abspath .)
+WORK := $(ROOT)/build/flow
+RESULTS := $(WORK)/results/asap7
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 4
+
+# Keep DFFHQx4 and DFFLQx4 out of synthesis because they have no scan twin. The platform sets
+# DONT_USE_CELLS itself, so the whole list goes on the command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+orfs = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(WORK) PROJECT_DIR=$(ROOT) \
+	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
+
+openroad_batch = openroad -exit -no_init -threads $(THREADS)
+
+.PHONY: all part-synth part-outline part-floorplan part-place part-grt part-timing part-picture \
+	part-abstract top-synth top-outline top-floorplan top-place top-grt top-timing top-picture \
+	ci-place place clean-part clean-top
+
+all: part-place top-place
+
+# Partition
+part-synth:
+	$(call orfs,bpu_part) synth
+
+part-outline: part-synth
+	python3 flow/common/outline.py --design bpu_part --work $(WORK) --out $(WORK)/bpu_part/outline.mk
+
+# Start the floorplan again whenever the outline moves.
+part-floorplan: part-outline
+	if [ $(WORK)/bpu_part/outline.mk -nt $(RESULTS)/bpu_part/base/2_1_floorplan.odb ]; then \
+		$(call orfs,bpu_part) clean_floorplan clean_place; fi
+	$(call orfs,bpu_part) floorplan
+
+part-place: part-floorplan
+	$(call orfs,bpu_part) place
+	$(MAKE) part-timing part-picture
+
+part-gp: part-floorplan
+	$(call orfs,bpu_part) $(RESULTS)/bpu_part/base/3_3_place_gp.odb
+
+part-timing:
+	DESIGN=bpu_part STAGE=3_place $(call orfs,bpu_part) run RUN_SCRIPT=$(ROOT)/flow/common/report_placed.tcl
+
+part-grt:
+	DESIGN=bpu_part STAGE=3_place $(call orfs,bpu_part) run RUN_SCRIPT=$(ROOT)/flow/common/trial_route.tcl
+
+part-picture:
+	DESIGN=bpu_part STAGE=3_place PICTURE=$(ROOT)/runs/bpu_part_placed.png \
+		$(call orfs,bpu_part) run RUN_SCRIPT=$(ROOT)/flow/common/picture.tcl
+
+# Write the partition's views from its placed database for this pass, one corner a session.
+part-abstract:
+	for corner in slow fast; do \
+		VIEW_CORNER=$$corner VIEW_DIR=$(WORK)/bpu_part/views ABSTRACT_SOURCE=3_place \
+			$(call orfs,bpu_part) run RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl || exit 1; \
+	done
+
+# Top
+top-synth: $(WORK)/bpu_part/views/bpu_part.lef
+	$(call orfs,bpu) synth
+
+$(WORK)/bpu_part/views/bpu_part.lef:
+	$(MAKE) part-place part-abstract
+
+top-outline: top-synth
+	python3 flow/common/outline.py --design bpu --work $(WORK) --out $(WORK)/bpu/outline.mk
+
+top-floorplan: top-outline
+	if [ $(WORK)/bpu/outline.mk -nt $(RESULTS)/bpu/base/2_1_floorplan.odb ]; then \
+		$(call orfs,bpu) clean_floorplan clean_place; fi
+	$(call orfs,bpu) floorplan
+
+top-place: top-floorplan
+	$(call orfs,bpu) place
+	$(MAKE) top-timing top-picture
+
+top-timing:
+	DESIGN=bpu STAGE=3_place $(call orfs,bpu) run RUN_SCRIPT=$(ROOT)/flow/common/report_placed.tcl
+
+top-grt:
+	DESIGN=bpu STAGE=3_place $(call orfs,bpu) run RUN_SCRIPT=$(ROOT)/flow/common/trial_route.tcl
+
+top-picture:
+	DESIGN=bpu STAGE=3_place PICTURE=$(ROOT)/runs/bpu_placed.png \
+		$(call orfs,bpu) run RUN_SCRIPT=$(ROOT)/flow/common/picture.tcl
+
+# Continuous integration
+# Run the partition through global placement and hold it to its constraints, macros and supplies.
+ci-place: part-gp
+	python3 flow/common/ci_check.py --checks 2_floorplan:grid 3_3_place_gp:func 3_3_place_gp:shift -- \
+		$(call orfs,bpu_part) run RUN_SCRIPT=$(ROOT)/flow/common/check_placed.tcl
+
+place: part-place top-place
+
+clean-part:
+	rm -rf $(WORK)/*/asap7/bpu_part $(WORK)/bpu_part
+
+clean-top:
+	rm -rf $(WORK)/*/asap7/bpu $(WORK)/bpu

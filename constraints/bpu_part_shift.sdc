@@ -1,0 +1,38 @@
+# bpu_part, scan shift mode
+
+# Clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 38 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# Test controls
+# Hold scan_en and test_mode at 1 because this mode shifts the chains with every clock
+# gate open.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the SRAMs by 10% because they have a typical view only.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# Drivers and loads
+if {![info exists ::env(SDC_NO_DRIVER)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# Port budgets
+# The tester gives every port 3 ns of the 10 ns shift period.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set shift_inputs [get_ports {rst_n lookup_* update_valid update_weight_* update_taken* update_tag* update_alloc* scan_in*}]
+set_input_delay {*}$outside -max 3000 $shift_inputs
+set_input_delay {*}$outside -min 0 $shift_inputs
+set_output_delay {*}$outside -max 3000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

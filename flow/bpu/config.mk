@@ -1,0 +1,58 @@
+# bpu settings
+
+export DESIGN_NAME = bpu
+export DESIGN_NICKNAME = bpu
+include $(dir $(DESIGN_CONFIG))/../common/setup.mk
+
+# Sources
+# The partition and the sensor are read as macros, from their Liberty views.
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/bpu_pkg.sv \
+                       $(filter-out $(PROJECT_DIR)/rtl/bpu_part% $(PROJECT_DIR)/rtl/bpu_pkg.sv, \
+                         $(sort $(wildcard $(PROJECT_DIR)/rtl/bpu*.sv)))
+export SDC_FILE = $(FLOW_DIR)/bpu/flow.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# Macros
+PART_VIEWS = $(WORK_HOME)/bpu_part/views
+export ADDITIONAL_LEFS = $(PLATFORM_LEF)/fakeram_256x64.lef \
+                         $(PLATFORM_LEF)/fakeram7_64x256.lef \
+                         $(PROJECT_DIR)/views/droop_thermal_sensor.lef \
+                         $(PART_VIEWS)/bpu_part.lef
+export ADDITIONAL_LIBS = $(PLATFORM_LIB)/fakeram_256x64.lib \
+                         $(PLATFORM_LIB)/fakeram7_64x256.lib \
+                         $(PROJECT_DIR)/views/droop_thermal_sensor_ss.lib \
+                         $(PART_VIEWS)/bpu_part_slow.lib
+export SLOW_MACRO_LIBS = $(PLATFORM_LIB)/fakeram_256x64.lib \
+                         $(PLATFORM_LIB)/fakeram7_64x256.lib \
+                         $(PROJECT_DIR)/views/droop_thermal_sensor_ss.lib \
+                         $(PART_VIEWS)/bpu_part_slow.lib
+export FAST_MACRO_LIBS = $(PLATFORM_LIB)/fakeram_256x64.lib \
+                         $(PLATFORM_LIB)/fakeram7_64x256.lib \
+                         $(PROJECT_DIR)/views/droop_thermal_sensor_ff.lib \
+                         $(PART_VIEWS)/bpu_part_fast.lib
+
+# Floorplan
+# The outline comes from the partition's outline (make top-outline).
+-include $(WORK_HOME)/bpu/outline.mk
+export FOOTPRINT_TCL = $(FLOW_DIR)/bpu/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/bpu/macros.tcl
+export PDN_TCL = $(FLOW_DIR)/bpu/pdn.tcl
+export MACRO_ORIENTATIONS = R0 MY MX R180
+# Cut the rows 3 um around every macro, so that the sensor's halo holds no row and its
+# blockage no endcap.
+export MACRO_ROWS_HALO_X = 3.0
+export MACRO_ROWS_HALO_Y = 3.0
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+# The placement stage places the pins again, so it reads the same regions first.
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/bpu/pins.tcl
+export PLACE_DENSITY = 0.62
+
+# Scan
+# Three chains on clk and one on sensor_clk; chains 0 to 15 run through the partitions.
+export SCAN_CHAINS = clk 16 clk 17 clk 18 sensor_clk 19

@@ -1,0 +1,36 @@
+#!/usr/bin/env python3
+"""Continuous integration steps"""
+
+import subprocess
+import sys
+import time
+
+# each step: name, command; a step passes when its command exits 0
+STEPS = [
+    ("model self-test", "python3 model/selftest.py"),
+    ("signoff lock, design, bench, mutants", "signoff run signoff/bpu.toml --only lock,design,bench,mutants --out build/signoff/ci_function"),
+    ("partition through global placement", "make part-ci-place"),
+    ("partition early sign-off", "make part-early"),
+    ("top synthesis and early sign-off", "make top-early"),
+    ("floorplan and scan targets", "make check-floorplan"),
+]
+
+
+def main():
+    passed, failed = [], []
+    for name, command in STEPS:
+        print(f"== {name}: {command}", flush=True)
+        start = time.time()
+        result = subprocess.run(command, shell=True)
+        seconds = time.time() - start
+        verdict = "passed" if result.returncode == 0 else f"failed (exit {result.returncode})"
+        print(f"== {name}: {verdict} in {seconds:.0f} s", flush=True)
+        (passed if result.returncode == 0 else failed).append(name)
+    for name in failed:
+        print(f"failed: {name}")
+    print(f"{len(passed)} passed, {len(failed)} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
