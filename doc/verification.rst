@@ -30,13 +30,16 @@ Bench runs
        cycle, then an idle window and a back-to-back window. Prints the
        throughput, latency and power-window figures.
    * - ``reset_core``
-     - A core reset of minimum length in mid-traffic, and a request and an
-       update in the first cycle after each ready output returns
+     - Core resets of minimum length in mid-traffic and during buffer drain,
+       a request and an update in the first cycle after each ready output
+       returns, and the sensor kept enabled across each reset, enabled again
+       after it and sampled afterwards
    * - ``reset_sensor``
      - A sensor reset of minimum length in mid-traffic
    * - ``reset_both``
-     - Both resets together at their minimum lengths, at different phases of
-       ``sensor_clk``, with trim writes in flight
+     - Both resets together at their minimum lengths, starting in each of the
+       eight ``clk`` cycles of a ``sensor_clk`` period, with trim writes in
+       flight and samples checked after every reset
    * - ``repair``
      - Repairs with and without a request in the repair's own cycle
    * - ``rewind``
@@ -55,3 +58,30 @@ Bench runs
        to one row, duplicate allocations
    * - ``random``
      - A seeded random mix of every legal transfer
+
+Mutants
+-------
+
+The sign-off mutants check draws 30 mutants over all modules and 20 more in
+control logic from the RTL as Yosys reads it. On the commit that added the
+survivor tests, the bench caught 29 of 30 and 18 of 20 (bars 85% and 70%).
+Three mutants survive, and no test at the ports can catch them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port shows it
+   * - ``bpu_sync``: the acknowledge synchronizer resets to 1
+     - The trim is sent again one ``clk`` edge later after a reset. The
+       sensor samples the request only at its next rising edge, 10 ns later,
+       so the sample stream is unchanged at every phase tried. It shows only
+       as a skipped intermediate trim value, which the specification allows.
+   * - ``u_part2.reset_q`` stuck at 0 in the buffer's activity
+     - The buffer may touch one SRAM row in the first cycle of reset. The
+       clearing sweep overwrites every row before any lookup.
+   * - ``bpu_dispatch``: the update clock gate's enable stuck at 1
+     - Only power changes. Every data field on that clock is read only under
+       a valid bit that the gate's enable already covers.
+
+Coverage of the same bench is 99.2% of lines and 99.1% of branches.

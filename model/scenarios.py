@@ -431,7 +431,7 @@ class Harness:
                 for flight in gone:
                     self.recent.remove(flight)
 
-    # helpers for scenarios
+    # building blocks of the scenarios
     def run(self, cycles, request=None, update=None, mark=0):
         for _ in range(cycles):
             self.step(request, update, mark=mark)
@@ -513,12 +513,14 @@ def mixed(h, cycles, request_rate=0.75, update_rate=0.12, repair_rate=0.0, rewin
         h.step(request, update, mark=mark)
 
 
-def quiet_pc(rng, tag_zero=False):
+def quiet_pc(rng, tag_zero=False, block=None):
     """A block address whose path bits are 0, so that requests for it leave a zero history at 0."""
     while True:
         pc = rng.getrandbits(43)
         if tag_zero:
             pc &= ~(0x1FF << 18)
+        if block is not None:
+            pc = (pc & ~(3 << 9)) | (block << 9)
         if path_bits(pc) == 0 and (tag_zero or (pc >> 18) & 0x1FF):
             return pc
 
@@ -545,7 +547,7 @@ def run_workload(h):
 
 
 def run_reset_core(h):
-    power_on(h)
+    power_on(h, sensor_enable=True)
     mixed(h, 300, update_rate=0.2)
 
     # core reset alone in mid-traffic, transfers held across it
@@ -564,6 +566,9 @@ def run_reset_core(h):
     h.step("next", "oldest")
     assert h.last_request_accept == first + 1 and h.last_update_accept == first + 1
     h.note("request and update accepted in the first ready cycle %d" % first)
+
+    # enable the sensor again, because the core reset cleared sensor_control
+    config(h, CONFIG_SENSOR, 0x4B01)
     mixed(h, 300, update_rate=0.2)
 
     # core reset while the buffers drain
@@ -580,6 +585,7 @@ def run_reset_core(h):
     h.run(MINIMUM_RESET)
     h.set_pins(rst_n=1)
     h.wait_ready()
+    config(h, CONFIG_SENSOR, 0xC301)
     mixed(h, 300, update_rate=0.2)
     h.run(12)
 
@@ -619,7 +625,12 @@ def run_reset_both(h):
         h.run(MINIMUM_RESET, request="next", update="oldest")
         h.set_pins(rst_n=1, sensor_rst_n=1)
         h.wait_ready(request="next", update="oldest")
-        mixed(h, 20, update_rate=0.12)
+
+        # enable the sensor again and wait for its samples
+        while h.held_update is not None:
+            h.step()
+        config(h, CONFIG_SENSOR, ((0x13 * (residue + 3)) & 0xFF) << 8 | 1)
+        mixed(h, 60, update_rate=0.12)
     h.run(12)
 
 
@@ -697,8 +708,10 @@ def run_rewind(h):
 
 def run_saturate(h):
     power_on(h)
-    pc = quiet_pc(h.rng)
-    slots = 0x3F
+
+    # take bimodal block 3, so that slot 7 trains the last counter of the row
+    pc = quiet_pc(h.rng, block=3)
+    slots = 0xBF
 
     # allocate an entry for slots 2 to 5 in tagged tables 0 to 3
     meta = (meta_byte(0, 0, 0, 1, 0, 0) << 16 | meta_byte(1, 0, 0, 1, 0, 0) << 24
@@ -714,6 +727,8 @@ def run_saturate(h):
             meta_byte(2, t, t, t, 0, 0),
             meta_byte(3, t, t, t, 0, 0),
             meta_byte(4, t, t, t, 0, 0),
+            0,
+            meta_byte(0, t, t, t, 0, 1),             # bimodal only
         ]
         if not up:
             bytes_[1] = meta_byte(4, 0, 0, 1, 0, 1)
@@ -744,7 +759,8 @@ def run_saturate(h):
             entries = [e for e in tables.tagged_set(k, indices.tag_set[k]) if e[0] == indices.tag[k]]
             assert [(e[1], e[2]) for e in entries] == [(2 + k, counter)], "saturate: table %d %s" % (k, entries)
         row = tables.bimodal[indices.bimodal_bank][indices.bimodal_row]
-        assert row[8 * indices.bimodal_block] == bimodal
+        assert row[8 * indices.bimodal_block] == bimodal and row[8 * indices.bimodal_block + 7] == bimodal, \
+            "saturate: bimodal block %s" % (row[8 * indices.bimodal_block:8 * indices.bimodal_block + 8],)
         row = tables.chooser[indices.chooser_row]
         assert list(row[0:4]) == chooser0 and list(row[4:8]) == chooser1, "saturate: chooser %s" % (row[:8],)
 
