@@ -35,9 +35,13 @@ module bpu_history
   output logic                                    reload_now
 );
 
+  localparam int REWIND_COUNTS = 8;
+  localparam int SELECT_COPIES = 8;
+
   logic [SPEC_HISTORY_BITS-1:0]                history;
   logic [SPEC_HISTORY_BITS-1:0]                history_rewound;
-  logic [2:0]                                  rewind_count_q;
+  logic [SELECT_COPIES-1:0][REWIND_COUNTS-1:0] shift_select;
+  logic [SPEC_HISTORY_BITS+2*REWIND_COUNTS-3:0] history_padded;
   logic                                        repair_reload;
   logic                                        rewind_reload;
   logic [1:0]                                  request_path;
@@ -67,9 +71,21 @@ module bpu_history
       rewind_pending <= rewind_pending_next;
   end
 
-  always_ff @(posedge clk) begin
-    if (rewind_fire)
-      rewind_count_q <= rewind_count;
+  // Decode the count into a one-hot shift select as the rewind is accepted, so
+  // the reload starts at a register. The select is 0 while no rewind is
+  // pending, which lets the fold source skip a gate on its select. The copies
+  // share out the history bits and are marked keep because synthesis would
+  // otherwise merge them into one.
+  for (genvar c = 0; c < SELECT_COPIES; c++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset)
+        shift_select[c] <= '0;
+      else if (rewind_fire)
+        shift_select[c] <= REWIND_COUNTS'(1) << rewind_count;
+      else if (!rewind_pending_next)
+        shift_select[c] <= '0;
+    end
   end
 
   // path bits
@@ -77,7 +93,19 @@ module bpu_history
   assign repair_path = path_bits(port_pc);
 
   // rewind shifter
-  assign history_rewound = history >> {rewind_count_q, 1'b0};
+  assign history_padded = {{(2 * REWIND_COUNTS - 2){1'b0}}, history};
+
+  for (genvar i = 0; i < SPEC_HISTORY_BITS; i++) begin : g_rewound
+    localparam int COPY = i * SELECT_COPIES / SPEC_HISTORY_BITS;
+
+    logic [REWIND_COUNTS-1:0] window;
+
+    for (genvar k = 0; k < REWIND_COUNTS; k++) begin : g_count
+      assign window[k] = history_padded[i + 2 * k];
+    end
+
+    assign history_rewound[i] = |(window & shift_select[COPY]);
+  end
 
   // speculative history
   always_ff @(posedge clk) begin
@@ -92,8 +120,9 @@ module bpu_history
   end
 
   // The fold unit serves the update in the port register, and a rewind's
-  // reload only in a cycle in which the port register is empty.
-  assign fold_source = rewind_reload ? history_rewound[HISTORY_BITS-1:0] : port_history;
+  // reload only in a cycle in which the port register is empty. Both selects
+  // are registers because each drives every history bit.
+  assign fold_source = port_valid ? port_history : history_rewound[HISTORY_BITS-1:0] | (port_history & {HISTORY_BITS{~rewind_pending}});
 
   bpu_fold_unit u_fold_unit (
     .history      (fold_source),
