@@ -247,6 +247,94 @@ partition has four chains. The top has three chains on ``clk`` and one on
 all. No chain ends on the first stage of a synchronizer. Scan ports are
 declared in the RTL of both levels and stitched by the flow.
 
+Sizes
+-----
+
+The cell counts below were taken at the first synthesis of each level
+(Yosys with the ASAP7 RVT slow library, SRAMs as black boxes, before scan,
+buffering and the clock tree) and at the first placement by the flow
+(``make part-place`` and ``make top-place``, with scan flops, clock gates and
+timing repair).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned
+     - First synthesis
+     - Placed
+   * - ``bpu_part``, ``WEIGHT_TABLES`` = 6
+     -
+     - 10,397
+     -
+   * - ``bpu_part``, ``WEIGHT_TABLES`` = 8
+     - 22,000
+     - 12,572
+     - 16,021
+   * - ``bpu_part``, ``WEIGHT_TABLES`` = 10
+     -
+     - 15,012
+     -
+   * - ``bpu`` (own logic)
+     - 15,000
+     - 21,582
+     - 28,774
+   * - Unit (``WEIGHT_TABLES`` = 8)
+     - 103,000
+     - 71,870
+     - 92,858
+
+``WEIGHT_TABLES`` stays at 8. The placed unit is within 10% of the planned
+103,000 cells, and only 8 gives the planned 43 SRAMs. At 10 the placed unit
+would come to about 105,000 cells (scaled from the synthesis counts), but
+with 51 SRAMs and a partition two SRAMs wider. Nothing was padded to reach a
+size. The partition is smaller than planned because its tables are SRAMs and
+its buffer holds eight 128-bit commands. The top is larger than planned
+because the history and its 36 folded copies, with the four-way reload
+multiplexer and the rewind shifter, take about 10,000 cells, and the port
+register and dispatch hold about 1,200 flops.
+
+Outlines
+~~~~~~~~
+
+The partition holds 7,022 um2 of SRAM and 2,015 um2 of placed standard
+cells, 9,121 um2 in all as the flow counts it. At 54% of the core that is a
+core of 150.336 x 111.780 um (16,805 um2) and a die of 151.200 x 112.860 um.
+The shape is chosen so that the top comes out 3:2 with a 55 um column and
+channels under 12 um. The top's die is 357.696 x 237.696 um (ratio 1.505),
+with a column 54.432 um wide and plain channels 10.776 um high. All figures
+rest on the SRAMs' abstract views.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+   * - Top, north (request, prediction, clock, reset)
+     - 124
+     - M5, M7
+   * - Top, south (update)
+     - 639
+     - M5, M7
+   * - Top, west (sensor)
+     - 19
+     - M4, M6
+   * - Top, east (test)
+     - 42
+     - M4, M6
+   * - Partition, inner edge
+     - 343
+     - M4
+
+Every partition pin is on M4. A copy mirrored about its x axis puts a pin at
+the mirrored height, and no placement puts both M4 and M6 pins of the
+mirrored copies on their tracks, so a single layer is used. The 343 pins take
+about one M4 track in six along the 112 um edge.
+
 Floorplan
 ---------
 

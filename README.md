@@ -1,0 +1,87 @@
+# Manning-BPU
+
+Manning-BPU is the branch direction predictor of a client CPU core: a TAGE
+predictor with four tagged tables and a bimodal base, a hashed perceptron of 32
+weight tables, and a small perceptron chooser between them. It predicts all
+eight slots of a 32-byte fetch block in every cycle, five cycles after the
+request, and trains its 43 SRAMs in the cycles that lookups leave idle. It is
+built in ASAP7 for 800 MHz at the slow corner (SS, 0.63 V, 100 C) from four
+copies of one hardened partition (`bpu_part`) in the corners of the die and a
+top level (`bpu`) in the column between them, with the analog team's droop and
+thermal sensor at the centre.
+
+![Top level after placement](runs/bpu_placed.png)
+
+The design is **not signed off**. Both levels are placed at the real clock; the
+clock trees, routing, GDS and the full sign-off run are still to come.
+
+## Targets and results
+
+Figures come from commit `TBD` unless a row names another run. SRAM-based
+figures are estimates, because the SRAMs have only abstract and typical-only
+timing views; so are figures that rest on the sensor's views.
+
+| Target | Limit | Result | Source |
+|---|---|---|---|
+| Prediction latency | at most 6 cycles | 5 cycles | bench, every run |
+| Requests accepted back to back | 100% | 100% | bench `workload` |
+| Updates refused at 3 requests in 4 cycles, 1 update in 10 | 0 | 0 | bench `workload` |
+| Core clock, partition placed (SS, 5% OCV, 38 ps uncertainty) | 1.25 ns | WNS +187 ps (estimate) | `runs/bpu_part_channels.rst` |
+| Core clock, top placed | 1.25 ns | WNS -13 ps (estimate) | `runs/bpu_top_place.rst` |
+| Cells as placed | about 103,000 | 92,858 (4 x 16,021 + 28,774) | `doc/plan.rst` |
+| SRAMs | 43 | 43 | RTL |
+| SLVT share | at most 25% | 20.9% partition, 16.4% top (placed) | flow reports |
+| Partition starting utilization | 54% | 54.0% | `runs/bpu_part_channels.rst` |
+| RTL line and branch coverage | 90% | 99.2% and 99.1% | `signoff --only coverage` |
+| Mutants caught | 85% and 70% | 29 of 30, 18 of 20 | `signoff --only mutants` |
+| Timing with extracted parasitics, both modes | met | not run yet | |
+| Static IR drop, idle power ratio, sensor halo | 2% / 1%, 15% | not run yet | |
+
+## What is closed and what is open
+
+Closed:
+- The specification (`doc/interface.rst`) and the plan (`doc/plan.rst`), with
+  the review findings DR-1 to DR-15 (`doc/design_review.rst`).
+- The RTL of both levels at full size, the reference model, and a bench that
+  checks every prediction and ready output against the model in every cycle.
+- Both levels synthesized, floorplanned and placed at 1.25 ns.
+
+Open (each is listed in `signoff/pending` once the full run exists):
+- Clock trees, routing, GDS, views of the routed partition, and the full
+  `signoff run` of both levels.
+- The project's own checks of flat timing, scan shift, X after reset, idle
+  power, IR at the sensor pins and clock skew.
+
+## Building and testing
+
+You need the machine's `signoff` command (the project's sign-off), ORFS in
+`$FLOW_HOME` with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and
+Python 3.
+
+The test command is `make ci`, which `.ci/run` calls. It runs the model's
+self-test, `signoff run signoff/bpu.toml --only lock,design,bench,mutants`, the
+partition through global placement with its constraint and supply checks, the
+early sign-off of both levels, and the floorplan and scan target checks.
+
+Other targets:
+
+| Command | What it does |
+|---|---|
+| `python3 model/make_vectors.py` | Regenerates the bench vectors in `tests/cases/` from the reference model |
+| `make part-place`, `make top-place` | Synthesis, floorplan and placement of a level |
+| `make part-grt`, `make top-grt` | Trial global route of a placed level |
+| `signoff run signoff/bpu.toml` | The full sign-off of the top |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `views/` | Models of the SRAMs, and the sensor's LEF, Liberty and model |
+| `model/` | The reference model and the vector generator |
+| `tb/`, `tests/cases/` | The testbench and its generated vectors |
+| `constraints/` | SDC of each level and mode |
+| `flow/` | Flow settings and Tcl, per level |
+| `signoff/` | Sign-off configurations and locked limits |
+| `doc/` | Specification, plan, review, verification and integration notes |
+| `runs/` | The table of runs, their records and layout pictures |
