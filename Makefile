@@ -2,9 +2,15 @@
 
 ROOT := $(abspath .)
 WORK := $(ROOT)/build/flow
-RESULTS := $(WORK)/results/asap7
+RESULTS = $(WORK)/results/asap7
+SIGNOFF_OUT ?= $(ROOT)/build/signoff
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 4
+
+# The partition's stage whose database gives the top its views. CI stops the
+# partition at global placement and writes them from 3_3_place_gp.
+ABSTRACT_SOURCE ?= 3_place
+VIEWS = $(WORK)/bpu_part/views
 
 # Keep DFFHQx4 and DFFLQx4 out of synthesis because they have no scan twin. The platform sets
 # DONT_USE_CELLS itself, so the whole list goes on the command line.
@@ -16,9 +22,9 @@ orfs = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 
 openroad_batch = openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: all part-synth part-outline part-floorplan part-place part-grt part-timing part-picture \
-	part-abstract top-synth top-outline top-floorplan top-place top-grt top-timing top-picture \
-	ci-place place clean-part clean-top
+.PHONY: all part-synth part-outline part-floorplan part-place part-gp part-grt part-timing \
+	part-picture part-abstract part-early top-synth top-outline top-floorplan top-place top-grt \
+	top-timing top-picture top-early ci ci-place check-floorplan place clean-part clean-top
 
 all: part-place top-place
 
@@ -52,19 +58,25 @@ part-picture:
 	DESIGN=bpu_part STAGE=3_place PICTURE=$(ROOT)/runs/bpu_part_placed.png \
 		$(call orfs,bpu_part) run RUN_SCRIPT=$(ROOT)/flow/common/picture.tcl
 
-# Write the partition's views from its placed database for this pass, one corner a session.
+# Write the partition's views from ABSTRACT_SOURCE, one corner a session.
 part-abstract:
-	for corner in slow fast; do \
-		VIEW_CORNER=$$corner VIEW_DIR=$(WORK)/bpu_part/views ABSTRACT_SOURCE=3_place \
+	for corner in slow typical fast; do \
+		VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
 			$(call orfs,bpu_part) run RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl || exit 1; \
 	done
 
+part-early: part-gp
+	signoff run signoff/bpu_part.toml --early $(RESULTS)/bpu_part/base/3_3_place_gp.odb \
+		--out $(SIGNOFF_OUT)/bpu_part_early -D work=$(WORK)
+
 # Top
-top-synth: $(WORK)/bpu_part/views/bpu_part.lef
+top-synth: $(VIEWS)/bpu_part.lef
 	$(call orfs,bpu) synth
 
-$(WORK)/bpu_part/views/bpu_part.lef:
-	$(MAKE) part-place part-abstract
+$(VIEWS)/bpu_part.lef:
+	$(MAKE) part-floorplan
+	$(call orfs,bpu_part) $(RESULTS)/bpu_part/base/$(ABSTRACT_SOURCE).odb
+	$(MAKE) part-abstract
 
 top-outline: top-synth
 	python3 flow/common/outline.py --design bpu --work $(WORK) --out $(WORK)/bpu/outline.mk
@@ -81,18 +93,37 @@ top-place: top-floorplan
 top-timing:
 	DESIGN=bpu STAGE=3_place $(call orfs,bpu) run RUN_SCRIPT=$(ROOT)/flow/common/report_placed.tcl
 
+# Route the placed top globally and count the column's vertical wires at these rows (um):
+# south pins, beside the chooser, its top edge, the merge rows, the sensor row, the bimodal pair.
+DEMAND_ROWS = 20 45 60 75 84 95 105 112 118.848 126 135 150 175 200 225
+TRIAL_ITERATIONS ?= 50
+
 top-grt:
-	DESIGN=bpu STAGE=3_place $(call orfs,bpu) run RUN_SCRIPT=$(ROOT)/flow/common/trial_route.tcl
+	DESIGN=bpu STAGE=3_place TRIAL_MAP_DIR=$(WORK)/trial/bpu TRIAL_ITERATIONS=$(TRIAL_ITERATIONS) \
+		$(call orfs,bpu) run RUN_SCRIPT=$(ROOT)/flow/common/trial_route.tcl
+	python3 flow/common/route_demand.py --guides $(WORK)/trial/bpu/route.guide \
+		--outline $(WORK)/bpu/outline.mk --cuts $(DEMAND_ROWS) --map $(WORK)/trial/bpu/demand.png
 
 top-picture:
 	DESIGN=bpu STAGE=3_place PICTURE=$(ROOT)/runs/bpu_placed.png \
 		$(call orfs,bpu) run RUN_SCRIPT=$(ROOT)/flow/common/picture.tcl
 
+top-early: top-synth
+	signoff run signoff/bpu.toml --early $(RESULTS)/bpu/base/1_2_yosys.v \
+		--out $(SIGNOFF_OUT)/bpu_early -D work=$(WORK)
+
 # Continuous integration
+ci:
+	ABSTRACT_SOURCE=3_3_place_gp python3 scripts/ci.py
+
 # Run the partition through global placement and hold it to its constraints, macros and supplies.
 ci-place: part-gp
 	python3 flow/common/ci_check.py --checks 2_floorplan:grid 3_3_place_gp:func 3_3_place_gp:shift -- \
 		$(call orfs,bpu_part) run RUN_SCRIPT=$(ROOT)/flow/common/check_placed.tcl
+
+# Hold the partition's placement and the top's floorplan to the floorplan and scan targets.
+check-floorplan: part-gp top-floorplan
+	python3 flow/common/check_floorplan.py --work $(WORK) --part-stage 3_3_place_gp --top-stage 2_floorplan
 
 place: part-place top-place
 

@@ -23,26 +23,58 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
 
+# Derate the sensor by 10% too, because its views carry one estimate at every corner.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */droop_thermal_sensor]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */droop_thermal_sensor]
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Sensor crossings
-# The chains never cross between the clocks, and in shift both clocks are still
-# asynchronous, so the functional bound stays on the crossings.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks sensor_clk] -to [get_clocks clk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks sensor_clk]
+# sensor_clk is asynchronous to clk. Each crossing is named by its launching and
+# capturing registers and bounded to one core period, which is less than the two
+# capturing cycles that pass before the value is used. Hold has no meaning between
+# asynchronous clocks, so each bound drops its hold check. The chains never cross
+# between the clocks, and both clocks stay asynchronous in shift, so the functional
+# bounds hold here too.
+set readout u_sensor_bridge.u_readout
+set trim u_sensor_bridge.u_trim
 
-# Hold has no meaning between asynchronous clocks, and the bound above covers setup.
-set_false_path -hold -from [get_clocks sensor_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks sensor_clk]
+# Bound the sample toggle into its core synchronizer.
+set_max_delay 1250 -ignore_clock_latency -from [get_cells $readout.held_toggle*] -to [get_cells $readout.u_toggle_sync.first_stage*]
+set_false_path -hold -from [get_cells $readout.held_toggle*] -to [get_cells $readout.u_toggle_sync.first_stage*] ;# no common edge
+
+# Bound the held sample, which the synchronized toggle loads two core cycles later.
+set_max_delay 1250 -ignore_clock_latency -from [get_cells $readout.held_data*] -to [get_cells $readout.sensor_readout\[*]
+set_false_path -hold -from [get_cells $readout.held_data*] -to [get_cells $readout.sensor_readout\[*] ;# no common edge
+
+# Bound the trim acknowledge into its core synchronizer.
+set_max_delay 1250 -ignore_clock_latency -from [get_cells $trim.acknowledge*] -to [get_cells $trim.u_acknowledge_sync.first_stage*]
+set_false_path -hold -from [get_cells $trim.acknowledge*] -to [get_cells $trim.u_acknowledge_sync.first_stage*] ;# no common edge
+
+# Bound the trim request into its sensor synchronizer.
+set_max_delay 1250 -ignore_clock_latency -from [get_cells $trim.request*] -to [get_cells $trim.u_request_sync.first_stage*]
+set_false_path -hold -from [get_cells $trim.request*] -to [get_cells $trim.u_request_sync.first_stage*] ;# no common edge
+
+# Bound the held trim and enable, which the synchronized request loads two sensor cycles later.
+set_max_delay 1250 -ignore_clock_latency -from [get_cells [list $trim.send_trim* $trim.send_enable*]] -to [get_cells [list $trim.sensor_trim* $trim.sensor_enable*]]
+set_false_path -hold -from [get_cells [list $trim.send_trim* $trim.send_enable*]] -to [get_cells [list $trim.sensor_trim* $trim.sensor_enable*]] ;# no common edge
+
+# Bound the synchronized core reset into its sensor synchronizer.
+set_max_delay 1250 -ignore_clock_latency -from [get_cells u_reset.u_core_reset_sync.u_sync.q*] -to [get_cells u_reset.u_core_reset_to_sensor.first_stage*]
+set_false_path -hold -from [get_cells u_reset.u_core_reset_sync.u_sync.q*] -to [get_cells u_reset.u_core_reset_to_sensor.first_stage*] ;# no common edge
+
+# Bound the merged sensor reset into its core synchronizer.
+set_max_delay 1250 -ignore_clock_latency -from [get_cells u_reset.sensor_reset*] -to [get_cells u_reset.u_sensor_reset_to_core.first_stage*]
+set_false_path -hold -from [get_cells u_reset.sensor_reset*] -to [get_cells u_reset.u_sensor_reset_to_core.first_stage*] ;# no common edge
 
 # Port budgets
 # The tester gives every port 3 ns of the 10 ns shift period.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set sensor [at_mean_arrival sensor_clk]
-set core_inputs [get_ports {rst_n req_* upd_valid upd_pc* upd_history* upd_branch* upd_taken* upd_meta* upd_repair upd_config scan_in*}]
+set core_inputs [get_ports {rst_n req_valid req_pc* req_rewind* upd_valid upd_pc* upd_history* upd_branch* upd_taken* upd_meta* upd_repair upd_config scan_in*}]
 set_input_delay {*}$core -max 3000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_input_delay {*}$sensor -max 3000 [get_ports sensor_rst_n]

@@ -5,3 +5,7 @@ part-2,bpu_part,3_place (pins on M4),+187.3,0.0,-23.9 (ideal clock),0 (trial glo
 top-2,bpu,3_5 detailed placement (DPL-0034),,,,,,,,bpu_top_legalization.rst
 top-3,bpu,3_5 detailed placement (DPL-0033),,,,,,,,bpu_top_legalization.rst
 top-4,bpu,3_place,-13.3,-13.3,-2.0 (ideal clock),overflow (trial route stopped),3884.6,89 (partitions as macros),16.4,bpu_top_place.rst
+part-3,bpu_part,3_place (results within 16 um of the centre end),+128.4,0.0,-21.8 (ideal clock),0 (trial global route),1997.9,54,20.7,bpu_top_congestion.rst
+top-5,bpu,3_place (old RTL on part-3 views),-566.4,-55575.7,-2.3 (ideal clock),12933 after 3 passes (stopped),3995.3,89 (partitions as macros),16.1,bpu_top_rewind.rst
+top-6,bpu,3_place (one-hot rewind select),+43.9,0.0,-2.2 (ideal clock),2419 after 3 passes (stopped),4150.3,90 (partitions as macros),9.6,bpu_top_congestion.rst
+top-7,bpu,3_place (column 60.48 um; die 362.88 x 237.696),+21.1,0.0,-2.8 (ideal clock),0 (global route to the end),4088.0,88 (partitions as macros),9.7,bpu_top_congestion.rst

@@ -9,7 +9,7 @@ import time
 STEPS = [
     ("model self-test", "python3 model/selftest.py"),
     ("signoff lock, design, bench, mutants", "signoff run signoff/bpu.toml --only lock,design,bench,mutants --out build/signoff/ci_function"),
-    ("partition through global placement", "make part-ci-place"),
+    ("partition through global placement", "make ci-place"),
     ("partition early sign-off", "make part-early"),
     ("top synthesis and early sign-off", "make top-early"),
     ("floorplan and scan targets", "make check-floorplan"),

@@ -1,6 +1,62 @@
 include = "signoff/bpu_part.limits.toml"
 design = "designs/bpu_part.json"
 
+# The flow's build folder; make passes its own with -D work=...
+[vars]
+work = "build/flow"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["views/fakeram_256x64.v"]
+
+[files]
+synth = "$work/results/asap7/bpu_part/base/1_2_yosys.v"
+odb = "$work/results/asap7/bpu_part/base/6_final.odb"
+gds = "$work/results/asap7/bpu_part/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bpu_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bpu_part_shift.sdc"]
+
+# Port budgets of the functional mode, from the top's floorplan
+[[timing.port]]
+name = ["lookup_*", "update_valid", "update_weight_*", "update_taken*", "update_tag*", "update_alloc*", "rst_n", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["result_*"]
+modes = ["func"]
+output_ns = [0.0, 0.800]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["update_credit", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.650]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.650]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# The tester gives every port 3 ns of the shift period.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5

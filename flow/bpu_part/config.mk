@@ -17,6 +17,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_LEF)/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_LIB)/fakeram_256x64.lib
 export SLOW_MACRO_LIBS = $(PLATFORM_LIB)/fakeram_256x64.lib
 export FAST_MACRO_LIBS = $(PLATFORM_LIB)/fakeram_256x64.lib
+export TYPICAL_MACRO_LIBS = $(PLATFORM_LIB)/fakeram_256x64.lib
 
 # Floorplan
 # The outline comes from the synthesized area (make part-outline).

@@ -37,14 +37,22 @@ if {$grouped != $total} {
   utl::error FLW 931 "pin groups hold $grouped of $total ports"
 }
 
-# share the edge by pin count
-set span [expr {$die_top - $die_bottom - 2 * $margin}]
+# Keep the results within the last 16 um of the edge, nearest the die centre. Spread
+# over a share by count, they lay beside the top's column SRAMs, and their wires to
+# the merge logic overflowed the strips beside those SRAMs.
+set result_length 16.0
+set results [lindex $groups end]
+
+# share the rest of the edge by pin count
+set span [expr {$die_top - $die_bottom - 2 * $margin - $result_length}]
+set others [expr {$total - [llength $results]}]
 set top [expr {$die_top - $margin}]
-foreach group $groups {
-  set length [expr {$span * [llength $group] / double($total)}]
+foreach group [lrange $groups 0 end-1] {
+  set length [expr {$span * [llength $group] / double($others)}]
   set bottom [expr {$top - $length}]
   set_io_pin_constraint -pin_names $group -region [format "right:%.3f-%.3f" $bottom $top]
   set top $bottom
 }
+set_io_pin_constraint -pin_names $results -region [format "right:%.3f-%.3f" [expr {$die_bottom + $margin}] $top]
 
 place_pins -hor_layers {M4} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks

@@ -24,6 +24,11 @@ EAST_STRIP_MIN = 12.0
 COLUMN_WIDTH = 55.0
 PLAIN_CHANNEL = 12.0
 
+# Make the top's column 6 um wider than the partition's shape assumes. At global route
+# the strips beside the chooser carried up to 535 vertical wires on about 490 usable
+# tracks, and each strip needs 2.2 um more at 90% use. The die then comes out 1.527.
+TOP_COLUMN_WIDTH = 61.0
+
 # Scan twin of each flop adds this area (SDFHx1 against DFFHQNx1, alike for x2, x3).
 SCAN_EXTRA_AREA = 0.0729
 
@@ -121,7 +126,7 @@ def top(args):
     die = re.search(r"DIE_AREA = 0 0 ([\d.]+) ([\d.]+)", part.read_text())
     part_width, part_height = map(float, die.groups())
     standard, flops, macros = synth_area(args.work, "bpu")
-    die_width = snap(2 * part_width + COLUMN_WIDTH, SITE_WIDTH * 8)
+    die_width = snap(2 * part_width + TOP_COLUMN_WIDTH, SITE_WIDTH * 8)
     # Keep half the height on 0.064 um, so that the sensor at the centre has its M6 pins
     # on tracks.
     die_height = math.floor(round((2 * part_height + PLAIN_CHANNEL) / 0.128, 6)) * 0.128

@@ -1,4 +1,4 @@
-"""Draw a placed DEF as boxes (cells grey, macros blue) into a PNG for the run records."""
+"""Placed layout picture"""
 
 import re
 
@@ -6,7 +6,7 @@ import pya
 
 MACROS = ("fakeram", "bpu_part", "droop_thermal_sensor")
 
-# KLayout leaves a macro without a layout empty, so its box comes from the LEF's SIZE.
+# KLayout leaves a cell without a layout empty, so its box comes from the LEF's SIZE.
 sizes = {}
 for path in lefs.split(","):  # noqa: F821 (set by -rd)
     text = open(path).read()
@@ -26,33 +26,60 @@ placed = pya.Layout()
 placed.read(source, options)  # noqa: F821
 top = placed.top_cell()
 
-# copy each instance's box onto a layer by kind
+# Draw the standard cells as their density in square bins, since single cells are
+# under a pixel at this size. Macros keep their own boxes.
 drawing = pya.Layout()
 drawing.dbu = placed.dbu
 cell = drawing.create_cell("placed")
-layers = {
-    "cells": drawing.layer(1, 0),
-    "macros": drawing.layer(2, 0),
-    "die": drawing.layer(3, 0),
-}
+die = top.bbox()
+bin_size = max(die.width(), die.height()) // 160
+columns = die.width() // bin_size + 1
+rows = die.height() // bin_size + 1
+used = [[0.0] * columns for _ in range(rows)]
+macro_boxes = []
 for instance in top.each_inst():
     name = instance.cell.name
-    if name.startswith(("TAPCELL", "FILLER", "DECAP")):
+    if name.startswith(("TAPCELL", "FILLER", "DECAP", "PHY_EDGE")):
         continue
     if name.startswith(MACROS):
-        cell.shapes(layers["macros"]).insert(sizes[name].transformed(instance.dcplx_trans))
-    else:
-        cell.shapes(layers["cells"]).insert(instance.bbox())
-cell.shapes(layers["die"]).insert(top.bbox())
+        macro_boxes.append(sizes[name].transformed(instance.dcplx_trans))
+        continue
+    if name not in sizes:
+        continue
+    box = sizes[name].transformed(instance.dcplx_trans).to_itype(placed.dbu)
+    centre = box.center()
+    row = min(rows - 1, max(0, (centre.y - die.bottom) // bin_size))
+    column = min(columns - 1, max(0, (centre.x - die.left) // bin_size))
+    used[row][column] += box.width() * box.height()
+
+# shade each bin by the share of it that cells cover
+shades = [0xF4E6A8, 0xE9B45C, 0xD9772E, 0xB83A1C, 0x7A1010]
+levels = [drawing.layer(10 + level, 0) for level in range(len(shades))]
+for row in range(rows):
+    for column in range(columns):
+        share = used[row][column] / float(bin_size * bin_size)
+        if share <= 0.02:
+            continue
+        level = min(len(shades) - 1, int(share / 0.2))
+        left = die.left + column * bin_size
+        bottom = die.bottom + row * bin_size
+        cell.shapes(levels[level]).insert(pya.Box(left, bottom, left + bin_size, bottom + bin_size))
+layers = {"macros": drawing.layer(2, 0), "die": drawing.layer(3, 0)}
+for box in macro_boxes:
+    cell.shapes(layers["macros"]).insert(box)
+cell.shapes(layers["die"]).insert(die)
 
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 index = view.show_layout(drawing, False)
 view.clear_layers()
-for kind, fill, frame in [("die", 0xFFFFFF, 0x000000), ("cells", 0xA0A0A0, 0x808080), ("macros", 0x3060C0, 0x102060)]:
+styles = [(layers["die"], 0xFFFFFF, 0x000000)]
+styles += [(layer, shade, shade) for layer, shade in zip(levels, shades)]
+styles += [(layers["macros"], 0x3060C0, 0x102060)]
+for layer, fill, frame in styles:
     node = pya.LayerPropertiesNode()
-    node.source = f"{drawing.get_info(layers[kind]).layer}/0@1"
+    node.source = f"{drawing.get_info(layer).layer}/0@1"
     node.fill_color = fill
     node.frame_color = frame
     node.dither_pattern = 0

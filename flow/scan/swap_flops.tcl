@@ -65,3 +65,8 @@ if {$plain > 0} {
   utl::error FLW 903 "$plain flops have no scan twin"
 }
 puts "scan swap: $swapped flops replaced"
+
+# Read the constraints again, because their exceptions name the flops that were just
+# replaced, and write_sdc would otherwise leave those exceptions without objects.
+sta::clear_sta
+read_sdc $::env(RESULTS_DIR)/1_synth.sdc
