@@ -9,7 +9,7 @@ writes. The behaviour at the ports is in ``doc/interface.rst``.
 Outline and pins
 ----------------
 
-The die is 357.696 x 237.696 um (estimate until the routed layout is signed
+The die is 362.880 x 237.696 um (estimate until the routed layout is signed
 off). Signal pins sit on the four edges by interface.
 
 .. list-table::

@@ -270,7 +270,7 @@ timing repair).
    * - ``bpu_part``, ``WEIGHT_TABLES`` = 8
      - 22,000
      - 12,572
-     - 16,021
+     - 15,857
    * - ``bpu_part``, ``WEIGHT_TABLES`` = 10
      -
      - 15,012
@@ -278,11 +278,11 @@ timing repair).
    * - ``bpu`` (own logic)
      - 15,000
      - 21,582
-     - 28,774
+     - 29,462
    * - Unit (``WEIGHT_TABLES`` = 8)
      - 103,000
      - 71,870
-     - 92,858
+     - 92,890
 
 ``WEIGHT_TABLES`` stays at 8. The placed unit is within 10% of the planned
 103,000 cells, and only 8 gives the planned 43 SRAMs. At 10 the placed unit
@@ -297,12 +297,16 @@ register and dispatch hold about 1,200 flops.
 Outlines
 ~~~~~~~~
 
-The partition holds 7,022 um2 of SRAM and 2,015 um2 of placed standard
-cells, 9,121 um2 in all as the flow counts it. At 54% of the core that is a
+The partition holds 7,022 um2 of SRAM and about 2,000 um2 of placed standard
+cells, 9,121 um2 in all at its first placement as the flow counts it. At 54% of the core that is a
 core of 150.336 x 111.780 um (16,805 um2) and a die of 151.200 x 112.860 um.
 The shape is chosen so that the top comes out 3:2 with a 55 um column and
-channels under 12 um. The top's die is 357.696 x 237.696 um (ratio 1.505),
-with a column 54.432 um wide and plain channels 10.776 um high. All figures
+channels under 12 um. The top's die is 362.880 x 237.696 um (ratio 1.527), with a column
+60.48 um wide and plain channels 10.776 um high. The column is 6 um wider
+than the 3:2 outline allows: the first global route overflowed in the
+strips beside the chooser SRAM, where up to 535 wires met about 492 usable
+tracks, and each strip needed 2.2 um more at 90% use. The outline is
+therefore 1.8% off 3:2, which stays open. All figures
 rest on the SRAMs' abstract views.
 
 Pins

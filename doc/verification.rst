@@ -13,6 +13,10 @@ prediction with the model in every cycle. The sensor readout is asynchronous
 to ``clk``, so the bench checks it with its own rules in
 ``tb/bpu_sensor_checker.sv`` instead.
 
+The vectors are generated for eight weight tables, so the bench runs at that
+size only. ``python3 scripts/elaborate_sizes.py`` elaborates both levels at 6,
+8 and 10 tables, which is the check that DR-3 names for the other sizes.
+
 To rebuild the vectors after a change of the specification, run
 ``python3 model/make_vectors.py``. To run the bench as sign-off runs it, run
 ``signoff run signoff/bpu.toml --only design,bench``.

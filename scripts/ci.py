@@ -8,6 +8,7 @@ import time
 # each step: name, command; a step passes when its command exits 0
 STEPS = [
     ("model self-test", "python3 model/selftest.py"),
+    ("elaboration at 6, 8 and 10 weight tables", "python3 scripts/elaborate_sizes.py"),
     ("signoff lock, design, bench, mutants", "signoff run signoff/bpu.toml --only lock,design,bench,mutants --out build/signoff/ci_function"),
     ("partition through global placement", "make ci-place"),
     ("partition early sign-off", "make part-early"),

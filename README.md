@@ -17,7 +17,7 @@ clock trees, routing, GDS and the full sign-off run are still to come.
 
 ## Targets and results
 
-Figures come from commit `TBD` unless a row names another run. SRAM-based
+Figures come from commit `9a78db1` and the runs recorded in `runs/` with it (partition run part-3, top run top-7, placed on RTL commit `31c9424`). SRAM-based
 figures are estimates, because the SRAMs have only abstract and typical-only
 timing views; so are figures that rest on the sensor's views.
 
@@ -26,14 +26,16 @@ timing views; so are figures that rest on the sensor's views.
 | Prediction latency | at most 6 cycles | 5 cycles | bench, every run |
 | Requests accepted back to back | 100% | 100% | bench `workload` |
 | Updates refused at 3 requests in 4 cycles, 1 update in 10 | 0 | 0 | bench `workload` |
-| Core clock, partition placed (SS, 5% OCV, 38 ps uncertainty) | 1.25 ns | WNS +187 ps (estimate) | `runs/bpu_part_channels.rst` |
-| Core clock, top placed | 1.25 ns | WNS -13 ps (estimate) | `runs/bpu_top_place.rst` |
-| Cells as placed | about 103,000 | 92,858 (4 x 16,021 + 28,774) | `doc/plan.rst` |
+| Core clock, partition placed (SS, 5% OCV, 38 ps uncertainty, ideal clock) | 1.25 ns | WNS +128 ps (estimate) | `runs/bpu_top_rewind.rst` |
+| Core clock, top placed (same conditions) | 1.25 ns | WNS +21 ps (estimate) | `runs/bpu_top_congestion.rst` |
+| Top global route overflow | 0 | 0; sensor row at 59% of its tracks | `runs/bpu_top_congestion.rst` |
+| Die outline | 3:2 | 362.880 x 237.696 um, 1.527 (open) | `runs/bpu_top_congestion.rst` |
+| Cells as placed | about 103,000 | 92,890 (4 x 15,857 + 29,462) | `doc/plan.rst` |
 | SRAMs | 43 | 43 | RTL |
-| SLVT share | at most 25% | 20.9% partition, 16.4% top (placed) | flow reports |
+| SLVT share | at most 25% | 20.7% partition, 9.7% top (placed) | `runs/runs.csv` |
 | Partition starting utilization | 54% | 54.0% | `runs/bpu_part_channels.rst` |
 | RTL line and branch coverage | 90% | 99.2% and 99.1% | `signoff --only coverage` |
-| Mutants caught | 85% and 70% | 29 of 30, 18 of 20 | `signoff --only mutants` |
+| Mutants caught | 85% and 70% | 29 of 30, 18 of 20 | `signoff --only mutants`, `doc/verification.rst` |
 | Timing with extracted parasitics, both modes | met | not run yet | |
 | Static IR drop, idle power ratio, sensor halo | 2% / 1%, 15% | not run yet | |
 
@@ -44,13 +46,21 @@ Closed:
   the review findings DR-1 to DR-15 (`doc/design_review.rst`).
 - The RTL of both levels at full size, the reference model, and a bench that
   checks every prediction and ready output against the model in every cycle.
-- Both levels synthesized, floorplanned and placed at 1.25 ns.
+- Both levels synthesized, floorplanned and placed at 1.25 ns, and the top
+  globally routed with no overflow.
+- `make ci`, with early sign-off of both levels and the floorplan and scan
+  target check.
 
-Open (each is listed in `signoff/pending` once the full run exists):
+Open:
 - Clock trees, routing, GDS, views of the routed partition, and the full
   `signoff run` of both levels.
 - The project's own checks of flat timing, scan shift, X after reset, idle
   power, IR at the sensor pins and clock skew.
+- The die is 1.527 wide for 1 high against the 3:2 outline, because the
+  column was widened by 6 um for the wires beside the chooser SRAM
+  (`signoff/pending`, row `outline_ratio`).
+- A bench at 6 and 10 weight tables: only elaboration is checked there
+  (`scripts/elaborate_sizes.py`), because the vectors are generated for 8.
 
 ## Building and testing
 
