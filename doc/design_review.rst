@@ -24,8 +24,8 @@ described in ``doc/verification.rst``.
      - high
      - The synchronized reset is ORed into every clock gate's enable. The
        minimum reset length covers every gated branch.
-     - ``reset_both`` (resets from a running state), signoff gate-level
-       runs from random starts, the four-state Icarus reset run
+     - ``reset_both`` (resets from a running state); not run yet: sign-off
+       gate-level runs from random starts and the four-state Icarus reset run
    * - DR-2
      - Sensor crossings lose or mix trim and carry no reset. Two trim
        packets on consecutive cycles flip a toggle twice, a packet near a
@@ -37,7 +37,8 @@ described in ``doc/verification.rst``.
        trim is sent again after a reset, and the readout stays invalid until
        a new sample.
      - ``config`` at two phases of ``sensor_clk``, ``reset_sensor``,
-       ``reset_core``, ``reset_both``, signoff crossings check
+       ``reset_core``, ``reset_both``; not run yet: the sign-off crossings
+       check
    * - DR-3
      - Sums wrap at 9 or 10 weight tables. At 10 tables with every weight at
        127 an 11-bit partial sum wraps to -778. Ten SRAMs also need 167 um
@@ -80,7 +81,7 @@ described in ``doc/verification.rst``.
      - The bimodal and chooser indices are piped so that each SRAM reads in
        the cycle before its data is used.
      - ``workload`` and every run (each prediction checked against the
-       model); placed timing of the chooser stage
+       model); placed timing of the top (``runs/bpu_top_congestion.rst``)
    * - DR-8
      - The column cannot carry its north-south wiring past the sensor: 1,600
        to 1,860 wires against about 1,950 usable tracks.
@@ -88,14 +89,15 @@ described in ``doc/verification.rst``.
      - History and folded copies move south beside the fold unit, the
        chooser goes south and the bimodal north, and the column width is set
        from the track demand.
-     - Track demand in ``doc/plan.rst``; top-level global route and its
-       congestion map at the sensor row
+     - Top-level global route with no overflow and the sensor row at 59% of
+       its tracks (``runs/bpu_top_congestion.rst``)
    * - DR-9
      - The platform's 256x64 model ORs each write into the old word, so
        every decrement reads back wrong.
      - medium
      - The project has its own models of both macros, with a plain write.
-     - ``saturate`` (training down and reading back); signoff macros check
+     - ``saturate`` (training down and reading back); not run yet: the
+       sign-off macros check
    * - DR-10
      - No SRAM is initialized. After power-up a lookup sums 32 random
        weights and a model cannot predict the outputs. The plan did not say
@@ -103,8 +105,8 @@ described in ``doc/verification.rst``.
      - high
      - After each core reset every row of all 43 SRAMs is written to 0,
        with both ready outputs at 0, before the first transfer.
-     - ``reset_core`` (tables cleared, first access after ready);
-       signoff gate-level runs from random starts
+     - ``reset_core`` (tables cleared, first access after ready); not run
+       yet: sign-off gate-level runs from random starts
    * - DR-11
      - Requests that the front end discards stay in the history. A
        redirected block is indexed with the discarded blocks' path bits, so
@@ -129,8 +131,8 @@ described in ``doc/verification.rst``.
      - The earliest change of ``data`` is taken as 0 ns in every corner.
        ``data`` is captured, and ``trim`` and ``enable`` are launched, on
        the falling edge of ``sensor_clk``.
-     - Sensor Liberty views; signoff hold timing on ``sensor_clk``;
-       ``config`` and ``reset_both``
+     - ``config`` and ``reset_both``; not run yet: sign-off hold timing on
+       ``sensor_clk`` with the sensor's views
    * - DR-14
      - Up to three buffered updates never progress while requests arrive in
        every cycle, because the half-full throttle never starts.
