@@ -9,6 +9,17 @@ work = "build/flow"
 name = "fakeram_256x64"
 model = ["views/fakeram_256x64.v"]
 
+# The partition is simulated inside the top's bench, so the top's macros need models here.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["views/fakeram7_64x256.v"]
+
+[[macro]]
+name = "droop_thermal_sensor"
+lef = "views/droop_thermal_sensor.lef"
+lib = { slow = "views/droop_thermal_sensor_ss.lib", typical = "views/droop_thermal_sensor_tt.lib", fast = "views/droop_thermal_sensor_ff.lib" }
+model = ["views/droop_thermal_sensor.v"]
+
 [files]
 synth = "$work/results/asap7/bpu_part/base/1_2_yosys.v"
 odb = "$work/results/asap7/bpu_part/base/6_final.odb"
