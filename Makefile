@@ -132,3 +132,6 @@ clean-part:
 
 clean-top:
 	rm -rf $(WORK)/*/asap7/bpu $(WORK)/bpu
+
+# Clock tree, routing and layout of the partition (after part-place)
+include flow/route.mk

@@ -9,3 +9,6 @@ part-3,bpu_part,3_place (results within 16 um of the centre end),+128.4,0.0,-21.
 top-5,bpu,3_place (old RTL on part-3 views),-566.4,-55575.7,-2.3 (ideal clock),12933 after 3 passes (stopped),3995.3,89 (partitions as macros),16.1,bpu_top_rewind.rst
 top-6,bpu,3_place (one-hot rewind select),+43.9,0.0,-2.2 (ideal clock),2419 after 3 passes (stopped),4150.3,90 (partitions as macros),9.6,bpu_top_congestion.rst
 top-7,bpu,3_place (column 60.48 um; die 362.88 x 237.696),+21.1,0.0,-2.8 (ideal clock),0 (global route to the end),4088.0,88 (partitions as macros),9.7,bpu_top_congestion.rst
+part-cts,bpu_part,4_cts (macro tree kept; buffer at each SRAM gate),+128.8,0.0,+18.3 (FF),,2265,,,bpu_part_clock_tree.rst
+part-route,bpu_part,5_route (0 router violations),+113.6,0.0,+17.7 (FF),0,2274,56.0,,bpu_part_global_route.rst
+part-signoff-1,bpu_part,6_final; signoff --only timing,layout: slack PASS; electrical FAIL (2 scan_out ports); power and ir ERROR (bench build),+126.6,0.0,+6.5 (FF),0,2274,56.0,,bpu_part_routed.rst

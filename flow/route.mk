@@ -1,0 +1,64 @@
+# Partition clock tree, routing and layout
+
+ROOT ?= $(abspath .)
+FLOW_HOME ?= /opt/orfs/flow
+DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+ROUTE_WORK := $(ROOT)/build/flow_route
+ROUTE_THREADS ?= 8
+PLACED = $(ROOT)/build/flow/results/asap7/bpu_part/base
+ROUTED = $(ROUTE_WORK)/results/asap7/bpu_part/base
+
+# Settings beyond setup.mk and config.mk, for these stages only
+# Clock buffers in LVT like the flops, and tree hooks of the partition's own. The platform
+# has no metal fill rules (FILL_CONFIG), so USE_FILL stays off and rows get filler cells only.
+ROUTE_SETTINGS = \
+	PRE_CTS_TCL=$(ROOT)/flow/bpu_part/cts.tcl \
+	POST_CTS_TCL=$(ROOT)/flow/bpu_part/post_cts.tcl \
+	CTS_BUF_LIST="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
+	CTS_CLUSTER_SIZE=16 \
+	CTS_CLUSTER_DIAMETER=30
+
+orfs_route = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	DESIGN_CONFIG=$(ROOT)/flow/bpu_part/config.mk WORK_HOME=$(ROUTE_WORK) PROJECT_DIR=$(ROOT) \
+	NUM_CORES=$(ROUTE_THREADS) DONT_USE_CELLS="$(DONT_USE)" $(ROUTE_SETTINGS)
+
+.PHONY: part-route-seed part-cts part-route-global part-route part-final part-route-report
+
+# Start from the placed partition of the main flow, copied once.
+part-route-seed: $(ROUTED)/3_place.odb
+
+$(ROUTED)/3_place.odb:
+	mkdir -p $(ROUTED) $(ROUTE_WORK)/bpu_part $(ROUTE_WORK)/records
+	cp -p $(PLACED)/1_2_yosys.v $(PLACED)/1_2_yosys.sdc $(PLACED)/1_synth.sdc \
+		$(PLACED)/2_floorplan.sdc $(PLACED)/3_place.sdc $(PLACED)/mem.json $(ROUTED)/
+	cp -p $(ROOT)/build/flow/bpu_part/outline.mk $(ROUTE_WORK)/bpu_part/
+	cp -p $(PLACED)/3_place.odb $(ROUTED)/
+
+part-cts: $(ROUTED)/4_cts.odb
+
+$(ROUTED)/4_cts.odb: $(ROUTED)/3_place.odb $(ROOT)/flow/bpu_part/cts.tcl $(ROOT)/flow/bpu_part/post_cts.tcl
+	$(orfs_route) do-cts
+
+part-route-global: $(ROUTED)/5_1_grt.odb
+
+$(ROUTED)/5_1_grt.odb: $(ROUTED)/4_cts.odb
+	$(orfs_route) do-5_1_grt
+	STAGE=5_1_grt $(orfs_route) run RUN_SCRIPT=$(ROOT)/flow/bpu_part/route_report.tcl
+
+part-route: $(ROUTED)/5_route.odb
+
+$(ROUTED)/5_route.odb: $(ROUTED)/5_1_grt.odb
+	$(orfs_route) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+part-final: $(ROUTED)/6_final.gds
+
+$(ROUTED)/6_final.gds: $(ROUTED)/5_route.odb
+	$(orfs_route) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(orfs_route) do-gds
+
+# Report slack at both corners, clock slew and global route overflow of a stage.
+ROUTE_STAGE ?= 6_final
+
+part-route-report:
+	STAGE=$(ROUTE_STAGE) $(orfs_route) run RUN_SCRIPT=$(ROOT)/flow/bpu_part/route_report.tcl
