@@ -12,12 +12,13 @@ thermal sensor at the centre.
 
 ![Top level after placement](runs/bpu_placed.png)
 
-The design is **not signed off**. Both levels are placed at the real clock; the
-clock trees, routing, GDS and the full sign-off run are still to come.
+The design is **not signed off**. Both levels are placed at the real clock and
+the partition is routed to GDS; the top's clock tree and routing, and the full
+sign-off runs of both levels, are still to come.
 
 ## Targets and results
 
-Figures come from commit `9a78db1` and the runs recorded in `runs/` with it (partition run part-3, top run top-7, placed on RTL commit `31c9424`). SRAM-based
+Figures come from the runs recorded in `runs/` as of commit `ee7f307`: partition run part-3 and top run top-7 placed on RTL commit `31c9424`, and the routed partition (part-signoff-1) from part-3's placement. SRAM-based
 figures are estimates, because the SRAMs have only abstract and typical-only
 timing views; so are figures that rest on the sensor's views.
 
@@ -36,7 +37,10 @@ timing views; so are figures that rest on the sensor's views.
 | Partition starting utilization | 54% | 54.0% | `runs/bpu_part_channels.rst` |
 | RTL line and branch coverage | 90% | 99.2% and 99.1% | `signoff --only coverage` |
 | Mutants caught | 85% and 70% | 29 of 30, 18 of 20 | `signoff --only mutants`, `doc/verification.rst` |
-| Timing with extracted parasitics, both modes | met | not run yet | |
+| Partition routed, sign-off timing with extracted parasitics, both modes | met | setup +126.6 ps (SS), hold +6.5 ps (FF), estimate | `runs/bpu_part_routed.rst` |
+| Partition clock-pin slew at typical, skew | 60 ps | 26.8 ps, skew 50 ps | `runs/bpu_part_routed.rst` |
+| Partition port buffers (sign-off electrical) | every port | 2 scan outputs without a buffer (open) | `runs/bpu_part_routed.rst` |
+| Flat timing of both levels, top routed | met | not run yet | |
 | Static IR drop, idle power ratio, sensor halo | 2% / 1%, 15% | not run yet | |
 
 ## What is closed and what is open
@@ -52,8 +56,10 @@ Closed:
   target check.
 
 Open:
-- Clock trees, routing, GDS, views of the routed partition, and the full
-  `signoff run` of both levels.
+- The top's clock tree, routing and GDS, the views of the routed partition,
+  and the full `signoff run` of both levels. The routed partition's timing and
+  layout checks ran once: slack, clocks, routing and placement pass; two scan
+  outputs lack a port buffer.
 - The project's own checks of flat timing, scan shift, X after reset, idle
   power, IR at the sensor pins and clock skew.
 - The die is 1.527 wide for 1 high against the 3:2 outline, because the
@@ -79,6 +85,7 @@ Other targets:
 |---|---|
 | `python3 model/make_vectors.py` | Regenerates the bench vectors in `tests/cases/` from the reference model |
 | `make part-place`, `make top-place` | Synthesis, floorplan and placement of a level |
+| `make part-final` (after `make part-place`) | Clock tree, routing and GDS of the partition, in `build/flow_route` |
 | `make part-grt`, `make top-grt` | Trial global route of a placed level |
 | `signoff run signoff/bpu.toml` | The full sign-off of the top |
 
