@@ -77,3 +77,29 @@ named only the 256x64 macro although the partition is simulated inside the
 top's bench. The configuration now names the top's macros too (commit
 "Partition sign-off: models of the top's macros"); power and ir have not been
 run again since.
+
+Layout checks after the configuration fix
+-----------------------------------------
+
+The same routed database was then run through the remaining layout and deck
+checks::
+
+    signoff run signoff/bpu_part.toml --only power,ir,drc,lvs,electrical \
+        --out build/signoff/lead_part_layout -j 10 -D work=build/flow_route
+
+::
+
+    FAIL  electrical   fail port_buffers: scan_out[1], scan_out[2]
+    PASS  lvs          7 of 7 items passed
+    PASS  power        3 of 3 items passed
+    PASS  drc          3 of 3 items passed
+          note: the deck ran on 39 of the die's 192 windows
+          note: 9917 markers lie in 13 rules that stock blocks break too
+    PASS  ir           2 of 2 items passed
+
+Power on the workload came to 22.2 mW, of which 18.3 mW is the ten SRAMs as
+their Liberty counts them. The requirements take 1.2 mW for each 256x64, 12 mW
+for ten, so the macro power is not yet set to that figure. Static drop was
+0.36% (2.5 mV) against the partition's 0.5% share, fed over its 21 M6 pin
+shapes per rail with ideal supplies. The port buffers of the two scan outputs
+remain to be added by the chain stitching.

@@ -11,4 +11,4 @@ top-6,bpu,3_place (one-hot rewind select),+43.9,0.0,-2.2 (ideal clock),2419 afte
 top-7,bpu,3_place (column 60.48 um; die 362.88 x 237.696),+21.1,0.0,-2.8 (ideal clock),0 (global route to the end),4088.0,88 (partitions as macros),9.7,bpu_top_congestion.rst
 part-cts,bpu_part,4_cts (macro tree kept; buffer at each SRAM gate),+128.8,0.0,+18.3 (FF),,2265,,,bpu_part_clock_tree.rst
 part-route,bpu_part,5_route (0 router violations),+113.6,0.0,+17.7 (FF),0,2274,56.0,,bpu_part_global_route.rst
-part-signoff-1,bpu_part,6_final; signoff --only timing,layout: slack PASS; electrical FAIL (2 scan_out ports); power and ir ERROR (bench build),+126.6,0.0,+6.5 (FF),0,2274,56.0,,bpu_part_routed.rst
+part-signoff-1,bpu_part,6_final; signoff timing; layout; drc; lvs: all pass but electrical (2 scan_out ports without buffer); power 22.2 mW; IR 0.36%,+126.6,0.0,+6.5 (FF),0,2274,56.0,,bpu_part_routed.rst

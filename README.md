@@ -41,7 +41,8 @@ timing views; so are figures that rest on the sensor's views.
 | Partition clock-pin slew at typical, skew | 60 ps | 26.8 ps, skew 50 ps | `runs/bpu_part_routed.rst` |
 | Partition port buffers (sign-off electrical) | every port | 2 scan outputs without a buffer (open) | `runs/bpu_part_routed.rst` |
 | Flat timing of both levels, top routed | met | not run yet | |
-| Static IR drop, idle power ratio, sensor halo | 2% / 1%, 15% | not run yet | |
+| Partition static IR drop, DRC, LVS (routed) | 0.5% share; clean | 0.36%; DRC and LVS pass | `runs/bpu_part_routed.rst` |
+| Top static IR drop, idle power ratio, sensor halo | 1.5% share / 1% at the sensor, 15% | not run yet | |
 
 ## What is closed and what is open
 
@@ -57,9 +58,10 @@ Closed:
 
 Open:
 - The top's clock tree, routing and GDS, the views of the routed partition,
-  and the full `signoff run` of both levels. The routed partition's timing and
-  layout checks ran once: slack, clocks, routing and placement pass; two scan
-  outputs lack a port buffer.
+  and the full `signoff run` of both levels. The routed partition's timing,
+  layout and deck checks ran once: all pass but `electrical`, where two scan
+  outputs lack a port buffer. Its SRAMs count at their Liberty's power, not yet
+  at the required 1.2 mW each.
 - The project's own checks of flat timing, scan shift, X after reset, idle
   power, IR at the sensor pins and clock skew.
 - The die is 1.527 wide for 1 high against the 3:2 outline, because the
