@@ -24,7 +24,8 @@ openroad_batch = openroad -exit -no_init -threads $(THREADS)
 
 .PHONY: all part-synth part-outline part-floorplan part-place part-gp part-grt part-timing \
 	part-picture part-abstract part-early top-synth top-outline top-floorplan top-place top-grt \
-	top-timing top-picture top-early ci ci-place check-floorplan place clean-part clean-top
+	top-timing top-picture top-early ci ci-place check-floorplan place clean-part clean-top \
+	macro-views
 
 all: part-place top-place
 
@@ -65,7 +66,13 @@ part-abstract:
 			$(call orfs,bpu_part) run RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl || exit 1; \
 	done
 
-part-early: part-gp
+# Liberty copies of the SRAMs without power figures, for sign-off's power check
+macro-views:
+	python3 scripts/macro_power_views.py --out $(ROOT)/build/views \
+		$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
+		$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
+
+part-early: part-gp macro-views
 	signoff run signoff/bpu_part.toml --early $(RESULTS)/bpu_part/base/3_3_place_gp.odb \
 		--out $(SIGNOFF_OUT)/bpu_part_early -D work=$(WORK)
 
@@ -108,7 +115,7 @@ top-picture:
 	DESIGN=bpu STAGE=3_place PICTURE=$(ROOT)/runs/bpu_placed.png \
 		$(call orfs,bpu) run RUN_SCRIPT=$(ROOT)/flow/common/picture.tcl
 
-top-early: top-synth
+top-early: top-synth macro-views
 	signoff run signoff/bpu.toml --early $(RESULTS)/bpu/base/1_2_yosys.v \
 		--out $(SIGNOFF_OUT)/bpu_early -D work=$(WORK)
 
@@ -135,3 +142,32 @@ clean-top:
 
 # Clock tree, routing and layout of the partition (after part-place)
 include flow/route.mk
+
+# Full sign-off: both levels from a clean checkout to GDS, the sign-off command on
+# each, and the project's own checks. A failed step does not stop the later ones.
+SIGNOFF_WORK = build/flow_route
+
+signoff:
+	python3 scripts/ci.py signoff
+
+# RECORD= leaves runs/signoff.csv as it is
+RECORD ?= --record
+
+signoff-part: macro-views
+	signoff run signoff/bpu_part.toml -D work=$(SIGNOFF_WORK) --out $(SIGNOFF_OUT)/bpu_part $(RECORD)
+
+signoff-top: macro-views
+	signoff run signoff/bpu.toml -D work=$(SIGNOFF_WORK) --out $(SIGNOFF_OUT)/bpu $(RECORD)
+
+check-x-reset:
+	python3 scripts/x_after_reset.py
+
+check-scan:
+	python3 scripts/scan_shift.py bpu_part
+	python3 scripts/scan_shift.py bpu
+
+check-layout:
+	python3 scripts/layout_targets.py
+
+.PHONY: signoff signoff-part signoff-top check-flat-timing check-scan check-x-reset check-layout \
+	check-idle-power

@@ -32,7 +32,221 @@ off). Signal pins sit on the four edges by interface.
      - M4, M6
 
 The unit routes signals on M1 to M7. M8 and M9 carry its supply mesh, which
-the chip's bumps feed. The bump plan is not yet fixed.
+the chip's bumps feed.
+
+Bump plan
+---------
+
+The unit needs 45 supply bumps of 16 um on a 43.2 um square pitch over its
+die, VDD and VSS alternating in a checkerboard, so that each rail has a bump
+every 61 um on the diagonal. The centre row lies on the die's centre line
+through the sensor. A VDD bump (B24) lies over the sensor itself, and the
+nearest VSS bumps (B23, B25) are 39 and 47 um from its centre.
+Each bump lands on one M9 strap of its own net (the mesh has a VDD and a VSS
+strap every 21.6 um), and sign-off feeds the rail at three points along that
+strap under the pad (``signoff/bpu_bumps.toml``, written by
+``python3 scripts/bump_plan.py``). Positions are the pad centres in the
+unit's own coordinates. The design draws no bump or pad itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bump
+     - Net
+     - x (um)
+     - y (um)
+   * - B00
+     - VDD
+     - 7.632
+     - 32.448
+   * - B01
+     - VSS
+     - 47.632
+     - 32.448
+   * - B02
+     - VDD
+     - 94.032
+     - 32.448
+   * - B03
+     - VSS
+     - 134.032
+     - 32.448
+   * - B04
+     - VDD
+     - 180.432
+     - 32.448
+   * - B05
+     - VSS
+     - 220.432
+     - 32.448
+   * - B06
+     - VDD
+     - 266.832
+     - 32.448
+   * - B07
+     - VSS
+     - 306.832
+     - 32.448
+   * - B08
+     - VDD
+     - 353.232
+     - 32.448
+   * - B10
+     - VSS
+     - 4.432
+     - 75.648
+   * - B11
+     - VDD
+     - 50.832
+     - 75.648
+   * - B12
+     - VSS
+     - 90.832
+     - 75.648
+   * - B13
+     - VDD
+     - 137.232
+     - 75.648
+   * - B14
+     - VSS
+     - 177.232
+     - 75.648
+   * - B15
+     - VDD
+     - 223.632
+     - 75.648
+   * - B16
+     - VSS
+     - 263.632
+     - 75.648
+   * - B17
+     - VDD
+     - 310.032
+     - 75.648
+   * - B18
+     - VSS
+     - 350.032
+     - 75.648
+   * - B20
+     - VDD
+     - 7.632
+     - 118.848
+   * - B21
+     - VSS
+     - 47.632
+     - 118.848
+   * - B22
+     - VDD
+     - 94.032
+     - 118.848
+   * - B23
+     - VSS
+     - 134.032
+     - 118.848
+   * - B24
+     - VDD
+     - 180.432
+     - 118.848
+   * - B25
+     - VSS
+     - 220.432
+     - 118.848
+   * - B26
+     - VDD
+     - 266.832
+     - 118.848
+   * - B27
+     - VSS
+     - 306.832
+     - 118.848
+   * - B28
+     - VDD
+     - 353.232
+     - 118.848
+   * - B30
+     - VSS
+     - 4.432
+     - 162.048
+   * - B31
+     - VDD
+     - 50.832
+     - 162.048
+   * - B32
+     - VSS
+     - 90.832
+     - 162.048
+   * - B33
+     - VDD
+     - 137.232
+     - 162.048
+   * - B34
+     - VSS
+     - 177.232
+     - 162.048
+   * - B35
+     - VDD
+     - 223.632
+     - 162.048
+   * - B36
+     - VSS
+     - 263.632
+     - 162.048
+   * - B37
+     - VDD
+     - 310.032
+     - 162.048
+   * - B38
+     - VSS
+     - 350.032
+     - 162.048
+   * - B40
+     - VDD
+     - 7.632
+     - 205.248
+   * - B41
+     - VSS
+     - 47.632
+     - 205.248
+   * - B42
+     - VDD
+     - 94.032
+     - 205.248
+   * - B43
+     - VSS
+     - 134.032
+     - 205.248
+   * - B44
+     - VDD
+     - 180.432
+     - 205.248
+   * - B45
+     - VSS
+     - 220.432
+     - 205.248
+   * - B46
+     - VDD
+     - 266.832
+     - 205.248
+   * - B47
+     - VSS
+     - 306.832
+     - 205.248
+   * - B48
+     - VDD
+     - 353.232
+     - 205.248
+
+Power that the sign-off counts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Static IR and power count each 256x64 SRAM at 1.2 mW, the 64x256 SRAM at
+2.5 mW and the sensor at 0.4 mW. Sign-off adds ``power.macro_mw`` to each
+instance on top of its Liberty's own internal and leakage power, so the SRAMs
+are read from copies of their Liberty without power figures
+(``make macro-views``, ``scripts/macro_power_views.py``) and take their whole
+figure from ``power.macro_mw``. The sensor's Liberty gives its 0.4 mW as
+leakage, which does not depend on the sample rate, and it has no
+``power.macro_mw`` entry.
 
 Port timing
 -----------

@@ -309,6 +309,34 @@ tracks, and each strip needed 2.2 um more at 90% use. The outline is
 therefore 1.8% off 3:2, which stays open. All figures
 rest on the SRAMs' abstract views.
 
+RTL freeze and die outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit ``31c9424``, the last change to ``rtl/``. The
+first pass through clock trees, routing and sign-off of both levels called
+for no RTL change, and line and branch coverage stand at 99.2% and 99.1%.
+Any later RTL change needs a reason from a report, a review or a failing
+test, and is listed with it in ``runs/``.
+
+The outline follows from the frozen RTL at 54% starting utilization of the
+partitions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Size (um)
+     - Area (um2)
+   * - Partition core at 54%
+     - 150.336 x 111.780
+     - 16,805
+   * - Partition die
+     - 151.200 x 112.860
+     - 17,064
+   * - Top die, four partitions and a 60.48 um column
+     - 362.880 x 237.696
+     - 86,255
+
 Pins
 ~~~~
 

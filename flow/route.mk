@@ -15,6 +15,7 @@ ROUTED = $(ROUTE_WORK)/results/asap7/bpu_part/base
 ROUTE_SETTINGS = \
 	PRE_CTS_TCL=$(ROOT)/flow/bpu_part/cts.tcl \
 	POST_CTS_TCL=$(ROOT)/flow/bpu_part/post_cts.tcl \
+	PRE_FINAL_REPORT_TCL=$(ROOT)/flow/common/final_cleanup.tcl \
 	CTS_BUF_LIST="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
 	CTS_CLUSTER_SIZE=16 \
 	CTS_CLUSTER_DIAMETER=30
@@ -23,7 +24,7 @@ orfs_route = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	DESIGN_CONFIG=$(ROOT)/flow/bpu_part/config.mk WORK_HOME=$(ROUTE_WORK) PROJECT_DIR=$(ROOT) \
 	NUM_CORES=$(ROUTE_THREADS) DONT_USE_CELLS="$(DONT_USE)" $(ROUTE_SETTINGS)
 
-.PHONY: part-route-seed part-cts part-route-global part-route part-final part-route-report
+.PHONY: part-route-seed part-cts part-route-global part-route part-final part-route-report part-views
 
 # Start from the placed partition of the main flow, copied once.
 part-route-seed: $(ROUTED)/3_place.odb
@@ -44,7 +45,7 @@ part-route-global: $(ROUTED)/5_1_grt.odb
 
 $(ROUTED)/5_1_grt.odb: $(ROUTED)/4_cts.odb
 	$(orfs_route) do-5_1_grt
-	STAGE=5_1_grt $(orfs_route) run RUN_SCRIPT=$(ROOT)/flow/bpu_part/route_report.tcl
+	STAGE=5_1_grt $(orfs_route) run RUN_SCRIPT=$(ROOT)/flow/common/route_report.tcl
 
 part-route: $(ROUTED)/5_route.odb
 
@@ -61,4 +62,72 @@ $(ROUTED)/6_final.gds: $(ROUTED)/5_route.odb
 ROUTE_STAGE ?= 6_final
 
 part-route-report:
-	STAGE=$(ROUTE_STAGE) $(orfs_route) run RUN_SCRIPT=$(ROOT)/flow/bpu_part/route_report.tcl
+	STAGE=$(ROUTE_STAGE) $(orfs_route) run RUN_SCRIPT=$(ROOT)/flow/common/route_report.tcl
+
+# Write the routed partition's views, one corner a session, for the top's clock tree and
+# routing and for its sign-off.
+ROUTED_VIEWS = $(ROUTE_WORK)/bpu_part/views
+
+part-views: $(ROUTED_VIEWS)/bpu_part_fast.lib
+
+$(ROUTED_VIEWS)/bpu_part_fast.lib: $(ROUTED)/6_final.gds $(ROOT)/flow/common/abstract.tcl
+	for corner in slow typical fast; do \
+		VIEW_CORNER=$$corner VIEW_DIR=$(ROUTED_VIEWS) ABSTRACT_SOURCE=6_final \
+			$(orfs_route) run RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl || exit 1; \
+	done
+
+# Clock tree, routing and layout of the top (after top-place and part-views)
+TOP_PLACED = $(ROOT)/build/flow/results/asap7/bpu/base
+TOP_ROUTED = $(ROUTE_WORK)/results/asap7/bpu/base
+
+TOP_ROUTE_SETTINGS = \
+	PRE_CTS_TCL=$(ROOT)/flow/bpu/cts.tcl \
+	POST_CTS_TCL=$(ROOT)/flow/bpu/post_cts.tcl \
+	PRE_FINAL_REPORT_TCL=$(ROOT)/flow/bpu/final_report.tcl \
+	ADDITIONAL_GDS=$(ROUTED)/6_final.gds \
+	GDS_ALLOW_EMPTY="fakeram.*|droop_thermal_sensor" \
+	CTS_BUF_DISTANCE=40 \
+	CTS_BUF_LIST="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
+	CTS_CLUSTER_SIZE=16 \
+	CTS_CLUSTER_DIAMETER=30
+
+orfs_top_route = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	DESIGN_CONFIG=$(ROOT)/flow/bpu/config.mk WORK_HOME=$(ROUTE_WORK) PROJECT_DIR=$(ROOT) \
+	NUM_CORES=$(ROUTE_THREADS) DONT_USE_CELLS="$(DONT_USE)" $(TOP_ROUTE_SETTINGS)
+
+.PHONY: top-route-seed top-cts top-route-global top-route top-final top-route-report
+
+top-route-seed: $(TOP_ROUTED)/3_place.odb
+
+$(TOP_ROUTED)/3_place.odb:
+	mkdir -p $(TOP_ROUTED) $(ROUTE_WORK)/bpu
+	cp -p $(TOP_PLACED)/1_2_yosys.v $(TOP_PLACED)/1_2_yosys.sdc $(TOP_PLACED)/1_synth.sdc \
+		$(TOP_PLACED)/2_floorplan.sdc $(TOP_PLACED)/3_place.sdc $(TOP_PLACED)/mem.json $(TOP_ROUTED)/
+	cp -p $(ROOT)/build/flow/bpu/outline.mk $(ROUTE_WORK)/bpu/
+	cp -p $(TOP_PLACED)/3_place.odb $(TOP_ROUTED)/
+
+top-cts: $(TOP_ROUTED)/4_cts.odb
+
+$(TOP_ROUTED)/4_cts.odb: $(TOP_ROUTED)/3_place.odb $(ROUTED_VIEWS)/bpu_part_fast.lib \
+		$(ROOT)/flow/bpu/cts.tcl $(ROOT)/flow/bpu/post_cts.tcl
+	$(orfs_top_route) do-cts
+
+top-route-global: $(TOP_ROUTED)/5_1_grt.odb
+
+$(TOP_ROUTED)/5_1_grt.odb: $(TOP_ROUTED)/4_cts.odb
+	$(orfs_top_route) do-5_1_grt
+	STAGE=5_1_grt $(orfs_top_route) run RUN_SCRIPT=$(ROOT)/flow/common/route_report.tcl
+
+top-route: $(TOP_ROUTED)/5_route.odb
+
+$(TOP_ROUTED)/5_route.odb: $(TOP_ROUTED)/5_1_grt.odb
+	$(orfs_top_route) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-final: $(TOP_ROUTED)/6_final.gds
+
+$(TOP_ROUTED)/6_final.gds: $(TOP_ROUTED)/5_route.odb $(ROUTED)/6_final.gds
+	$(orfs_top_route) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(orfs_top_route) do-gds
+
+top-route-report:
+	STAGE=$(ROUTE_STAGE) $(orfs_top_route) run RUN_SCRIPT=$(ROOT)/flow/common/route_report.tcl

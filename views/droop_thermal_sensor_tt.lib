@@ -57,10 +57,6 @@ library (droop_thermal_sensor_tt) {
     index_1 ("0.01, 0.32");
     index_2 ("0.01, 0.32");
   }
-  power_lut_template (sensor_energy) {
-    variable_1 : input_transition_time;
-    index_1 ("0.01, 0.32");
-  }
   type (sensor_trim) {
     base_type : array;
     data_type : bit;
@@ -83,22 +79,14 @@ library (droop_thermal_sensor_tt) {
     interface_timing : true;
     dont_use : true;
     dont_touch : true;
-    /* 0.36 mW of bias, and 0.04 mW from clk at 100 MHz (0.2 pJ on each edge) */
-    cell_leakage_power : 360.0;
+    /* 0.4 mW in all, drawn at any sample rate, so it is all given as leakage */
+    cell_leakage_power : 400.0;
 
     pin (clk) {
       direction : input;
       clock : true;
       capacitance : 0.002;
       max_transition : 0.32;
-      internal_power () {
-        rise_power (sensor_energy) {
-          values ("0.2, 0.2");
-        }
-        fall_power (sensor_energy) {
-          values ("0.2, 0.2");
-        }
-      }
     }
 
     pin (enable) {

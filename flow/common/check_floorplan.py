@@ -178,8 +178,8 @@ def check_scan(design, data, chains_setting, require_chains):
         if clocks != {clock}:
             fail(f"{design}: chain {number} mixes clocks {sorted(clocks)}, declared {clock}")
         edges = [member["master"].startswith("SDFL") for member in members]
-        if any(edges[k] and not edges[k + 1] for k in range(len(edges) - 1)):
-            fail(f"{design}: chain {number} has a rising-edge flop after a falling-edge one, with no lockup")
+        if any(not edges[k] and edges[k + 1] for k in range(len(edges) - 1)):
+            fail(f"{design}: chain {number} has a falling-edge flop after a rising-edge one, which loses a bit in shift")
         if SYNCHRONIZER_FIRST.search(members[-1]["name"]):
             fail(f"{design}: chain {number} ends on the synchronizer stage {members[-1]['name']}")
         print(f"check_floorplan:      chain {number} on {clock}: {len(members)} flops, ends at {members[-1]['name']}")

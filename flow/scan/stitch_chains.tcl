@@ -1,9 +1,10 @@
 # Scan chain stitching
 
 # Stitch the scan flops of each clock into chains, ordered along rows of the placement.
-# SCAN_CHAINS pairs a clock port with a chain number, one pair a chain. Rising-edge flops
-# come first in every chain and falling-edge flops last, so that no bit is skipped
-# without a lockup latch. A chain never ends on the first stage of a synchronizer.
+# SCAN_CHAINS pairs a clock port with a chain number, one pair a chain. Falling-edge flops
+# come first in every chain and rising-edge flops after them: a falling-edge flop behind a
+# rising-edge one would take its new bit in the same cycle and lose one, and no lockup
+# latch is needed in this order. A chain never ends on the first stage of a synchronizer.
 set block [ord::get_db_block]
 
 proc scan_clock_port {iterm} {
@@ -49,7 +50,7 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set band [expr {int($y / $band_height)}]
   set key [expr {$band % 2 ? -$x : $x}]
-  dict lappend flops $clock [list [expr {$edge eq "H" ? 0 : 1}] $band $key $inst]
+  dict lappend flops $clock [list [expr {$edge eq "L" ? 0 : 1}] $band $key $inst]
 }
 
 # split each clock's flops over its chains
@@ -109,13 +110,48 @@ dict for {clock chains} $chains_of {
       }
     }
 
-    # move scan_out from its tie cell to the chain's end
+    # drive scan_out from the chain's end through the port's buffer
     set port [$block findBTerm "scan_out\[$chain\]"]
     if {$port eq "NULL"} {
       utl::error FLW 915 "scan port scan_out\[$chain\] not found"
     }
-    set old_net [$port getNet]
-    $port disconnect
+    set port_net [$port getNet]
+    set buffer_input ""
+    if {$port_net ne "NULL"} {
+      foreach iterm [$port_net getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set buffer_input [[$iterm getInst] findITerm A]
+        }
+      }
+    }
+
+    # Place a buffer at the port, since port buffering skips an output tied to a constant
+    # and the chain's end flop must not drive the pin directly.
+    if {$buffer_input eq ""} {
+      if {$port_net ne "NULL"} {
+        $port disconnect
+        foreach iterm [$port_net getITerms] {
+          if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            odb::dbInst_destroy [$iterm getInst]
+          }
+        }
+        if {[llength [$port_net getITerms]] == 0} {
+          odb::dbNet_destroy $port_net
+        }
+      }
+      set port_net [odb::dbNet_create $block "scan_out_${chain}_port"]
+      $port connect $port_net
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "scan_out_${chain}_buffer"]
+      [$buffer findITerm Y] connect $port_net
+      set pin_box [[lindex [$port getBPins] 0] getBBox]
+      $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+      $buffer setPlacementStatus PLACED
+      set buffer_input [$buffer findITerm A]
+    }
+
+    # remove the tie cell behind the buffer
+    set old_net [$buffer_input getNet]
+    $buffer_input disconnect
     if {$old_net ne "NULL"} {
       foreach iterm [$old_net getITerms] {
         set driver [$iterm getInst]
@@ -127,7 +163,7 @@ dict for {clock chains} $chains_of {
         odb::dbNet_destroy $old_net
       }
     }
-    $port connect $previous
+    $buffer_input connect $previous
     puts "scan chain $chain on $clock: [llength $members] flops"
   }
 }

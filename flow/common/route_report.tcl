@@ -1,9 +1,9 @@
-# Routed partition report
+# Routed level report
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-source $::env(PROJECT_DIR)/flow/bpu_part/clock_slew.tcl
+source $::env(PROJECT_DIR)/flow/common/clock_tree.tcl
 set stage $::env(STAGE)
 read_db $::env(RESULTS_DIR)/$stage.odb
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -1,0 +1,89 @@
+# bpu after the clock tree
+
+source $::env(PROJECT_DIR)/flow/common/clock_tree.tcl
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# Drive each SRAM clock pin (25 fF) through a buffer at the pin
+buffer_sram_clock_pins
+
+# Drive each clock port's wire into the die with a root buffer at the pin, so that the
+# input's BUFx2 driver sees only a short stub. Without it the clk port net had 198 ps
+# of slew at the slow corner.
+foreach port {clk sensor_clk} {
+  set bterm [$block findBTerm $port]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $units}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $units}]
+  set die [$block getDieArea]
+  set x [expr {min(max($pin_x, 2.0), [$die xMax] / double($units) - 4.0)}]
+  set y [expr {min(max($pin_y, 2.0), [$die yMax] / double($units) - 2.0)}]
+  set loads {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
+    -buffer_name ${port}_root_clkbuf -net_name ${port}_root
+  puts "root buffer for $port at ($x, $y) drives [llength $loads] loads"
+}
+estimate_parasitics -placement
+
+# Move each tree buffer that stands over 30 um from the centre of its loads to that
+# centre. In the narrow column the tree builder left some branch buffers 100 um from
+# their leaf buffers, with 190 ps of slew at the slow corner. Moving the buffer keeps the
+# wire length, and with it the balance, while its parent drives the long wire to few loads.
+foreach inst [clock_drivers] {
+  if {![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set net [output_net $inst]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {$count == 0} {
+    continue
+  }
+  set centre_x [expr {$sum_x / $count / $units}]
+  set centre_y [expr {$sum_y / $count / $units}]
+  lassign [$inst getLocation] x y
+  set distance [expr {abs($centre_x - $x / double($units)) + abs($centre_y - $y / double($units))}]
+  if {$distance > 30.0} {
+    place_inst -name [$inst getName] -location [list $centre_x $centre_y] -status PLACED
+    puts [format "moved %s %.1f um to the centre of its %d loads" [$inst getName] $distance $count]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Upsize clock drivers whose loads exceed 55 ps of slew at the slow corner, inside the
+# 60 ps that sign-off allows at typical.
+upsize_clock_drivers 55.0
+
+# Report the port registers' clock arrival against the mean of all registers
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+foreach group {all port} pattern {* u_update_port.port_*} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    if {[string match $pattern [get_full_name $pin]]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  puts [format "clock arrival of %s registers: mean %.1f ps, %.1f to %.1f ps" $group \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+source $::env(PROJECT_DIR)/flow/common/post_cts.tcl

@@ -1,0 +1,23 @@
+name,figure,value
+bpu_part,bench_back_to_back_accept_pct,100
+bpu_part,bench_cycles,3906
+bpu_part,bench_full_end_ns,2643.12
+bpu_part,bench_full_start_ns,2143.12
+bpu_part,bench_idle_end_ns,4568.12
+bpu_part,bench_idle_start_ns,4268.12
+bpu_part,bench_max_latency_cycles,5
+bpu_part,bench_offered_request_pct,75
+bpu_part,bench_offered_update_pct,10
+bpu_part,bench_refused_updates,0
+bpu_part,cell_area_um2,2275.4
+bpu_part,core_area_um2,16756.3
+bpu_part,die_area_um2,17015.7
+bpu_part,excepted_endpoints,0
+bpu_part,exceptions,4
+bpu_part,hold_slack_ns,0.00601
+bpu_part,period_ns,1.25
+bpu_part,power_mw,16.1901
+bpu_part,setup_slack_ns,0.133994
+bpu_part,synth_cells,16314
+bpu_part,timed_endpoints,8774
+bpu_part,wire_length_um,135587

@@ -1,0 +1,653 @@
+#!/usr/bin/env python3
+"""Layout targets"""
+
+import argparse
+import csv
+import json
+import os
+import re
+import shutil
+import statistics
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+FACTS_TCL = ROOT / "flow/common/layout_facts.tcl"
+CASES = ROOT / "tests/cases"
+LIBRARY_DIR = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"
+
+UTILIZATION = 54.0
+UTILIZATION_TOLERANCE = 1.0
+SENSOR = "u_sensor"
+SENSOR_HALO = 3.0
+SENSOR_IR_PCT = 1.0
+SLVT_PCT = 25.0
+PARTITIONS = 4
+CORNERS = {"SS": "slow", "TT": "typical", "FF": "fast"}
+SENSOR_VIEWS = {"SS": "ss", "TT": "tt", "FF": "ff"}
+HALO_LAYERS = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4"]
+NOT_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP|ENDCAP)")
+NOT_CELL_TYPES = ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP")
+VOLTAGE_HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
+
+results = []
+
+
+def say(message):
+    print(f"layout_targets: {message}", flush=True)
+
+
+class Missing(Exception):
+    """An input, tool run or report section that a check needs is not there."""
+
+
+def record(name, passed, figure, reason="", details=None):
+    line = f"PASS {name}: {figure}" if passed else f"FAIL {name}: {figure} ({reason})"
+    print(line, flush=True)
+    results.append({"name": name, "status": "pass" if passed else "fail", "figure": figure,
+                     "reason": reason, "details": details or {}})
+    return results[-1]
+
+
+def guarded(name, check, *args):
+    """Run one check; a missing input or a failed tool run fails it."""
+    try:
+        return check(name, *args)
+    except Missing as error:
+        return record(name, False, "not measured", str(error))
+    except Exception as error:
+        return record(name, False, "not measured", f"crashed: {type(error).__name__}: {error}")
+
+
+# Fact runs
+
+def openroad(env, log, timeout):
+    command = ["openroad", "-exit", "-no_init", "-threads", "1", str(FACTS_TCL)]
+    started = time.time()
+    try:
+        with open(log, "w") as stream:
+            result = subprocess.run(command, env=dict(os.environ, **env), stdout=stream,
+                                    stderr=subprocess.STDOUT, timeout=timeout)
+    except FileNotFoundError:
+        raise Missing("openroad is not on PATH")
+    except subprocess.TimeoutExpired:
+        raise Missing(f"openroad timed out after {timeout} s, see {log}")
+    text = Path(log).read_text(errors="replace")
+    errors = [line for line in text.splitlines() if "[ERROR" in line or line.startswith("Error")]
+    if result.returncode != 0 or errors:
+        first = errors[0] if errors else f"exit {result.returncode}"
+        raise Missing(f"openroad failed: {first.strip()} (see {log})")
+    if not Path(env["FACTS_JSON"]).exists():
+        raise Missing(f"openroad wrote no {env['FACTS_JSON']} (see {log})")
+    say(f"  done in {time.time() - started:.0f} s: {env['FACTS_JSON']}")
+    return json.loads(Path(env["FACTS_JSON"]).read_text())
+
+
+def layout_facts(odb, folder, name, timeout):
+    if not odb.exists():
+        raise Missing(f"missing database {odb}")
+    folder.mkdir(parents=True, exist_ok=True)
+    json_path = folder / f"{name}.json"
+    json_path.unlink(missing_ok=True)
+    say(f"reading the layout of {odb}")
+    env = {"FACTS_PART": "layout", "FACTS_ODB": str(odb), "FACTS_JSON": str(json_path),
+           "FACTS_SENSOR": SENSOR, "FACTS_HALO": str(SENSOR_HALO)}
+    return openroad(env, folder / f"{name}.log", timeout)
+
+
+def corner_libraries(level, corner, part_views):
+    files = []
+    for vt in ("RVT", "LVT", "SLVT"):
+        files += [LIBRARY_DIR / f"asap7sc7p5t_AO_{vt}_{corner}_nldm_211120.lib.gz",
+                  LIBRARY_DIR / f"asap7sc7p5t_INVBUF_{vt}_{corner}_nldm_220122.lib.gz",
+                  LIBRARY_DIR / f"asap7sc7p5t_OA_{vt}_{corner}_nldm_211120.lib.gz",
+                  LIBRARY_DIR / f"asap7sc7p5t_SEQ_{vt}_{corner}_nldm_220123.lib",
+                  LIBRARY_DIR / f"asap7sc7p5t_SIMPLE_{vt}_{corner}_nldm_211120.lib.gz"]
+    # The SRAMs have a typical view only, which serves every corner.
+    files.append(LIBRARY_DIR / "fakeram_256x64.lib")
+    if level == "bpu":
+        files += [LIBRARY_DIR / "fakeram7_64x256.lib",
+                  ROOT / f"views/droop_thermal_sensor_{SENSOR_VIEWS[corner]}.lib",
+                  part_views / f"bpu_part_{CORNERS[corner]}.lib"]
+    missing = [str(path) for path in files if not path.exists()]
+    if missing:
+        raise Missing(f"missing Liberty {missing[0]}")
+    return files
+
+
+def timing_facts(level, odb, sdc, spef, corner, part_views, folder, name, timeout):
+    for path, what in ((odb, "database"), (sdc, "constraints"), (spef, "parasitics")):
+        if not path.exists():
+            raise Missing(f"missing {what} {path}")
+    libraries = corner_libraries(level, corner, part_views)
+    folder.mkdir(parents=True, exist_ok=True)
+    json_path = folder / f"{name}.json"
+    json_path.unlink(missing_ok=True)
+    say(f"timing {level} at {corner} with {sdc.name} and {spef}")
+    env = {"FACTS_PART": "timing", "FACTS_ODB": str(odb), "FACTS_JSON": str(json_path),
+           "FACTS_SDC": str(sdc), "FACTS_SPEF": str(spef), "FACTS_CORNER": corner,
+           "FACTS_LIBERTY": " ".join(str(path) for path in libraries)}
+    return openroad(env, folder / f"{name}.log", timeout)
+
+
+def run_all(jobs, threads):
+    """Run fact jobs, a thread each, and keep each outcome or its Missing error."""
+    def attempt(job):
+        try:
+            return job()
+        except Missing as error:
+            return error
+    with ThreadPoolExecutor(max_workers=threads) as pool:
+        return list(pool.map(attempt, jobs))
+
+
+def need(facts):
+    if isinstance(facts, Missing):
+        raise facts
+    return facts
+
+
+# Geometry
+
+def area(box):
+    return max(0.0, box[2] - box[0]) * max(0.0, box[3] - box[1])
+
+
+def grow(box, margin_x, margin_y=None):
+    margin_y = margin_x if margin_y is None else margin_y
+    return [box[0] - margin_x, box[1] - margin_y, box[2] + margin_x, box[3] + margin_y]
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def union_area(boxes, clip):
+    """Area of the union of boxes inside clip, on a grid of their edges."""
+    boxes = [[max(b[0], clip[0]), max(b[1], clip[1]), min(b[2], clip[2]), min(b[3], clip[3])] for b in boxes]
+    boxes = [b for b in boxes if b[0] < b[2] and b[1] < b[3]]
+    xs = sorted({x for b in boxes for x in (b[0], b[2])})
+    ys = sorted({y for b in boxes for y in (b[1], b[3])})
+    total = 0.0
+    for x0, x1 in zip(xs, xs[1:]):
+        for y0, y1 in zip(ys, ys[1:]):
+            if any(b[0] <= x0 and x1 <= b[2] and b[1] <= y0 and y1 <= b[3] for b in boxes):
+                total += (x1 - x0) * (y1 - y0)
+    return total
+
+
+def settings(level):
+    values = {}
+    for line in (ROOT / "flow" / level / "config.mk").read_text().splitlines():
+        match = re.match(r"export (\w+) = (.*)$", line)
+        if match:
+            values[match.group(1)] = match.group(2).strip()
+    return values
+
+
+def is_cell(master, info):
+    return not info["type"].startswith(("BLOCK", "PAD", "COVER", "RING")) \
+        and not info["type"].startswith(NOT_CELL_TYPES) and not NOT_CELLS.match(master)
+
+
+def census(facts):
+    masters = facts["masters"]
+    cells = [inst for inst in facts["insts"] if is_cell(inst[1], masters[inst[1]])]
+    macros = [inst for inst in facts["insts"] if masters[inst[1]]["type"].startswith("BLOCK")]
+    taps = [inst for inst in facts["insts"] if masters[inst[1]]["type"] == "CORE_WELLTAP" or inst[1].startswith("TAPCELL")]
+    return cells, macros, taps
+
+
+# Utilization
+
+def utilization_figures(facts, level):
+    config = settings(level)
+    halo_x = float(config.get("MACRO_ROWS_HALO_X", 0))
+    halo_y = float(config.get("MACRO_ROWS_HALO_Y", halo_x))
+    cells, macros, taps = census(facts)
+    core = facts["core"]
+    cell_area = sum(area(inst[3]) for inst in cells)
+    macro_area = sum(area(inst[3]) for inst in macros)
+    tap_area = sum(area(inst[3]) for inst in taps)
+    blocked = union_area([grow(inst[3], halo_x, halo_y) for inst in macros], core)
+    return {"odb": facts["odb"], "core_um2": area(core), "cell_um2": cell_area, "macro_um2": macro_area,
+            "tap_um2": tap_area, "cells": len(cells), "macros": len(macros),
+            "utilization_pct": 100 * (cell_area + macro_area) / area(core),
+            "with_taps_pct": 100 * (cell_area + macro_area + tap_area) / area(core),
+            "free_core_um2": area(core) - blocked,
+            "cell_density_pct": 100 * cell_area / (area(core) - blocked)}
+
+
+def check_utilization(name, level, placed, routed):
+    start = utilization_figures(need(placed), level)
+    final = utilization_figures(need(routed), level)
+    figure = (f"start {start['utilization_pct']:.1f}%, final {final['utilization_pct']:.1f}% "
+              f"(cells and macros over the core); cells over the core less macros and halos "
+              f"{start['cell_density_pct']:.1f}% to {final['cell_density_pct']:.1f}%")
+    details = {"start": start, "final": final}
+    if level == "bpu":
+        return record(name, True, figure + "; no utilization target for the top", details=details)
+    if abs(start["utilization_pct"] - UTILIZATION) > UTILIZATION_TOLERANCE:
+        return record(name, False, figure, f"the starting utilization is not {UTILIZATION}% +- {UTILIZATION_TOLERANCE}",
+                      details)
+    return record(name, True, figure + f"; start within {UTILIZATION}% +- {UTILIZATION_TOLERANCE}, no limit on the final",
+                  details)
+
+
+# Sensor halo
+
+def check_halo(name, layout):
+    facts = need(layout)
+    sensor = facts["sensor"]
+    if not sensor:
+        raise Missing(f"no instance {SENSOR} in {facts['odb']}")
+    halo = grow(sensor["box"], SENSOR_HALO)
+    inside = [inst for inst in facts["insts"] if inst[0] != sensor["name"] and overlaps(inst[3], halo)]
+    signal = [shape for shape in facts["halo_shapes"] if shape[1] not in ("POWER", "GROUND")]
+    low = [shape for shape in signal if shape[2] in HALO_LAYERS and overlaps(shape[3], halo)]
+    high = [shape for shape in signal if shape[2] not in HALO_LAYERS and overlaps(shape[3], halo)]
+    figure = (f"{len(inside)} instances and {len(low)} signal shapes on M1 to M4 in the halo "
+              f"{', '.join(f'{value:.3f}' for value in halo)} um; {len(high)} shapes on M5 and above")
+    details = {"halo": halo, "instances": inside[:50], "low_shapes": low[:50], "high_shapes": high[:50],
+               "routed_nets": facts["routed_nets"]}
+    reasons = []
+    if inside:
+        reasons.append(f"instance {inside[0][0]} ({inside[0][1]}) at {inside[0][3]}")
+    if low:
+        reasons.append(f"net {low[0][0]} on {low[0][2]} at {low[0][3]}")
+    if facts["routed_nets"] == 0:
+        reasons.append(f"{facts['odb']} holds no routed wires, so the wires can't be judged")
+    if reasons:
+        return record(name, False, figure, "; ".join(reasons), details)
+    return record(name, True, figure, details=details)
+
+
+# SLVT share
+
+def slvt_count(facts):
+    cells, _, _ = census(need(facts))
+    return sum(inst[1].endswith("_SL") for inst in cells), len(cells)
+
+
+def check_slvt(name, counts):
+    slvt, total = counts
+    if total == 0:
+        raise Missing("no standard cells counted")
+    share = 100 * slvt / total
+    figure = f"{slvt} of {total} cells SLVT, {share:.2f}% (at most {SLVT_PCT:g}%)"
+    if share > SLVT_PCT:
+        return record(name, False, figure, f"over {SLVT_PCT:g}%")
+    return record(name, True, figure)
+
+
+# Clock tree
+
+def timing_problems(label, facts):
+    """Reasons why one corner's clock figures can't be trusted."""
+    problems = []
+    floating = [pin for pin, loads in facts["unannotated"] if loads != 0]
+    if floating:
+        problems.append(f"{label}: {len(floating)} loaded drivers have no parasitics, first {floating[0]}")
+    unclocked = [sink[0] for sink in facts["sinks"] if sink[2] is None]
+    ideal = [sink[0] for sink in facts["sinks"] if sink[4] not in (None, "prop")]
+    if unclocked:
+        problems.append(f"{label}: {len(unclocked)} sinks reached by no clock, first {unclocked[0]}")
+    if ideal:
+        problems.append(f"{label}: {len(ideal)} sinks on an ideal clock, first {ideal[0]}")
+    return problems
+
+
+def check_clock_tree(name, level, corners):
+    figures = {}
+    problems = []
+    for corner, facts in corners.items():
+        facts = need(facts)
+        problems += timing_problems(corner, facts)
+        by_clock = {}
+        for pin, cell, clock, edge, kind, early, late in facts["sinks"]:
+            if clock is None or late is None:
+                continue
+            by_clock.setdefault(clock, []).append((late, early, pin, cell))
+        for clock, sinks in by_clock.items():
+            late = [sink[0] for sink in sinks]
+            early = [sink[1] for sink in sinks if sink[1] is not None]
+            first = min(sinks)
+            last = max(sinks)
+            boundary = [sink for sink in sinks if sink[3] == "bpu_part"]
+            figures.setdefault(clock, {})[corner] = {
+                "sinks": len(sinks), "min_ps": first[0], "mean_ps": statistics.mean(late), "max_ps": last[0],
+                "skew_ps": last[0] - first[0], "earliest_ps": min(early) if early else None,
+                "first": first[2], "last": last[2],
+                "partition_pins": {sink[2]: sink[0] for sink in boundary}}
+    if "clk" not in figures:
+        problems.append("clk reaches no sink")
+    parts = []
+    for corner in corners:
+        values = figures.get("clk", {}).get(corner)
+        if values:
+            parts.append(f"{corner} {values['min_ps']:.0f}/{values['mean_ps']:.0f}/{values['max_ps']:.0f} ps, "
+                         f"skew {values['skew_ps']:.0f} ps")
+    figure = f"clk insertion min/mean/max over {figures.get('clk', {}).get('SS', {}).get('sinks', 0)} sinks: " \
+        + "; ".join(parts)
+    if problems:
+        return record(name, False, figure, "; ".join(problems), figures)
+    return record(name, True, figure + " (no skew or insertion limit in the specification; figures only)",
+                  details=figures)
+
+
+# Clock-path slew
+
+def clock_path_limits(sdc):
+    """The set_max_transition -clock_path values of one SDC, in its time unit."""
+    limits = []
+    for line in sdc.read_text().splitlines():
+        line = line.split("#")[0].strip()
+        if not line.startswith("set_max_transition") or "-clock_path" not in line:
+            continue
+        numbers = [token for token in line.split()[1:] if re.fullmatch(r"[\d.]+(e-?\d+)?", token)]
+        if not numbers:
+            raise Missing(f"unparsed line in {sdc}: {line}")
+        limits.append(float(numbers[0]))
+    return limits
+
+
+def check_clock_slew(name, level, modes, limits):
+    figures = {}
+    problems = []
+    parts = []
+    for mode, corners in modes.items():
+        limit = min(limits[mode]) if limits[mode] else None
+        for corner, facts in corners.items():
+            facts = need(facts)
+            problems += timing_problems(f"{mode} {corner}", facts)
+            pins = facts["clock_pins"]
+            if not pins:
+                raise Missing(f"no clock pins found at {corner} in {mode}")
+            worst = max(pins, key=lambda pin: pin[2])
+            sinks = {sink[0] for sink in facts["sinks"]}
+            at_sinks = [pin for pin in pins if pin[0] in sinks]
+            worst_sink = max(at_sinks, key=lambda pin: pin[2]) if at_sinks else None
+            over = [pin for pin in pins if limit is not None and pin[2] > limit]
+            figures[f"{mode}/{corner}"] = {"pins": len(pins), "worst": worst, "worst_sink": worst_sink,
+                                           "limit_ps": limit, "over": over[:50]}
+            parts.append(f"{mode} {corner} {worst[2]:.1f} ps at {worst[0]}"
+                         + (f", sinks {worst_sink[2]:.1f} ps" if worst_sink else ""))
+            if over:
+                problems.append(f"{mode} {corner}: {len(over)} clock pins over {limit:g} ps, worst {worst[0]} {worst[2]:.1f} ps")
+    figure = "worst clock-network slew " + "; ".join(parts)
+    if problems:
+        return record(name, False, figure, "; ".join(problems), figures)
+    if not any(limits.values()):
+        sdcs = " and ".join(f"{level}_{mode}.sdc" for mode in limits)
+        return record(name, True, figure + f" ({sdcs} set no set_max_transition -clock_path, "
+                      "so there is no limit to judge)", details=figures)
+    return record(name, True, figure + " (within the SDC's clock-path limit)", details=figures)
+
+
+# Sensor pin IR
+
+def read_voltages(path):
+    if not path.exists():
+        raise Missing(f"missing {path}")
+    rows = []
+    with open(path, newline="") as stream:
+        reader = csv.reader(stream)
+        header = next(reader, None)
+        if header != VOLTAGE_HEADER:
+            raise Missing(f"unexpected header in {path}: {header}")
+        for number, row in enumerate(reader, start=2):
+            try:
+                rows.append((row[0], row[1], row[2], float(row[3]), float(row[4]), float(row[5])))
+            except (IndexError, ValueError):
+                raise Missing(f"unparsed line {number} of {path}: {row}")
+    if not rows:
+        raise Missing(f"no nodes in {path}")
+    return rows
+
+
+def supply_mv(report_path):
+    if not report_path.exists():
+        raise Missing(f"missing {report_path}")
+    figures = json.loads(report_path.read_text()).get("figures", {})
+    drop_mv = figures.get("ir_drop_mv")
+    drop_pct = figures.get("ir_drop_pct")
+    if not drop_mv or not drop_pct:
+        raise Missing(f"{report_path} has no ir_drop_mv and ir_drop_pct, so the supply of the IR run is unknown")
+    return 100 * drop_mv / drop_pct
+
+
+def check_sensor_ir(name, signoff):
+    supply = supply_mv(signoff / "report.json")
+    drops = []
+    for net, ground in (("VDD", False), ("VSS", True)):
+        path = signoff / "ir" / f"{net}.voltage.csv"
+        rows = read_voltages(path)
+        nodes = [row for row in rows if row[0] == SENSOR]
+        if not nodes:
+            instances = len({row[0] for row in rows})
+            raise Missing(f"{SENSOR} has no node in {path} ({instances} instances there), so its pins' drop can't be judged")
+        for row in nodes:
+            drop = 1000 * row[5] if ground else supply - 1000 * row[5]
+            drops.append((drop, net, row[1], row[2], row[3], row[4]))
+    worst = max(drops)
+    pct = 100 * worst[0] / supply
+    figure = (f"worst drop {worst[0]:.2f} mV, {pct:.3f}% of the IR run's {supply:.0f} mV supply, "
+              f"at {SENSOR} {worst[2]} ({worst[1]}) {worst[3]} ({worst[4]:.3f}, {worst[5]:.3f}); {len(drops)} nodes")
+    details = {"supply_mv": supply, "nodes": drops}
+    if pct > SENSOR_IR_PCT:
+        return record(name, False, figure, f"over {SENSOR_IR_PCT:g}% at the sensor's pins", details)
+    return record(name, True, figure + f" (at most {SENSOR_IR_PCT:g}%)", details=details)
+
+
+# Levels
+
+def level_inputs(args, level):
+    if level == "bpu_part":
+        odb, placed, signoff = args.part_odb, args.part_placed_odb, args.part_signoff
+    else:
+        odb, placed, signoff = args.top_odb, args.top_placed_odb, args.top_signoff
+    placed = placed or odb.with_name("3_place.odb")
+    views = None
+    if level == "bpu":
+        # The top's flow folder holds the partition views that the top was built with.
+        parents = odb.resolve().parents
+        views = args.part_views or (parents[4] / "bpu_part/views" if len(parents) > 4 else Path("bpu_part/views"))
+    return odb, placed, signoff, views
+
+
+def measure(args, levels):
+    """Read every database and corner that the levels need, then judge each target."""
+    out = args.out
+    jobs = []
+    keys = []
+    limits = {}
+    for level in levels:
+        odb, placed, signoff, views = level_inputs(args, level)
+        folder = out / level
+        jobs.append(lambda odb=odb, folder=folder: layout_facts(odb, folder, "final_layout", args.timeout))
+        keys.append((level, "final"))
+        jobs.append(lambda placed=placed, folder=folder: layout_facts(placed, folder, "start_layout", args.timeout))
+        keys.append((level, "start"))
+        limits[level] = {}
+        for mode in ("func", "shift"):
+            sdc = args.constraints / f"{level}_{mode}.sdc"
+            try:
+                limits[level][mode] = clock_path_limits(sdc)
+            except (Missing, OSError) as error:
+                limits[level][mode] = error
+        modes = [mode for mode in ("func", "shift")
+                 if mode == "func" or (isinstance(limits[level][mode], list) and limits[level][mode])]
+        for mode in modes:
+            for corner in CORNERS:
+                sdc = args.constraints / f"{level}_{mode}.sdc"
+                spef = signoff / "parasitics" / f"{corner}.spef"
+                jobs.append(lambda level=level, odb=odb, sdc=sdc, spef=spef, corner=corner, views=views,
+                            folder=folder, mode=mode:
+                            timing_facts(level, odb, sdc, spef, corner, views, folder, f"timing_{mode}_{corner}",
+                                         args.timeout))
+                keys.append((level, mode, corner))
+    facts = dict(zip(keys, run_all(jobs, args.threads)))
+
+    for level in levels:
+        odb, placed, signoff, views = level_inputs(args, level)
+        guarded(f"utilization_{level}", check_utilization, level, facts[(level, "start")], facts[(level, "final")])
+        if level == "bpu":
+            guarded("sensor_halo", check_halo, facts[(level, "final")])
+        guarded(f"slvt_{level}", lambda name: check_slvt(name, slvt_count(facts[(level, "final")])))
+        corners = {corner: facts[(level, "func", corner)] for corner in CORNERS}
+        guarded(f"clock_tree_{level}", check_clock_tree, level, corners)
+
+        def slew(name, level=level):
+            for mode, found in limits[level].items():
+                if isinstance(found, Exception):
+                    raise Missing(str(found))
+            modes = {mode: {corner: facts[(level, mode, corner)] for corner in CORNERS}
+                     for mode in limits[level] if (level, mode, "SS") in facts}
+            return check_clock_slew(name, level, modes, limits[level])
+        guarded(f"clock_slew_{level}", slew)
+        if level == "bpu":
+            guarded("sensor_ir", check_sensor_ir, signoff)
+
+    if len(levels) == 2:
+        def unit(name):
+            part_slvt, part_total = slvt_count(facts[("bpu_part", "final")])
+            top_slvt, top_total = slvt_count(facts[("bpu", "final")])
+            return check_slvt(name, (PARTITIONS * part_slvt + top_slvt, PARTITIONS * part_total + top_total))
+        guarded("slvt_unit", unit)
+
+
+# Selftest
+
+def case_odb(script, source, target, timeout):
+    """Write a bad database from a good one with a script of tests/cases."""
+    if not source.exists():
+        raise Missing(f"missing database {source}")
+    target.parent.mkdir(parents=True, exist_ok=True)
+    log = target.with_suffix(".log")
+    env = dict(os.environ, CASE_ODB=str(source), CASE_OUT=str(target), CASE_SENSOR=SENSOR,
+               CASE_HALO=str(SENSOR_HALO))
+    say(f"writing {target} with {script.name}")
+    with open(log, "w") as stream:
+        result = subprocess.run(["openroad", "-exit", "-no_init", "-threads", "1", str(script)], env=env,
+                                stdout=stream, stderr=subprocess.STDOUT, timeout=timeout)
+    if result.returncode != 0 or not target.exists():
+        raise Missing(f"{script.name} failed, see {log}")
+    return target
+
+
+def selftest(args):
+    folder = args.out / "selftest"
+    shutil.rmtree(folder, ignore_errors=True)
+    folder.mkdir(parents=True)
+    part_odb, part_placed, part_signoff, _ = level_inputs(args, "bpu_part")
+    top_odb, _, _, _ = level_inputs(args, "bpu")
+    timeout = args.timeout
+
+    def halo_case(script, label):
+        def run(name):
+            bad = case_odb(CASES / script, top_odb, folder / f"{label}.odb", timeout)
+            return check_halo(name, layout_facts(bad, folder, label, timeout))
+        return run
+
+    def slvt_case(name):
+        bad = case_odb(CASES / "layout_targets_slvt.tcl", part_odb, folder / "slvt.odb", timeout)
+        return check_slvt(name, slvt_count(layout_facts(bad, folder, "slvt", timeout)))
+
+    def core_case(name):
+        bad = case_odb(CASES / "layout_targets_core.tcl", part_placed, folder / "core.odb", timeout)
+        start = layout_facts(bad, folder, "core", timeout)
+        return check_utilization(name, "bpu_part", start, start)
+
+    def slew_case(name):
+        constraints = folder / "constraints"
+        constraints.mkdir()
+        limit = (CASES / "layout_targets_clock_slew.sdc").read_text()
+        sdc = constraints / "bpu_part_func.sdc"
+        sdc.write_text((args.constraints / "bpu_part_func.sdc").read_text() + "\n" + limit)
+        corners = {corner: (lambda corner=corner: timing_facts(
+            "bpu_part", part_odb, sdc, part_signoff / "parasitics" / f"{corner}.spef", corner, None, folder,
+            f"slew_{corner}", timeout)) for corner in CORNERS}
+        found = dict(zip(corners, run_all(list(corners.values()), args.threads)))
+        return check_clock_slew(name, "bpu_part", {"func": found}, {"func": clock_path_limits(sdc)})
+
+    def spef_case(name):
+        empty = folder / "no_signoff"
+        empty.mkdir()
+        corners = {corner: timing_facts("bpu_part", part_odb, args.constraints / "bpu_part_func.sdc",
+                                        empty / "parasitics" / f"{corner}.spef", corner, None, folder,
+                                        f"spef_{corner}", timeout) for corner in ["SS"]}
+        return check_clock_tree(name, "bpu_part", corners)
+
+    cases = [
+        ("a cell moved into the sensor's halo", "sensor_halo", halo_case("layout_targets_halo_cell.tcl", "halo_cell"),
+         "instance "),
+        ("a signal wire on M3 into the sensor's halo", "sensor_halo",
+         halo_case("layout_targets_halo_wire.tcl", "halo_wire"), "on M3"),
+        ("every partition cell swapped to SLVT", "slvt_bpu_part", slvt_case, "over 25%"),
+        ("a partition core of half the height", "utilization_bpu_part", core_case, "starting utilization"),
+        ("a clock-path slew limit of 5 ps", "clock_slew_bpu_part", slew_case, "clock pins over 5"),
+        ("no sign-off parasitics", "clock_tree_bpu_part", spef_case, "missing parasitics"),
+        ("a sensor VDD pin 1.4% low", "sensor_ir",
+         lambda name: check_sensor_ir(name, CASES / "layout_targets_sensor_ir"), "over 1%"),
+        ("a partition's IR output, which has no sensor", "sensor_ir",
+         lambda name: check_sensor_ir(name, part_signoff), f"{SENSOR} has no node"),
+    ]
+    caught = 0
+    for label, check, run, expected in cases:
+        say(f"selftest: {label}")
+        outcome = guarded(check, run)
+        if outcome["status"] == "fail" and expected in outcome["reason"]:
+            say(f"selftest: caught ({expected})")
+            caught += 1
+        else:
+            say(f"selftest: NOT caught, expected a failure naming '{expected}'")
+    summary = {"selftest": [{"case": case[0], "check": case[1]} for case in cases], "checks": results}
+    (args.out / "selftest.json").write_text(json.dumps(summary, indent=1))
+    if caught != len(cases):
+        print(f"FAIL layout_targets_selftest: {caught} of {len(cases)} bad inputs caught (a bad input passed)")
+        return 1
+    print(f"PASS layout_targets_selftest: {caught} of {len(cases)} bad inputs caught")
+    return 0
+
+
+def main():
+    work = ROOT / "build"
+    parser = argparse.ArgumentParser(description="Check the layout targets that sign-off does not measure.")
+    parser.add_argument("--level", choices=["bpu_part", "bpu", "all"], default="all")
+    parser.add_argument("--part-odb", type=Path, default=work / "flow_route/results/asap7/bpu_part/base/6_final.odb")
+    parser.add_argument("--part-placed-odb", type=Path, help="the placed partition (default 3_place.odb beside --part-odb)")
+    parser.add_argument("--part-signoff", type=Path, default=work / "signoff/bpu_part")
+    parser.add_argument("--top-odb", type=Path, default=work / "flow_route/results/asap7/bpu/base/6_final.odb")
+    parser.add_argument("--top-placed-odb", type=Path, help="the placed top (default 3_place.odb beside --top-odb)")
+    parser.add_argument("--top-signoff", type=Path, default=work / "signoff/bpu")
+    parser.add_argument("--part-views", type=Path, help="the partition's Liberty views for the top's timing "
+                        "(default bpu_part/views in the top's flow folder)")
+    parser.add_argument("--constraints", type=Path, default=ROOT / "constraints")
+    parser.add_argument("--out", type=Path, default=work / "layout_targets")
+    parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds for each openroad run")
+    parser.add_argument("--selftest", action="store_true", help="show that each bad input of tests/cases fails")
+    args = parser.parse_args()
+    args.out.mkdir(parents=True, exist_ok=True)
+
+    if args.selftest:
+        sys.exit(selftest(args))
+
+    levels = ["bpu_part", "bpu"] if args.level == "all" else [args.level]
+    measure(args, levels)
+    summary = args.out / f"summary_{args.level}.json"
+    summary.write_text(json.dumps({"levels": levels, "checks": results}, indent=1))
+    say(f"summary in {summary}")
+    failed = [result["name"] for result in results if result["status"] != "pass"]
+    if failed:
+        print(f"FAIL layout_targets: {len(results) - len(failed)} of {len(results)} checks passed "
+              f"(failed: {', '.join(failed)})")
+        sys.exit(1)
+    print(f"PASS layout_targets: {len(results)} of {len(results)} checks passed")
+
+
+if __name__ == "__main__":
+    main()
