@@ -162,9 +162,15 @@ signoff-top: macro-views
 check-x-reset:
 	python3 scripts/x_after_reset.py
 
+check-flat-timing:
+	python3 scripts/flat_timing.py
+
 check-scan:
 	python3 scripts/scan_shift.py bpu_part
 	python3 scripts/scan_shift.py bpu
+
+check-idle-power:
+	python3 scripts/idle_power.py
 
 check-layout:
 	python3 scripts/layout_targets.py

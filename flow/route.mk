@@ -87,6 +87,7 @@ TOP_ROUTE_SETTINGS = \
 	ADDITIONAL_GDS=$(ROUTED)/6_final.gds \
 	GDS_ALLOW_EMPTY="fakeram.*|droop_thermal_sensor" \
 	CTS_BUF_DISTANCE=40 \
+	GLOBAL_ROUTE_ARGS="-congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose" \
 	CTS_BUF_LIST="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
 	CTS_CLUSTER_SIZE=16 \
 	CTS_CLUSTER_DIAMETER=30

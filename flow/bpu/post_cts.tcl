@@ -86,4 +86,9 @@ foreach group {all port} pattern {* u_update_port.port_*} {
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
+# Let hold repair use the HB delay cells, which the platform's *xp* pattern bars. With
+# buffers alone it took 8,473 cells, and their crowd at the update port's south edge
+# overflowed global routing there.
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+
 source $::env(PROJECT_DIR)/flow/common/post_cts.tcl
