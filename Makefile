@@ -156,8 +156,12 @@ RECORD ?= --record
 signoff-part: macro-views
 	signoff run signoff/bpu_part.toml -D work=$(SIGNOFF_WORK) --out $(SIGNOFF_OUT)/bpu_part $(RECORD)
 
+# The top is signed off on its timing ECO (make top-eco)
+TOP_VARIANT ?= eco
+
 signoff-top: macro-views
-	signoff run signoff/bpu.toml -D work=$(SIGNOFF_WORK) --out $(SIGNOFF_OUT)/bpu $(RECORD)
+	signoff run signoff/bpu.toml -D work=$(SIGNOFF_WORK) -D variant=$(TOP_VARIANT) \
+		--out $(SIGNOFF_OUT)/bpu $(RECORD)
 
 check-x-reset:
 	python3 scripts/x_after_reset.py

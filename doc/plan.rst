@@ -226,6 +226,15 @@ idle the tree therefore stops next to its root, which is what holds idle
 standard-cell power under 15% of full load: leaf gates alone would leave the
 whole tree toggling. Every gate's test enable is ``test_mode``.
 
+As built, the tree has a root buffer at each clock port, and the partition
+gates and SRAM gates stand beside their macro's clock pin with a buffer at
+the SRAM's pin. The tree builder hangs the SRAM gates on a short tree of
+their own beside the register tree, balanced to it. Hung on the register
+tree's leaves instead, the partition's SRAMs were clocked 45 ps after its
+flops and hold repair at their inputs ran out of buffers
+(``runs/bpu_part_clock_tree.rst``), so the SRAM clocks do not hang on the
+register tree at either level.
+
 The sensor crossing
 ~~~~~~~~~~~~~~~~~~~
 

@@ -88,6 +88,8 @@ TOP_ROUTE_SETTINGS = \
 	GDS_ALLOW_EMPTY="fakeram.*|droop_thermal_sensor" \
 	CTS_BUF_DISTANCE=40 \
 	GLOBAL_ROUTE_ARGS="-congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose" \
+	SKIP_INCREMENTAL_REPAIR=1 \
+	DETAILED_ROUTE_END_ITERATION=15 \
 	CTS_BUF_LIST="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
 	CTS_CLUSTER_SIZE=16 \
 	CTS_CLUSTER_DIAMETER=30
@@ -96,7 +98,7 @@ orfs_top_route = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	DESIGN_CONFIG=$(ROOT)/flow/bpu/config.mk WORK_HOME=$(ROUTE_WORK) PROJECT_DIR=$(ROOT) \
 	NUM_CORES=$(ROUTE_THREADS) DONT_USE_CELLS="$(DONT_USE)" $(TOP_ROUTE_SETTINGS)
 
-.PHONY: top-route-seed top-cts top-route-global top-route top-final top-route-report
+.PHONY: top-route-seed top-cts top-route-global top-route top-final top-route-report top-eco
 
 top-route-seed: $(TOP_ROUTED)/3_place.odb
 
@@ -132,3 +134,17 @@ $(TOP_ROUTED)/6_final.gds: $(TOP_ROUTED)/5_route.odb $(ROUTED)/6_final.gds
 
 top-route-report:
 	STAGE=$(ROUTE_STAGE) $(orfs_top_route) run RUN_SCRIPT=$(ROOT)/flow/common/route_report.tcl
+
+# Timing ECO on the routed top, as a flow variant of its own. Sign-off reads this variant.
+TOP_ECO = $(ROUTE_WORK)/results/asap7/bpu/eco
+ECO_HOLD_MARGIN ?= 15
+
+top-eco: $(TOP_ECO)/6_final.gds
+
+$(TOP_ECO)/6_final.gds: $(TOP_ROUTED)/6_final.gds $(ROOT)/flow/common/eco_timing.tcl
+	mkdir -p $(TOP_ECO)
+	cp -p $(TOP_ROUTED)/5_route.sdc $(TOP_ROUTED)/6_1_fill.sdc $(TOP_ROUTED)/6_final.sdc $(TOP_ECO)/
+	ECO_RESULTS=$(TOP_ECO) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		$(orfs_top_route) run RUN_SCRIPT=$(ROOT)/flow/common/eco_timing.tcl
+	$(orfs_top_route) FLOW_VARIANT=eco do-6_report
+	$(orfs_top_route) FLOW_VARIANT=eco do-gds

@@ -14,3 +14,4 @@ part-route,bpu_part,5_route (0 router violations),+113.6,0.0,+17.7 (FF),0,2274,5
 part-signoff-1,bpu_part,6_final; signoff timing; layout; drc; lvs: all pass but electrical (2 scan_out ports without buffer); power 22.2 mW; IR 0.36%,+126.6,0.0,+6.5 (FF),0,2274,56.0,,bpu_part_routed.rst
 part-4,bpu_part,3_place (scan_out port buffers; falling-edge flops first),+126.4,0.0,-21.7 (ideal clock),,1998.1,54,20.7,bpu_part_signoff.rst
 part-signoff-2,bpu_part,6_final; full signoff run: SIGNOFF PASS (27 checks); power 16.2 mW with SRAMs at 1.2 mW; IR 0.36%,+134.0,0.0,+6.0 (FF),0,2275.4,55.5,17.0,bpu_part_signoff.rst
+top-8,bpu,5_1_grt (root buffers; gates beside macros; branch buffers moved; HB hold cells),-62.8,-1298.1,-13.0 (FF),0,4582.3,,,bpu_top_routed.rst

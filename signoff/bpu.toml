@@ -1,9 +1,10 @@
 include = ["signoff/bpu.limits.toml", "signoff/bpu_bumps.toml"]
 design = "design.json"
 
-# The flow's build folder; make passes its own with -D work=...
+# The flow's build folder and the top's flow variant; make passes its own with -D
 [vars]
 work = "build/flow"
+variant = "base"
 
 # The SRAMs count at exactly 1.2 and 2.5 mW: their Liberty copies without power
 # figures (scripts/macro_power_views.py) plus power.macro_mw. The sensor's own Liberty
@@ -30,8 +31,8 @@ macro_mw.fakeram7_64x256 = 2.5
 
 [files]
 synth = "$work/results/asap7/bpu/base/1_2_yosys.v"
-odb = "$work/results/asap7/bpu/base/6_final.odb"
-gds = "$work/results/asap7/bpu/base/6_final.gds"
+odb = "$work/results/asap7/bpu/$variant/6_final.odb"
+gds = "$work/results/asap7/bpu/$variant/6_final.gds"
 
 # Scan flops and chains are added by the flow after synthesis
 [[inserted]]

@@ -12,58 +12,71 @@ thermal sensor at the centre.
 
 ![Top level after placement](runs/bpu_placed.png)
 
-The design is **not signed off**. Both levels are placed at the real clock and
-the partition is routed to GDS; the top's clock tree and routing, and the full
-sign-off runs of both levels, are still to come.
+The design is **not signed off**. The partition `bpu_part` is routed to GDS
+and its full `signoff run` gives SIGNOFF PASS. The top has its clock tree and
+global route; its detailed routing, GDS and full sign-off run are still to
+come, and so are the project's own checks that need the routed top.
 
 ## Targets and results
 
-Figures come from the runs recorded in `runs/` as of commit `ee7f307`: partition run part-3 and top run top-7 placed on RTL commit `31c9424`, and the routed partition (part-signoff-1) from part-3's placement. SRAM-based
-figures are estimates, because the SRAMs have only abstract and typical-only
-timing views; so are figures that rest on the sensor's views.
+Figures come from the runs recorded in `runs/` on the flow of commit
+`5d238fc` (RTL frozen at `31c9424`): partition run part-4 and its sign-off
+part-signoff-2 (`runs/bpu_part_signoff.rst`, `runs/signoff.csv`), and top run
+top-8 up to global routing (`runs/bpu_top_routed.rst`). SRAM-based figures are
+estimates, because the SRAMs have only abstract and typical-only timing
+views; so are figures that rest on the sensor's views.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | Prediction latency | at most 6 cycles | 5 cycles | bench, every run |
 | Requests accepted back to back | 100% | 100% | bench `workload` |
 | Updates refused at 3 requests in 4 cycles, 1 update in 10 | 0 | 0 | bench `workload` |
-| Core clock, partition placed (SS, 5% OCV, 38 ps uncertainty, ideal clock) | 1.25 ns | WNS +128 ps (estimate) | `runs/bpu_top_rewind.rst` |
-| Core clock, top placed (same conditions) | 1.25 ns | WNS +21 ps (estimate) | `runs/bpu_top_congestion.rst` |
-| Top global route overflow | 0 | 0; sensor row at 59% of its tracks | `runs/bpu_top_congestion.rst` |
-| Die outline | 3:2 | 362.880 x 237.696 um, 1.527 (open) | `runs/bpu_top_congestion.rst` |
-| Cells as placed | about 103,000 | 92,890 (4 x 15,857 + 29,462) | `doc/plan.rst` |
+| Partition sign-off, every check, both modes, SS/TT/FF, extracted | SIGNOFF PASS | PASS: setup +134.0 ps (SS), hold +6.0 ps (FF), clock slew 27.8 ps (TT), skew 50 ps, port skew 38 ps | part-signoff-2 |
+| Partition static IR drop | 0.5% share of 2% | 0.36% | part-signoff-2 |
+| Partition power on the workload, SRAMs at 1.2 mW | | 16.2 mW (SRAMs 12.19 mW) | part-signoff-2 |
+| Partition scan shift (own check) | every chain shifts | PASS: 4 chains of 439 flops | `make check-scan` on part-signoff-2 |
+| Partition utilization, SLVT share (own check) | 54% start; 25% | 53.8% start, 55.5% final; 17.0% SLVT | `make check-layout` on part-signoff-2 |
+| Partition clock insertion and skew (own check) | none stated | SS 229 to 284 ps, skew 54 ps; FF skew 33 ps | `make check-layout` |
+| No control output unknown after reset (own check, RTL) | none unknown | PASS: 4 outputs known from cycle 2 | `make check-x-reset` |
+| Top clock tree | slew 60 ps at TT | 174 ps at SS on one upper net of the update clock (flow estimate) | top-8 |
+| Top global route overflow | 0 | 0, with 2,105 hold cells | top-8 |
+| Top setup and hold at global route (flow estimate) | met | setup -62.8 ps, hold -13.0 ps (FF), not repaired | top-8 |
+| Top routed, its sign-off, flat timing, idle power ratio, sensor halo and IR | | not run yet | |
+| Die outline | 3:2 | 362.880 x 237.696 um (86,255 um2), 1.527 (open) | `doc/plan.rst` |
+| Cells as placed | about 103,000 | 92,936 (4 x 15,864 + 29,480) | part-4, top-8 |
 | SRAMs | 43 | 43 | RTL |
-| SLVT share | at most 25% | 20.7% partition, 9.7% top (placed) | `runs/runs.csv` |
-| Partition starting utilization | 54% | 54.0% | `runs/bpu_part_channels.rst` |
-| RTL line and branch coverage | 90% | 99.2% and 99.1% | `signoff --only coverage` |
-| Mutants caught | 85% and 70% | 29 of 30, 18 of 20 | `signoff --only mutants`, `doc/verification.rst` |
-| Partition routed, sign-off timing with extracted parasitics, both modes | met | setup +126.6 ps (SS), hold +6.5 ps (FF), estimate | `runs/bpu_part_routed.rst` |
-| Partition clock-pin slew at typical, skew | 60 ps | 26.8 ps, skew 50 ps | `runs/bpu_part_routed.rst` |
-| Partition port buffers (sign-off electrical) | every port | 2 scan outputs without a buffer (open) | `runs/bpu_part_routed.rst` |
-| Flat timing of both levels, top routed | met | not run yet | |
-| Partition static IR drop, DRC, LVS (routed) | 0.5% share; clean | 0.36%; DRC and LVS pass | `runs/bpu_part_routed.rst` |
-| Top static IR drop, idle power ratio, sensor halo | 1.5% share / 1% at the sensor, 15% | not run yet | |
+| RTL line and branch coverage | 90% | sign-off coverage check passes (99.2% and 99.1% measured earlier) | part-signoff-2 |
+| Mutants caught | 85% and 70% | sign-off mutants check passes; survivors in `doc/verification.rst` | part-signoff-2 |
 
 ## What is closed and what is open
 
 Closed:
 - The specification (`doc/interface.rst`) and the plan (`doc/plan.rst`), with
   the review findings DR-1 to DR-15 (`doc/design_review.rst`).
-- The RTL of both levels at full size, the reference model, and a bench that
-  checks every prediction and ready output against the model in every cycle.
-- Both levels synthesized, floorplanned and placed at 1.25 ns, and the top
-  globally routed with no overflow.
-- `make ci`, with early sign-off of both levels and the floorplan and scan
-  target check.
+- The RTL of both levels at full size, frozen at commit `31c9424`, with the
+  die outline that it gives in `doc/plan.rst`.
+- The reference model, and a bench that checks every prediction and ready
+  output against the model in every cycle.
+- The partition: placed, clock tree, routed, GDS, views per corner from the
+  routed layout, and SIGNOFF PASS in a full `signoff run` (recorded).
+- The bump plan (`doc/integration.rst`, `signoff/bpu_bumps.toml`) and the
+  SRAM and sensor power that sign-off counts (1.2, 2.5 and 0.4 mW).
+- The project's own checks, each seen to fail on its bad input: scan shift,
+  X after reset, flat timing, idle power and layout targets
+  (`doc/verification.rst`, section Project checks).
+- `make ci` (20 minutes from a clean clone), with early sign-off of both
+  levels and the floorplan and scan target check.
 
 Open:
-- The top's clock tree, routing and GDS, the views of the routed partition,
-  and the full `signoff run` of both levels. The routed partition's timing,
-  layout and deck checks ran once: all pass but `electrical`, where two scan
-  outputs lack a port buffer. Its SRAMs count at their Liberty's power, not yet
-  at the required 1.2 mW each.
-- The project's own checks of flat timing, scan shift, X after reset, idle
-  power, IR at the sensor pins and clock skew.
+- The top's detailed routing, GDS, timing ECO (`make top-eco`, written but not
+  run yet) and full `signoff run`. The first detailed route kept 72 markers
+  at the south pins after 14 iterations, and is limited to 15 iterations.
+- At the top, setup (-62.8 ps) and hold (-13.0 ps) at global route, and 174 ps
+  of clock slew on one upper net of the update clock's tree.
+- Flat timing, idle power, the sensor halo and the sensor-pin IR, which need
+  the routed top.
+- SRAM clocks hang on the tree builder's macro tree with a buffer at each
+  pin, not on the register tree (reason in `doc/plan.rst`).
 - The die is 1.527 wide for 1 high against the 3:2 outline, because the
   column was widened by 6 um for the wires beside the chooser SRAM
   (`signoff/pending`, row `outline_ratio`).
@@ -88,8 +101,12 @@ Other targets:
 | `python3 model/make_vectors.py` | Regenerates the bench vectors in `tests/cases/` from the reference model |
 | `make part-place`, `make top-place` | Synthesis, floorplan and placement of a level |
 | `make part-final` (after `make part-place`) | Clock tree, routing and GDS of the partition, in `build/flow_route` |
+| `make part-views` | The routed partition's LEF and Liberty views, one corner a session |
+| `make top-final`, `make top-eco` (after `make top-place` and `make part-views`) | Clock tree, routing and GDS of the top, then its timing ECO |
+| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` of each (recorded in `runs/signoff.csv`), and every project check; takes hours |
+| `make signoff-part`, `make signoff-top` | The full sign-off run of one level on the routed layout |
+| `make check-scan`, `check-x-reset`, `check-flat-timing`, `check-idle-power`, `check-layout` | One project check |
 | `make part-grt`, `make top-grt` | Trial global route of a placed level |
-| `signoff run signoff/bpu.toml` | The full sign-off of the top |
 
 ## Layout of the repository
 
