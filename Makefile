@@ -156,8 +156,8 @@ RECORD ?= --record
 signoff-part: macro-views
 	signoff run signoff/bpu_part.toml -D work=$(SIGNOFF_WORK) --out $(SIGNOFF_OUT)/bpu_part $(RECORD)
 
-# The top is signed off on its timing ECO (make top-eco)
-TOP_VARIANT ?= eco
+# The top's flow variant that sign-off reads
+TOP_VARIANT ?= base
 
 signoff-top: macro-views
 	signoff run signoff/bpu.toml -D work=$(SIGNOFF_WORK) -D variant=$(TOP_VARIANT) \

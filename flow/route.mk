@@ -98,7 +98,7 @@ orfs_top_route = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	DESIGN_CONFIG=$(ROOT)/flow/bpu/config.mk WORK_HOME=$(ROUTE_WORK) PROJECT_DIR=$(ROOT) \
 	NUM_CORES=$(ROUTE_THREADS) DONT_USE_CELLS="$(DONT_USE)" $(TOP_ROUTE_SETTINGS)
 
-.PHONY: top-route-seed top-cts top-route-global top-route top-final top-route-report top-eco
+.PHONY: top-route-seed top-cts top-route-global top-route top-final top-route-report
 
 top-route-seed: $(TOP_ROUTED)/3_place.odb
 
@@ -135,16 +135,3 @@ $(TOP_ROUTED)/6_final.gds: $(TOP_ROUTED)/5_route.odb $(ROUTED)/6_final.gds
 top-route-report:
 	STAGE=$(ROUTE_STAGE) $(orfs_top_route) run RUN_SCRIPT=$(ROOT)/flow/common/route_report.tcl
 
-# Timing ECO on the routed top, as a flow variant of its own. Sign-off reads this variant.
-TOP_ECO = $(ROUTE_WORK)/results/asap7/bpu/eco
-ECO_HOLD_MARGIN ?= 15
-
-top-eco: $(TOP_ECO)/6_final.gds
-
-$(TOP_ECO)/6_final.gds: $(TOP_ROUTED)/6_final.gds $(ROOT)/flow/common/eco_timing.tcl
-	mkdir -p $(TOP_ECO)
-	cp -p $(TOP_ROUTED)/5_route.sdc $(TOP_ROUTED)/6_1_fill.sdc $(TOP_ROUTED)/6_final.sdc $(TOP_ECO)/
-	ECO_RESULTS=$(TOP_ECO) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-		$(orfs_top_route) run RUN_SCRIPT=$(ROOT)/flow/common/eco_timing.tcl
-	$(orfs_top_route) FLOW_VARIANT=eco do-6_report
-	$(orfs_top_route) FLOW_VARIANT=eco do-gds

@@ -84,3 +84,17 @@ again with the router limited to 15 iterations
 (``DETAILED_ROUTE_END_ITERATION``), so that the remaining markers reach
 sign-off as listed misses instead of holding the run for hours. Spreading the
 south pins, or taking some of them to M6, is the way to clear them.
+
+Timing ECO, first try
+---------------------
+
+An ECO stage was written to repair setup and hold on the routed top with its
+extracted parasitics: lock the placed cells, remove fillers, repair within
+an incremental global route, unroute the nets of new, resized and moved
+cells, route in detail and refill. Tried on the routed partition first (with
+a 15 ps hold margin, where it moved four cells and added none), its detailed
+route reported 196,168 markers at 40% of the first pass, against 5,335 for the
+partition's whole first route, so the router was taking far more than the
+touched nets. The stage was dropped before it reached the top. Unlocked
+cells that moved without being counted, and guides for the untouched nets,
+are the first suspects.

@@ -25,7 +25,6 @@ SIGNOFF_STEPS = [
     ("partition views from the routed layout", "make part-views"),
     ("top placement", "make top-place"),
     ("top clock tree, routing and GDS", "make top-final"),
-    ("top timing ECO", "make top-eco"),
     ("signoff run bpu_part", "make signoff-part"),
     ("signoff run bpu", "make signoff-top"),
     ("flat timing", "make check-flat-timing"),

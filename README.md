@@ -68,8 +68,10 @@ Closed:
   levels and the floorplan and scan target check.
 
 Open:
-- The top's detailed routing, GDS, timing ECO (`make top-eco`, written but not
-  run yet) and full `signoff run`. The first detailed route kept 72 markers
+- The top's detailed routing, GDS, a timing ECO on its routed database and
+  its full `signoff run`. A first ECO script (repair on the routed database,
+  then an incremental detailed route) was tried on the routed partition and
+  dropped: the router reported 196,168 markers in its first pass. The first detailed route kept 72 markers
   at the south pins after 14 iterations, and is limited to 15 iterations.
 - At the top, setup (-62.8 ps) and hold (-13.0 ps) at global route, and 174 ps
   of clock slew on one upper net of the update clock's tree.
@@ -102,7 +104,7 @@ Other targets:
 | `make part-place`, `make top-place` | Synthesis, floorplan and placement of a level |
 | `make part-final` (after `make part-place`) | Clock tree, routing and GDS of the partition, in `build/flow_route` |
 | `make part-views` | The routed partition's LEF and Liberty views, one corner a session |
-| `make top-final`, `make top-eco` (after `make top-place` and `make part-views`) | Clock tree, routing and GDS of the top, then its timing ECO |
+| `make top-final` (after `make top-place` and `make part-views`) | Clock tree, routing and GDS of the top |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` of each (recorded in `runs/signoff.csv`), and every project check; takes hours |
 | `make signoff-part`, `make signoff-top` | The full sign-off run of one level on the routed layout |
 | `make check-scan`, `check-x-reset`, `check-flat-timing`, `check-idle-power`, `check-layout` | One project check |
