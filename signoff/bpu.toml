@@ -55,3 +55,39 @@ name = "bpu_part"
 gds = "$work/results/asap7/bpu_part/base/6_final.gds"
 lef = "$work/bpu_part/views/bpu_part.lef"
 lib = { slow = "$work/bpu_part/views/bpu_part_slow.lib", typical = "$work/bpu_part/views/bpu_part_typical.lib", fast = "$work/bpu_part/views/bpu_part_fast.lib" }
+
+# Port bits that no table reads
+[[allow]]
+what = "unread_input"
+names = ["req_pc[16]", "req_pc[17]", "req_pc[36]", "req_pc[37]", "req_pc[38]", "req_pc[39]", "req_pc[40]", "req_pc[41]", "req_pc[42]",
+         "upd_pc[16]", "upd_pc[17]", "upd_pc[36]", "upd_pc[37]", "upd_pc[38]", "upd_pc[39]", "upd_pc[40]", "upd_pc[41]", "upd_pc[42]"]
+reason = "the index, set and tag hashes of doc/interface.rst read req_pc and upd_pc bits 0 to 15 and 18 to 35 only; the port keeps the full fetch-block address for the core"
+
+# Crossings between clk and sensor_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sensor_bridge.u_readout.held_toggle", "u_sensor_bridge.u_trim.acknowledge", "u_sensor_bridge.u_trim.request"]
+reason = "two-flop synchronizers: the sample toggle into clk, the trim request into sensor_clk and its acknowledge back into clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.sensor_reset", "u_reset.u_core_reset_sync.u_sync.q"]
+reason = "each domain's reset reaches the other domain only through that domain's reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sensor_bridge.u_trim.send_trim", "u_sensor_bridge.u_trim.send_enable"]
+to = ["u_sensor_bridge.u_trim.sensor_trim", "u_sensor_bridge.u_trim.sensor_enable"]
+reason = "trim and enable are held in clk while the request toggles, and sensor_clk takes them only after the synchronized request changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sensor_bridge.u_readout.held_data"]
+to = ["u_sensor_bridge.u_readout.sensor_readout"]
+reason = "the sample is held in sensor_clk from the falling edge that toggles held_toggle, and clk takes it only after the synchronized toggle changes"
+
+[[crossing]]
+scheme = "other"
+from = ["u_sensor_bridge.u_trim.u_request_sync.q"]
+to = ["scan_out"]
+reason = "the sensor_clk scan chain ends at scan_out[19], which is read only in shift mode, where one tester clock drives both clocks"
