@@ -98,3 +98,31 @@ partition's whole first route, so the router was taking far more than the
 touched nets. The stage was dropped before it reached the top. Unlocked
 cells that moved without being counted, and guides for the untouched nets,
 are the first suspects.
+
+Sign-off checks on the globally routed top
+------------------------------------------
+
+While the detailed route ran, the checks that need no routed wires were run
+on the global-route database (``5_1_grt.odb`` linked as a flow variant in a
+scratch folder, ``signoff run signoff/bpu.toml --only ...``). These are not
+the full run, which is still to be made on the routed top.
+
+::
+
+    FAIL  crossings    fail unlisted/func: 31 crossings with no [[crossing]] entry
+    FAIL  structure    fail unread_input: 18 unread inputs: req_pc[16], req_pc[17], req_pc[36] ...
+                       fail drivers: scan_out[16], scan_out[17], scan_out[18], scan_out[19]
+    FAIL  grid         fail connected/VDD: 30 pins and shapes are cut off: _54242_/VDD, ...
+    FAIL  macros       fail lef/bpu_part: 12 differences from the LEF that the layout was made with:
+                       the obstructions on LVTN, the obstructions on LVTP, ...
+    PASS  equiv, size, levels
+
+The crossings and the unread PC bits are now listed with their reasons in
+``signoff/bpu.toml``, and crossings passes (7 of 7). The scan output drivers
+are the tie cells that the final report stage removes. The 30 cut-off supply
+pins belong to cells in the row just above the sensor's halo
+(y = 129.87 um, x = 174 to 178 um), whose rail segment the halo's cut leaves
+without a via to the straps. The LEF difference comes from placing the top on
+the placed partition's views and signing it off on the routed partition's;
+``make signoff`` now places the top on the routed partition's views
+(``PART_VIEWS``), and this top run must be placed again for it.

@@ -23,7 +23,7 @@ SIGNOFF_STEPS = [
     ("partition placement", "make part-place"),
     ("partition clock tree, routing and GDS", "make part-final"),
     ("partition views from the routed layout", "make part-views"),
-    ("top placement", "make top-place"),
+    ("top placement on the routed partition's views", "make top-place PART_VIEWS=$PWD/build/flow_route/bpu_part/views"),
     ("top clock tree, routing and GDS", "make top-final"),
     ("signoff run bpu_part", "make signoff-part"),
     ("signoff run bpu", "make signoff-top"),

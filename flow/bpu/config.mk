@@ -13,7 +13,9 @@ export SDC_FILE = $(FLOW_DIR)/bpu/flow.sdc
 export FLOW_SDC_FILE = $(SDC_FILE)
 
 # Macros
-PART_VIEWS = $(WORK_HOME)/bpu_part/views
+# make signoff places the top on the routed partition's views, so that the layout and
+# its sign-off read one LEF.
+PART_VIEWS ?= $(WORK_HOME)/bpu_part/views
 export ADDITIONAL_LEFS = $(PLATFORM_LEF)/fakeram_256x64.lef \
                          $(PLATFORM_LEF)/fakeram7_64x256.lef \
                          $(PROJECT_DIR)/views/droop_thermal_sensor.lef \

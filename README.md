@@ -75,6 +75,11 @@ Open:
   at the south pins after 14 iterations, and is limited to 15 iterations.
 - At the top, setup (-62.8 ps) and hold (-13.0 ps) at global route, and 174 ps
   of clock slew on one upper net of the update clock's tree.
+- Found by sign-off checks on the globally routed top: 30 cells in the row just
+  above the sensor's halo have no supply connection, and the top was placed on
+  the placed partition's LEF while sign-off reads the routed one's (the top is
+  to be placed again on the routed views). Crossings and the unread PC bits
+  are listed in `signoff/bpu.toml`, and crossings passes there.
 - Flat timing, idle power, the sensor halo and the sensor-pin IR, which need
   the routed top.
 - SRAM clocks hang on the tree builder's macro tree with a buffer at each
