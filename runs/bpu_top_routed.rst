@@ -126,3 +126,9 @@ without a via to the straps. The LEF difference comes from placing the top on
 the placed partition's views and signing it off on the routed partition's;
 ``make signoff`` now places the top on the routed partition's views
 (``PART_VIEWS``), and this top run must be placed again for it.
+
+The second detailed route, with the same settings and 8 threads, repeated
+the first one's counts exactly (13,908, 3,368, 2,626, ... 72 after 13
+iterations) and still had 72 markers after the 15th. It had not written its
+database, the fill or the GDS when this record was written, so the top's
+sign-off run has not been made.

@@ -15,3 +15,4 @@ part-signoff-1,bpu_part,6_final; signoff timing; layout; drc; lvs: all pass but 
 part-4,bpu_part,3_place (scan_out port buffers; falling-edge flops first),+126.4,0.0,-21.7 (ideal clock),,1998.1,54,20.7,bpu_part_signoff.rst
 part-signoff-2,bpu_part,6_final; full signoff run: SIGNOFF PASS (27 checks); power 16.2 mW with SRAMs at 1.2 mW; IR 0.36%,+134.0,0.0,+6.0 (FF),0,2275.4,55.5,17.0,bpu_part_signoff.rst
 top-8,bpu,5_1_grt (root buffers; gates beside macros; branch buffers moved; HB hold cells),-62.8,-1298.1,-13.0 (FF),0,4582.3,,,bpu_top_routed.rst
+top-8-route,bpu,5_2_route in progress (72 router markers after 15 iterations),,,,,,,,bpu_top_routed.rst

@@ -71,8 +71,10 @@ Open:
 - The top's detailed routing, GDS, a timing ECO on its routed database and
   its full `signoff run`. A first ECO script (repair on the routed database,
   then an incremental detailed route) was tried on the routed partition and
-  dropped: the router reported 196,168 markers in its first pass. The first detailed route kept 72 markers
-  at the south pins after 14 iterations, and is limited to 15 iterations.
+  dropped: the router reported 196,168 markers in its first pass. Detailed routing keeps 72 markers at the south pins
+  after 15 iterations (the same in two runs), and the router is limited to
+  15 iterations; the second run was still finishing when this commit was
+  made, so there is no top GDS yet.
 - At the top, setup (-62.8 ps) and hold (-13.0 ps) at global route, and 174 ps
   of clock slew on one upper net of the update clock's tree.
 - Found by sign-off checks on the globally routed top: 30 cells in the row just
