@@ -39,9 +39,13 @@ export FAST_MACRO_LIBS = $(PLATFORM_LIB)/fakeram_256x64.lib \
 export FOOTPRINT_TCL = $(FLOW_DIR)/bpu/pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
-export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/bpu/macros.tcl
 export PDN_TCL = $(FLOW_DIR)/bpu/pdn.tcl
+# The halo's routing obstructions come after the grid, since the grid generator trims a
+# rail that passes within a spacing of an obstruction, and the row just above the halo
+# then had no supply rail over the halo's width.
+export POST_PDN_TCL = $(FLOW_DIR)/bpu/halo.tcl
 export MACRO_ORIENTATIONS = R0 MY MX R180
 # Cut the rows 3 um around every macro, so that the sensor's halo holds no row and its
 # blockage no endcap.

@@ -90,14 +90,12 @@ if {abs($sensor_y - [snap $sensor_y 0.064]) > 1e-6} {
 place_macro -macro_name [$sensor getName] -location [list $sensor_x $sensor_y] -orientation R0
 puts [format "sensor at (%.3f, %.3f), centre (%.3f, %.3f)" $sensor_x $sensor_y $centre_x $centre_y]
 
-# Keep cells out of the halo and signals below M5 out of it.
+# Keep cells out of the halo. Its routing obstructions below M5 come after the power
+# grid (halo.tcl).
 set halo_box [list [expr {$sensor_x - $halo}] [expr {$sensor_y - $halo}] \
   [expr {$sensor_x + $sensor_width + $halo}] [expr {$sensor_y + $sensor_height + $halo}]]
 set halo_dbu [lmap value $halo_box {expr {int(round($value * $units))}}]
 set blockage [odb::dbBlockage_create $block {*}$halo_dbu]
-foreach layer {M1 M2 M3 M4} {
-  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$halo_dbu
-}
 
 # bimodal pair north of the sensor, back to back
 lassign [micron_size [dict get $bimodal 0]] sram_width sram_height

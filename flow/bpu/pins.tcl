@@ -45,8 +45,24 @@ set_io_pin_constraint -pin_names $control -region [format "top:%.3f-%.3f" $reque
 set_io_pin_constraint -pin_names $prediction -region [format "top:%.3f-%.3f" [expr {$request_right + 1.0}] $column_right]
 
 # south, west and east
-set_io_pin_constraint -pin_names $update -region [format "bottom:%.3f-%.3f" $column_left $column_right]
+# The update port's pins go out in equal groups over the whole column, in name order.
+# Left to the pin placer as one group, all 671 crowded into 20 um above their registers,
+# and detailed routing kept 72 markers there.
+set update_groups 12
+set update_names [lsort -dictionary [lmap port $update {get_name $port}]]
+set group_size [expr {int(ceil([llength $update_names] / double($update_groups)))}]
+set group_width [expr {($column_right - $column_left) / $update_groups}]
+for {set group 0} {$group < $update_groups} {incr group} {
+  set names [lrange $update_names [expr {$group * $group_size}] [expr {($group + 1) * $group_size - 1}]]
+  if {[llength $names] == 0} {
+    continue
+  }
+  set left [expr {$column_left + $group * $group_width}]
+  set_io_pin_constraint -pin_names [get_ports $names] \
+    -region [format "bottom:%.3f-%.3f" $left [expr {$left + $group_width}]]
+}
 set_io_pin_constraint -pin_names $sensor -region [format "left:%.3f-%.3f" $channel_bottom $channel_top]
 set_io_pin_constraint -pin_names $test -region [format "right:%.3f-%.3f" $channel_bottom $channel_top]
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
+# Two tracks between pins leave the router room for the vias that reach them.
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks

@@ -71,6 +71,15 @@ estimate_parasitics -placement
 # 60 ps that sign-off allows at typical.
 upsize_clock_drivers 55.0
 
+# A net that still carries over 100 ps at its loads gets a repeater halfway along. The
+# first level of the update clock's tree kept 174 ps at BUFx16f, since it drives the long
+# wires to the branch buffers moved above.
+if {[repeat_slow_clock_nets 100.0] > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+  upsize_clock_drivers 55.0
+}
+
 # Report the port registers' clock arrival against the mean of all registers
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)

@@ -49,6 +49,9 @@ proc upsize_clock_drivers {slew_target} {
     BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
     ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L
     ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
+    ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R
+    ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R
+    ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R
   }
   for {set round 1} {$round <= 3} {incr round} {
     set resized 0
@@ -77,6 +80,49 @@ proc upsize_clock_drivers {slew_target} {
 
 # Move every clock gate that drives a macro (a partition or an SRAM) beside the macro's
 # clock pin, outside its edge, as an LVT ICGx2 like the clock buffers, and legalize.
+# Put a repeater halfway between each clock driver and the centre of its loads where the
+# loads' slew at the slow corner still exceeds the limit after upsizing. The repeater
+# adds a buffer delay to that branch and takes the long wire's slew off its loads.
+proc repeat_slow_clock_nets {slew_limit} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set count 0
+  foreach inst [clock_drivers] {
+    set net [output_net $inst]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set slew [net_load_slew $net]
+    if {$slew <= $slew_limit} {
+      continue
+    }
+    set loads {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set mid_x [expr {($x + $sum_x / [llength $loads]) / 2.0 / $units}]
+    set mid_y [expr {($y + $sum_y / [llength $loads]) / 2.0 / $units}]
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $loads -location [list $mid_x $mid_y] \
+      -buffer_name [$inst getName]_repeat -net_name [$net getName]_repeat
+    puts [format "clock slew %.1f ps on %s: repeater at (%.1f, %.1f) for %d loads" \
+      $slew [$net getName] $mid_x $mid_y [llength $loads]]
+    incr count
+  }
+  estimate_parasitics -placement
+  return $count
+}
+
 proc place_gates_beside_macros {} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
