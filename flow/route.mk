@@ -80,6 +80,9 @@ $(ROUTED_VIEWS)/bpu_part_fast.lib: $(ROUTED)/6_final.gds $(ROOT)/flow/common/abs
 TOP_PLACED = $(ROOT)/build/flow/results/asap7/bpu/base
 TOP_ROUTED = $(ROUTE_WORK)/results/asap7/bpu/base
 
+# The flow's repair after global routing runs (SKIP_INCREMENTAL_REPAIR stays 0): with the
+# update pins spread over the column it took setup from -186.8 to -0.9 ps and hold at the
+# fast corner from -8.8 to +13.9 ps on the global-route estimate, with no overflow.
 TOP_ROUTE_SETTINGS = \
 	PRE_CTS_TCL=$(ROOT)/flow/bpu/cts.tcl \
 	POST_CTS_TCL=$(ROOT)/flow/bpu/post_cts.tcl \
@@ -88,7 +91,6 @@ TOP_ROUTE_SETTINGS = \
 	GDS_ALLOW_EMPTY="fakeram.*|droop_thermal_sensor" \
 	CTS_BUF_DISTANCE=40 \
 	GLOBAL_ROUTE_ARGS="-congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose" \
-	SKIP_INCREMENTAL_REPAIR=1 \
 	DETAILED_ROUTE_END_ITERATION=15 \
 	CTS_BUF_LIST="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
 	CTS_CLUSTER_SIZE=16 \

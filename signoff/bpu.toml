@@ -1,5 +1,8 @@
 include = ["signoff/bpu.limits.toml", "signoff/bpu_bumps.toml"]
 design = "design.json"
+# The top carries four partitions and 34,000 cells of its own: every tool gets three
+# times its default time-out.
+patience = 3
 
 # The flow's build folder and the top's flow variant; make passes its own with -D
 [vars]

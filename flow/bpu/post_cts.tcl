@@ -95,6 +95,56 @@ foreach group {all port} pattern {* u_update_port.port_*} {
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
+# Balance the top's register trees. The tree builder balanced the gated update clock's
+# tree coarsely against the free register trees: after the tree, the update clock's 1,126
+# registers came 45 ps after the 1,340 of clk_regs (means at the slow corner), and at
+# global route the worst setup path ran from an update port register to an early history
+# register, 105 ps of skew, while the worst hold paths ran the other way. Each tree of
+# over 100 registers that comes more than 15 ps before the latest gets delay buffers in
+# front of its root buffer, one at a time, until it is within 15 ps.
+proc register_tree_arrivals {} {
+  set groups {}
+  foreach pin [all_registers -clock_pins] {
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {[regexp {^clknet_(?:leaf_\d+|\d+_\d+_\d+|\d+_\d+_)_?(.*)$} $net -> group]} {
+      dict lappend groups $group [get_property $pin arrival_max_rise]
+    }
+  }
+  set means {}
+  dict for {group arrivals} $groups {
+    if {[llength $arrivals] > 100} {
+      dict set means $group [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    }
+  }
+  return $means
+}
+
+set means [register_tree_arrivals]
+dict for {group mean} $means {
+  puts [format "register tree %s: mean arrival %.1f ps" $group $mean]
+}
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+dict for {group mean} $means {
+  set root [$block findInst clkbuf_0_$group]
+  if {$root eq "NULL"} {
+    utl::warn FLW 981 "register tree $group has no root buffer clkbuf_0_$group"
+    continue
+  }
+  set added 0
+  while {$latest - [dict get [register_tree_arrivals] $group] > 15.0 && $added < 8} {
+    lassign [$root getLocation] x y
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins clkbuf_0_$group/A] \
+      -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+      -buffer_name clkbuf_balance_$group -net_name clknet_balance_$group
+    estimate_parasitics -placement
+    incr added
+  }
+  puts [format "register tree %s: %d delay buffers, mean arrival %.1f ps against %.1f ps" \
+    $group $added [dict get [register_tree_arrivals] $group] $latest]
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Let hold repair use the HB delay cells, which the platform's *xp* pattern bars. With
 # buffers alone it took 8,473 cells, and their crowd at the update port's south edge
 # overflowed global routing there.
