@@ -24,8 +24,10 @@ described in ``doc/verification.rst``.
      - high
      - The synchronized reset is ORed into every clock gate's enable. The
        minimum reset length covers every gated branch.
-     - ``reset_both`` (resets from a running state); not run yet: sign-off
-       gate-level runs from random starts and the four-state Icarus reset run
+     - ``reset_both`` (resets from a running state); the sign-off gate-level
+       runs of the top's synthesized netlist from three random starts and
+       from all ones (top-signoff-1, gatesim passes); the four-state Icarus
+       reset run (``make check-x-reset``, passes)
    * - DR-2
      - Sensor crossings lose or mix trim and carry no reset. Two trim
        packets on consecutive cycles flip a toggle twice, a packet near a
@@ -37,8 +39,8 @@ described in ``doc/verification.rst``.
        trim is sent again after a reset, and the readout stays invalid until
        a new sample.
      - ``config`` at two phases of ``sensor_clk``, ``reset_sensor``,
-       ``reset_core``, ``reset_both``; not run yet: the sign-off crossings
-       check
+       ``reset_core``, ``reset_both``; the sign-off crossings check of the
+       routed top (top-signoff-1, 7 of 7 items pass)
    * - DR-3
      - Sums wrap at 9 or 10 weight tables. At 10 tables with every weight at
        127 an 11-bit partial sum wraps to -778. Ten SRAMs also need 167 um
@@ -96,8 +98,8 @@ described in ``doc/verification.rst``.
        every decrement reads back wrong.
      - medium
      - The project has its own models of both macros, with a plain write.
-     - ``saturate`` (training down and reading back); not run yet: the
-       sign-off macros check
+     - ``saturate`` (training down and reading back); the sign-off macros
+       check of the routed top (top-signoff-1, 19 of 19 items pass)
    * - DR-10
      - No SRAM is initialized. After power-up a lookup sums 32 random
        weights and a model cannot predict the outputs. The plan did not say
@@ -105,8 +107,9 @@ described in ``doc/verification.rst``.
      - high
      - After each core reset every row of all 43 SRAMs is written to 0,
        with both ready outputs at 0, before the first transfer.
-     - ``reset_core`` (tables cleared, first access after ready); not run
-       yet: sign-off gate-level runs from random starts
+     - ``reset_core`` (tables cleared, first access after ready); the
+       sign-off gate-level runs from three random starts and from all ones
+       (top-signoff-1, gatesim passes)
    * - DR-11
      - Requests that the front end discards stay in the history. A
        redirected block is indexed with the discarded blocks' path bits, so
@@ -131,8 +134,9 @@ described in ``doc/verification.rst``.
      - The earliest change of ``data`` is taken as 0 ns in every corner.
        ``data`` is captured, and ``trim`` and ``enable`` are launched, on
        the falling edge of ``sensor_clk``.
-     - ``config`` and ``reset_both``; not run yet: sign-off hold timing on
-       ``sensor_clk`` with the sensor's views
+     - ``config`` and ``reset_both``; sign-off timing of the routed top with
+       the sensor's views (top-signoff-1) ran, but its hold check fails on two
+       ``clk`` paths, so it does not yet show ``sensor_clk`` hold met
    * - DR-14
      - Up to three buffered updates never progress while requests arrive in
        every cycle, because the half-full throttle never starts.

@@ -100,7 +100,7 @@ orfs_top_route = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	DESIGN_CONFIG=$(ROOT)/flow/bpu/config.mk WORK_HOME=$(ROUTE_WORK) PROJECT_DIR=$(ROOT) \
 	NUM_CORES=$(ROUTE_THREADS) DONT_USE_CELLS="$(DONT_USE)" $(TOP_ROUTE_SETTINGS)
 
-.PHONY: top-route-seed top-cts top-route-global top-route top-final top-route-report
+.PHONY: top-route-seed top-cts top-route-global top-route top-final top-route-report top-routed-picture
 
 top-route-seed: $(TOP_ROUTED)/3_place.odb
 
@@ -137,3 +137,8 @@ $(TOP_ROUTED)/6_final.gds: $(TOP_ROUTED)/5_route.odb $(ROUTED)/6_final.gds
 top-route-report:
 	STAGE=$(ROUTE_STAGE) $(orfs_top_route) run RUN_SCRIPT=$(ROOT)/flow/common/route_report.tcl
 
+
+# The routed top's picture in runs/, from the flow's final routing image (ImageMagick)
+top-routed-picture:
+	convert $(ROUTE_WORK)/reports/asap7/bpu/base/final_routing.webp.png -resize 800x \
+		$(ROOT)/runs/bpu_routed.png

@@ -40,23 +40,14 @@ foreach inst [clock_drivers] {
   if {$net eq "NULL"} {
     continue
   }
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    incr count
-  }
+  set iterms [net_loads $net]
+  set count [llength $iterms]
   if {$count == 0} {
     continue
   }
-  set centre_x [expr {$sum_x / $count / $units}]
-  set centre_y [expr {$sum_y / $count / $units}]
+  lassign [centre_of $iterms] centre_x centre_y
+  set centre_x [expr {$centre_x / $units}]
+  set centre_y [expr {$centre_y / $units}]
   lassign [$inst getLocation] x y
   set distance [expr {abs($centre_x - $x / double($units)) + abs($centre_y - $y / double($units))}]
   if {$distance > 30.0} {

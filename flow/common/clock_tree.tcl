@@ -40,6 +40,29 @@ proc output_net {inst} {
   return NULL
 }
 
+# Return the load pins (dbITerms) of a net.
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Return the mean position of pins (dbITerms), in database units.
+proc centre_of {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
 # Upsize clock drivers whose loads exceed the target slew at the slow corner, in up to
 # three rounds.
 proc upsize_clock_drivers {slew_target} {
@@ -78,8 +101,6 @@ proc upsize_clock_drivers {slew_target} {
   }
 }
 
-# Move every clock gate that drives a macro (a partition or an SRAM) beside the macro's
-# clock pin, outside its edge, as an LVT ICGx2 like the clock buffers, and legalize.
 # Put a repeater halfway between each clock driver and the centre of its loads where the
 # loads' slew at the slow corner still exceeds the limit after upsizing. The repeater
 # adds a buffer delay to that branch and takes the long wire's slew off its loads.
@@ -95,24 +116,15 @@ proc repeat_slow_clock_nets {slew_limit} {
     if {$slew <= $slew_limit} {
       continue
     }
-    set loads {}
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      lassign [$iterm getAvgXY] found x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    }
-    if {[llength $loads] == 0} {
+    set iterms [net_loads $net]
+    if {[llength $iterms] == 0} {
       continue
     }
+    set loads [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    lassign [centre_of $iterms] centre_x centre_y
     lassign [$inst getLocation] x y
-    set mid_x [expr {($x + $sum_x / [llength $loads]) / 2.0 / $units}]
-    set mid_y [expr {($y + $sum_y / [llength $loads]) / 2.0 / $units}]
+    set mid_x [expr {($x + $centre_x) / 2.0 / $units}]
+    set mid_y [expr {($y + $centre_y) / 2.0 / $units}]
     insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $loads -location [list $mid_x $mid_y] \
       -buffer_name [$inst getName]_repeat -net_name [$net getName]_repeat
     puts [format "clock slew %.1f ps on %s: repeater at (%.1f, %.1f) for %d loads" \
@@ -123,6 +135,8 @@ proc repeat_slow_clock_nets {slew_limit} {
   return $count
 }
 
+# Move every clock gate that drives a macro (a partition or an SRAM) beside the macro's
+# clock pin, outside its edge, as an LVT ICGx2 like the clock buffers, and legalize.
 proc place_gates_beside_macros {} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]

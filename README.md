@@ -10,21 +10,24 @@ copies of one hardened partition (`bpu_part`) in the corners of the die and a
 top level (`bpu`) in the column between them, with the analog team's droop and
 thermal sensor at the centre.
 
-![Top level after placement](runs/bpu_placed.png)
+![Top level, routed](runs/bpu_routed.png)
 
 The design is **not signed off**. The partition `bpu_part` is routed to GDS
-and its full `signoff run` gives SIGNOFF PASS. The top has its clock tree and
-global route; its detailed routing, GDS and full sign-off run are still to
-come, and so are the project's own checks that need the routed top.
+and its full `signoff run` gives SIGNOFF PASS. The top is routed to GDS and
+its full `signoff run` gives SIGNOFF FAIL: 24 checks pass, and setup, hold,
+data slew, port skew, IR drop and one router marker miss (each listed in
+`signoff/pending`).
 
 ## Targets and results
 
-Figures come from the runs recorded in `runs/` on the flow of commit
-`5d238fc` (RTL frozen at `31c9424`): partition run part-4 and its sign-off
-part-signoff-2 (`runs/bpu_part_signoff.rst`, `runs/signoff.csv`), and top run
-top-8 up to global routing (`runs/bpu_top_routed.rst`). SRAM-based figures are
-estimates, because the SRAMs have only abstract and typical-only timing
-views; so are figures that rest on the sensor's views.
+Figures come from the runs recorded in `runs/` (RTL frozen at `31c9424`):
+partition run part-4 and its sign-off part-signoff-2 on the flow of commit
+`5d238fc` (`runs/bpu_part_signoff.rst`), and top run top-9 with its sign-off
+top-signoff-1 and the project checks on it, on the flow of commit `7772b87`
+(`runs/bpu_top_signoff.rst`, `runs/bpu_top_checks.rst`); `runs/signoff.csv`
+holds both sign-off runs' figures. SRAM-based figures are estimates, because
+the SRAMs have only abstract and typical-only timing views; so are figures
+that rest on the sensor's views.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -34,19 +37,24 @@ views; so are figures that rest on the sensor's views.
 | Partition sign-off, every check, both modes, SS/TT/FF, extracted | SIGNOFF PASS | PASS: setup +134.0 ps (SS), hold +6.0 ps (FF), clock slew 27.8 ps (TT), skew 50 ps, port skew 38 ps | part-signoff-2 |
 | Partition static IR drop | 0.5% share of 2% | 0.36% | part-signoff-2 |
 | Partition power on the workload, SRAMs at 1.2 mW | | 16.2 mW (SRAMs 12.19 mW) | part-signoff-2 |
-| Partition scan shift (own check) | every chain shifts | PASS: 4 chains of 439 flops | `make check-scan` on part-signoff-2 |
-| Partition utilization, SLVT share (own check) | 54% start; 25% | 53.8% start, 55.5% final; 17.0% SLVT | `make check-layout` on part-signoff-2 |
-| Partition clock insertion and skew (own check) | none stated | SS 229 to 284 ps, skew 54 ps; FF skew 33 ps | `make check-layout` |
+| Top sign-off, every check, both modes, SS/TT/FF, extracted | SIGNOFF PASS | FAIL: 24 checks pass; setup -53.2 ps (SS, 43 endpoints), hold -1.6 ps (FF, 2 endpoints), 17 data pins over 320 ps of slew (SS), port skew 72.7 ps (SS) against 62.5 ps, 1 router marker; drc and lvs pass | top-signoff-1 |
+| Top static IR drop | 1.5% share of 2% | 2.28% VDD, 2.05% VSS (open) | top-signoff-1 |
+| Static IR at the sensor's pins (own check) | at most 1% | 0.80% | `make check-layout` on top-signoff-1 |
+| Top power on the workload | | 79.85 mW | top-signoff-1 |
+| Flat timing, both levels, every partition copy, extracted (own check) | met | setup -53.2 ps (SS, 42 endpoints), hold -1.6 ps (FF, 2 endpoints), all inside the top's own logic; partitions and crossings meet (open) | `make check-flat-timing` on top-signoff-1 |
+| Scan shift (own check) | every chain shifts | PASS: partition 4 chains of 439 flops; top 20 chains, 34 to 1,231 flops, 10,749 flops | `make check-scan` |
+| Utilization, SLVT share (own check) | 54% start (partition); 25% | partition 53.8% start, 55.5% final; top 87.9% start, 88.5% final (cells and macros over the core); SLVT 17.0% partition, 8.4% top, 14.4% of all cells | `make check-layout` on top-signoff-1 |
+| Sensor halo (own check) | no cells, no signals below M5 | PASS: 0 cells, 0 signal shapes on M1 to M4 | `make check-layout` on top-signoff-1 |
+| Clock insertion and skew (own check) | none stated | partition SS 229 to 284 ps, skew 54 ps; top SS 205 to 556 ps over 3,698 clk sinks, skew 351 ps | `make check-layout` |
+| Clock-path slew (own check) | no SDC limit | worst clock-network pin 215.7 ps (SS) in the top, sinks 63.3 ps | `make check-layout` |
+| Idle-to-full standard-cell power (own check) | at most 15% | PASS: 9.6% (idle 2.66 mW, full 27.75 mW at TT) | `make check-idle-power` on top-signoff-1 |
 | No control output unknown after reset (own check, RTL) | none unknown | PASS: 4 outputs known from cycle 2 | `make check-x-reset` |
-| Top clock tree | slew 60 ps at TT | 174 ps at SS on one upper net of the update clock (flow estimate) | top-8 |
-| Top global route overflow | 0 | 0, with 2,105 hold cells | top-8 |
-| Top setup and hold at global route (flow estimate) | met | setup -62.8 ps, hold -13.0 ps (FF), not repaired | top-8 |
-| Top routed, its sign-off, flat timing, idle power ratio, sensor halo and IR | | not run yet | |
+| Top routing | 0 markers | 1 marker (M6 spacing at the sensor's pin sensor_data[15]) after 15 iterations | top-9 |
 | Die outline | 3:2 | 362.880 x 237.696 um (86,255 um2), 1.527 (open) | `doc/plan.rst` |
-| Cells as placed | about 103,000 | 92,936 (4 x 15,864 + 29,480) | part-4, top-8 |
+| Cells | about 103,000 | 111,901 routed (4 x 19,409 + 34,265); 92,984 as placed (4 x 15,864 + 29,528) | part-signoff-2, top-signoff-1 |
 | SRAMs | 43 | 43 | RTL |
-| RTL line and branch coverage | 90% | sign-off coverage check passes (99.2% and 99.1% measured earlier) | part-signoff-2 |
-| Mutants caught | 85% and 70% | sign-off mutants check passes; survivors in `doc/verification.rst` | part-signoff-2 |
+| RTL line and branch coverage | 90% | sign-off coverage check passes at both levels (99.2% and 99.1% measured earlier) | part-signoff-2, top-signoff-1 |
+| Mutants caught | 85% and 70% | sign-off mutants check passes; survivors in `doc/verification.rst` | part-signoff-2, top-signoff-1 |
 
 ## What is closed and what is open
 
@@ -59,31 +67,35 @@ Closed:
   output against the model in every cycle.
 - The partition: placed, clock tree, routed, GDS, views per corner from the
   routed layout, and SIGNOFF PASS in a full `signoff run` (recorded).
+- The top: placed on the routed partition's views, clock tree, routed, GDS,
+  and a full `signoff run` (recorded, SIGNOFF FAIL with its misses listed).
+  Its crossings, equivalence, gate-level runs, macros, grid, drc and lvs
+  pass.
 - The bump plan (`doc/integration.rst`, `signoff/bpu_bumps.toml`) and the
   SRAM and sensor power that sign-off counts (1.2, 2.5 and 0.4 mW).
 - The project's own checks, each seen to fail on its bad input: scan shift,
-  X after reset, flat timing, idle power and layout targets
-  (`doc/verification.rst`, section Project checks).
+  flat timing, idle power and layout targets, run on the sign-off outputs of
+  both levels (`runs/bpu_top_checks.rst`), and X after reset on the RTL
+  (`doc/verification.rst`, section Project checks). Flat timing fails with
+  the top's own setup and hold misses.
 - `make ci` (20 minutes from a clean clone), with early sign-off of both
   levels and the floorplan and scan target check.
 
-Open:
-- The top's detailed routing, GDS, a timing ECO on its routed database and
-  its full `signoff run`. A first ECO script (repair on the routed database,
-  then an incremental detailed route) was tried on the routed partition and
-  dropped: the router reported 196,168 markers in its first pass. Detailed routing keeps 72 markers at the south pins
-  after 15 iterations (the same in two runs), and the router is limited to
-  15 iterations; the second run was still finishing when this commit was
-  made, so there is no top GDS yet.
-- At the top, setup (-62.8 ps) and hold (-13.0 ps) at global route, and 174 ps
-  of clock slew on one upper net of the update clock's tree.
-- Found by sign-off checks on the globally routed top: 30 cells in the row just
-  above the sensor's halo have no supply connection, and the top was placed on
-  the placed partition's LEF while sign-off reads the routed one's (the top is
-  to be placed again on the routed views). Crossings and the unread PC bits
-  are listed in `signoff/bpu.toml`, and crossings passes there.
-- Flat timing, idle power, the sensor halo and the sensor-pin IR, which need
-  the routed top.
+Open (each in `signoff/pending` where a check judges it):
+- Top setup -53.2 ps at SS (43 endpoints) and hold -1.6 ps at FF
+  (2 endpoints), in sign-off and in flat timing alike. The worst setup paths
+  end on `clk_regs` registers behind a clock repeater whose wires stay long
+  (`runs/bpu_top_signoff.rst`); a timing ECO on the routed database is not
+  written yet (a first try was dropped, `runs/bpu_top_routed.rst`).
+- 17 data pins over the 320 ps slew limit at SS, and port skew on `clk` of
+  72.7 ps at SS against 62.5 ps.
+- Top static IR drop 2.28% on VDD against the top's 1.5%, worst over the
+  eastern partitions.
+- One router marker: M6 spacing between `sensor_data[15]` and the sensor's
+  pin edge.
+- `make signoff` runs the top's clock tree and global route at 8 threads;
+  the recorded top ran those two stages at 6 (`runs/bpu_top_signoff.rst`),
+  so a rebuild is equivalent, not identical.
 - SRAM clocks hang on the tree builder's macro tree with a buffer at each
   pin, not on the register tree (reason in `doc/plan.rst`).
 - The die is 1.527 wide for 1 high against the 3:2 outline, because the
@@ -112,6 +124,7 @@ Other targets:
 | `make part-final` (after `make part-place`) | Clock tree, routing and GDS of the partition, in `build/flow_route` |
 | `make part-views` | The routed partition's LEF and Liberty views, one corner a session |
 | `make top-final` (after `make top-place` and `make part-views`) | Clock tree, routing and GDS of the top |
+| `make top-routed-picture` | The routed top's picture in `runs/` (needs ImageMagick) |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` of each (recorded in `runs/signoff.csv`), and every project check; takes hours |
 | `make signoff-part`, `make signoff-top` | The full sign-off run of one level on the routed layout |
 | `make check-scan`, `check-x-reset`, `check-flat-timing`, `check-idle-power`, `check-layout` | One project check |
