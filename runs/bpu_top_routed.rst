@@ -132,3 +132,8 @@ the first one's counts exactly (13,908, 3,368, 2,626, ... 72 after 13
 iterations) and still had 72 markers after the 15th. It had not written its
 database, the fill or the GDS when this record was written, so the top's
 sign-off run has not been made.
+
+That detailed route was stopped before it wrote its database. The top was
+then placed again with the update pins spread and the rail above the halo
+mended, and taken to GDS and sign-off as run top-9
+(``runs/bpu_top_signoff.rst``).

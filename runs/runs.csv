@@ -16,3 +16,5 @@ part-4,bpu_part,3_place (scan_out port buffers; falling-edge flops first),+126.4
 part-signoff-2,bpu_part,6_final; full signoff run: SIGNOFF PASS (27 checks); power 16.2 mW with SRAMs at 1.2 mW; IR 0.36%,+134.0,0.0,+6.0 (FF),0,2275.4,55.5,17.0,bpu_part_signoff.rst
 top-8,bpu,5_1_grt (root buffers; gates beside macros; branch buffers moved; HB hold cells),-62.8,-1298.1,-13.0 (FF),0,4582.3,,,bpu_top_routed.rst
 top-8-route,bpu,5_2_route in progress (72 router markers after 15 iterations),,,,,,,,bpu_top_routed.rst
+top-9,bpu,6_final (update pins spread; rail above the halo; register trees balanced; repair after global route; 1 router marker),-53.2,-577.0,-1.6 (FF),0,4595.0,,8.4,bpu_top_signoff.rst
+top-signoff-1,bpu,full signoff run: SIGNOFF FAIL (24 pass; routing ir slack clocks electrical fail); power 79.85 mW; IR 2.28%,-53.2,-624.2,-1.6 (FF),0,4595.0,87.9,8.4,bpu_top_signoff.rst
