@@ -177,7 +177,9 @@ check-idle-power:
 	python3 scripts/idle_power.py
 
 check-layout:
-	python3 scripts/layout_targets.py
+	python3 scripts/layout_targets.py \
+		--top-odb $(SIGNOFF_WORK)/results/asap7/bpu/$(TOP_VARIANT)/6_final.odb \
+		--top-placed-odb $(SIGNOFF_WORK)/results/asap7/bpu/base/3_place.odb
 
 .PHONY: signoff signoff-part signoff-top check-flat-timing check-scan check-x-reset check-layout \
 	check-idle-power

@@ -100,7 +100,7 @@ orfs_top_route = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	DESIGN_CONFIG=$(ROOT)/flow/bpu/config.mk WORK_HOME=$(ROUTE_WORK) PROJECT_DIR=$(ROOT) \
 	NUM_CORES=$(ROUTE_THREADS) DONT_USE_CELLS="$(DONT_USE)" $(TOP_ROUTE_SETTINGS)
 
-.PHONY: top-route-seed top-cts top-route-global top-route top-final top-route-report top-routed-picture
+.PHONY: top-route-seed top-cts top-route-global top-route top-final top-route-report top-routed-picture top-eco
 
 top-route-seed: $(TOP_ROUTED)/3_place.odb
 
@@ -142,3 +142,21 @@ top-route-report:
 top-routed-picture:
 	convert $(ROUTE_WORK)/reports/asap7/bpu/base/final_routing.webp.png -resize 800x \
 		$(ROOT)/runs/bpu_routed.png
+
+# Timing ECO on the routed top, as a flow variant of its own (flow/common/eco_timing.tcl),
+# with sign-off's parasitics of the base variant (make signoff-top first). Not part of
+# make signoff yet: its first run left six overlapping cells (runs/bpu_top_signoff.rst),
+# and the fix for that has not been run.
+TOP_ECO = $(ROUTE_WORK)/results/asap7/bpu/eco
+ECO_SETUP_MARGIN ?= 10
+ECO_HOLD_MARGIN ?= 10
+ECO_SPEF_DIR ?= $(ROOT)/build/signoff/bpu/parasitics
+
+top-eco:
+	mkdir -p $(TOP_ECO)
+	cp -p $(TOP_ROUTED)/1_2_yosys.v $(TOP_ROUTED)/1_synth.sdc $(TOP_ROUTED)/5_route.sdc $(TOP_ROUTED)/6_final.odb \
+		$(TOP_ROUTED)/6_final.sdc $(TOP_ECO)/
+	ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		$(orfs_top_route) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/common/eco_timing.tcl
+	$(orfs_top_route) FLOW_VARIANT=eco do-6_final.sdc do-6_report
+	$(orfs_top_route) FLOW_VARIANT=eco do-gds

@@ -132,6 +132,51 @@ next change to the tree. The IR drop lies over the eastern partitions, far
 from the die centre; the top's M7 straps over the partitions (0.544 um at a
 10.8 um pitch) are the first thing to widen.
 
+Timing ECO, second try (top-eco-1, top-signoff-2)
+--------------------------------------------------
+
+``make top-eco`` (``flow/common/eco_timing.tcl``, 6 threads) started from
+this run's ``6_final.odb`` with sign-off's SS and FF parasitics, which gave
+the same slack as sign-off (-53.2 ps setup, -1.6 ps hold). With every placed
+cell locked it repaired slew (17 buffers in 34 nets, 4 cells resized), setup
+with a 10 ps margin (67 cells resized, 56 of them to a faster Vt; 99
+endpoints) and hold with a 10 ps margin (70 hold cells), with no buffer
+removal, pin swap or cloning, so that every changed net belongs to a new,
+resized or moved cell. 151 cells changed and 243 nets lost their wires. The
+incremental global route and the detailed route took 51 minutes: 1,814
+markers after the first pass, then 150, 86, 3 and 1 (the sensor pin's M6
+spacing again) through the 15th iteration. The flow's final report read
+-4.3 ps of setup.
+
+Its full sign-off run (``make signoff-top TOP_VARIANT=eco``) gave::
+
+    FAIL  placement  legal: overlap (6): _30266_ (AND4x2) overlaps _30262_ (OA22x2), ...
+    FAIL  slack      setup/func/SS: -0.000352 ns, upd_history[108] to
+                     u_update_port.port_history[108]; 2 of 8740 endpoints miss
+                     (hold met at every corner and mode)
+    FAIL  routing    shorts: 3 on M1, where the overlapping cells stand;
+                     rules/Metal_Spacing/M6: 1 (the sensor pin)
+    FAIL  lvs        shorts: the same 3
+    electrical: 8 pins over the slew limit at SS (worst 376.6 ps), 1 at TT and FF;
+    clocks: port skew 72.5 ps (SS); ir: 2.28%, unchanged
+
+The drc check failed too, at the overlaps (ACTIVE.S.2A 12, VT.AUX.2 2,
+NSELECT.PSELECT.AUX.1 1). Its verdict::
+
+    SIGNOFF FAIL bpu (not signed off): 21 passed; failed: placement, routing, drc,
+    lvs, slack; open: ir, clocks, electrical
+
+The run wrote its figures to ``runs/signoff.csv``; they were put back to
+top-signoff-1's, the top's result.
+
+The six overlaps are cells that the repair upsized in place while they were
+still locked, so the legalization could move neither them nor their
+neighbours. The stage now unlocks resized cells before legalizing; that
+change has not been run. The ECO variant is therefore not the top's result:
+the base variant above is, and ``runs/signoff.csv`` keeps its figures.
+``make top-eco`` stays outside ``make signoff`` until a run of the mended
+stage passes placement and lvs.
+
 Project checks on this run
 --------------------------
 

@@ -18,3 +18,5 @@ top-8,bpu,5_1_grt (root buffers; gates beside macros; branch buffers moved; HB h
 top-8-route,bpu,5_2_route in progress (72 router markers after 15 iterations),,,,,,,,bpu_top_routed.rst
 top-9,bpu,6_final (update pins spread; rail above the halo; register trees balanced; repair after global route; 1 router marker),-53.2,-577.0,-1.6 (FF),0,4595.0,,8.4,bpu_top_signoff.rst
 top-signoff-1,bpu,full signoff run: SIGNOFF FAIL (24 pass; routing ir slack clocks electrical fail); power 79.85 mW; IR 2.28%,-53.2,-624.2,-1.6 (FF),0,4595.0,87.9,8.4,bpu_top_signoff.rst
+top-eco-1,bpu,ECO on top-9's 6_final (17 slew buffers; 71 resized; 70 hold cells; 6 overlapping cells),-4.3,-8.4,,0,,,,bpu_top_signoff.rst
+top-signoff-2,bpu,full signoff run of top-eco-1: placement routing lvs fail (6 overlaps; 3 shorts); not the top's result,-0.35,-0.5,met (FF),0,,,,bpu_top_signoff.rst

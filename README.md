@@ -85,8 +85,11 @@ Open (each in `signoff/pending` where a check judges it):
 - Top setup -53.2 ps at SS (43 endpoints) and hold -1.6 ps at FF
   (2 endpoints), in sign-off and in flat timing alike. The worst setup paths
   end on `clk_regs` registers behind a clock repeater whose wires stay long
-  (`runs/bpu_top_signoff.rst`); a timing ECO on the routed database is not
-  written yet (a first try was dropped, `runs/bpu_top_routed.rst`).
+  (`runs/bpu_top_signoff.rst`). A timing ECO on the routed database
+  (`make top-eco`) met hold and brought setup to -0.35 ps in its sign-off
+  run, but left six overlapping cells, three shorts and an lvs failure; the
+  stage now unlocks resized cells before legalizing, a change not yet run,
+  and stays outside `make signoff` until a run passes.
 - 17 data pins over the 320 ps slew limit at SS, and port skew on `clk` of
   72.7 ps at SS against 62.5 ps.
 - Top static IR drop 2.28% on VDD against the top's 1.5%, worst over the
@@ -125,6 +128,7 @@ Other targets:
 | `make part-views` | The routed partition's LEF and Liberty views, one corner a session |
 | `make top-final` (after `make top-place` and `make part-views`) | Clock tree, routing and GDS of the top |
 | `make top-routed-picture` | The routed top's picture in `runs/` (needs ImageMagick) |
+| `make top-eco` (after `make signoff-top`) | Timing ECO on the routed top as flow variant `eco`; its sign-off is `make signoff-top TOP_VARIANT=eco` |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` of each (recorded in `runs/signoff.csv`), and every project check; takes hours |
 | `make signoff-part`, `make signoff-top` | The full sign-off run of one level on the routed layout |
 | `make check-scan`, `check-x-reset`, `check-flat-timing`, `check-idle-power`, `check-layout` | One project check |
