@@ -25,7 +25,9 @@ partition run part-4 and its sign-off part-signoff-2 on the flow of commit
 `5d238fc` (`runs/bpu_part_signoff.rst`), and top run top-9 with its sign-off
 top-signoff-1 and the project checks on it, on the flow of commit `7772b87`
 (`runs/bpu_top_signoff.rst`, `runs/bpu_top_checks.rst`); `runs/signoff.csv`
-holds both sign-off runs' figures. SRAM-based figures are estimates, because
+holds both sign-off runs' figures. The ECO try top-eco-1 and its sign-off
+top-signoff-2 ran the stage of commit `9b45197` without its unlocking of
+resized cells. SRAM-based figures are estimates, because
 the SRAMs have only abstract and typical-only timing views; so are figures
 that rest on the sensor's views.
 
