@@ -85,7 +85,7 @@ The same routed database was then run through the remaining layout and deck
 checks::
 
     signoff run signoff/bpu_part.toml --only power,ir,drc,lvs,electrical \
-        --out build/signoff/lead_part_layout -j 10 -D work=build/flow_route
+        --out build/signoff/part_layout -j 10 -D work=build/flow_route
 
 ::
 

@@ -162,10 +162,14 @@ part-3. Both now draw the standard cells as their density in square bins of
 1/160 of the die's longer side, in five shades from under 20% (light) to over
 80% (dark red), with the macros in blue.
 
-The 3:2 outline can't hold this column: the partition's SRAM columns allow it
-at most 2.6 um less width, so a taller and narrower partition can't return
-the 6 um. The die ratio of 1.527 needs the lead's decision, or fewer wires
-north and south past the chooser.
+The 3:2 outline can't hold this column with the partition's present shape,
+and the partition's SRAM columns allow it at most 2.6 um less width, so a
+taller and narrower partition can't return all of the 6 um. The die ratio
+therefore stays at 1.527 (pending row ``outline_ratio``). Two ways lead back
+to 3:2: fewer wires north and south past the chooser, so that the column can
+narrow again, or a partition reshaped at the same core area so that the die
+comes out 3:2 around the wider column, with the plain channels still at most
+12 um.
 
 Not checked: routing with a clock tree and after timing repair, and
 detailed routing. The top-5 run (old RTL on the new partition views) is

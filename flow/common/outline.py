@@ -20,14 +20,24 @@ CHANNEL_TRACKS_PER_UM = 0.5 * (1 / 0.036 + 1 / 0.048)
 CHANNEL_HALO = 2.0
 EAST_STRIP_MIN = 12.0
 
-# Top level, from the floorplan: column and the plain channels between partitions.
-COLUMN_WIDTH = 55.0
-PLAIN_CHANNEL = 12.0
-
-# Make the top's column 6 um wider than the partition's shape assumes. At global route
-# the strips beside the chooser carried up to 535 vertical wires on about 490 usable
-# tracks, and each strip needs 2.2 um more at 90% use. The die then comes out 1.527.
-TOP_COLUMN_WIDTH = 61.0
+# Top level: the column between the partitions inside the top's core margins, kept at
+# 60.48 um since the first global route overflowed beside the chooser at 55 um (the strips
+# there carried up to 535 vertical wires on about 490 usable tracks), and the plain
+# channels between the north and south partitions, at most 12 um. The partition's shape
+# is chosen so that the top's die comes out 3:2 with these (shape()).
+TOP_COLUMN_WIDTH = 60.48
+PLAIN_CHANNEL_MAX = 12.0
+# and at least 10 um (the first routed top had 10.776 um), so that 3:2 is
+# not bought with a channel too narrow for the sensor and test wires beside the halos
+PLAIN_CHANNEL_MIN = 10.0
+TARGET_RATIO = 1.5
+# the top's die width on 8 sites, and its height on 0.128 um so that the sensor at the
+# centre has its M6 pins on tracks
+TOP_WIDTH_GRID = 8 * SITE_WIDTH
+TOP_HEIGHT_GRID = 0.128
+# partition pins on M4 tracks: the top places upright copies on 0.048 um and mirrored ones
+# 0.024 um off it (flow/bpu/macros.tcl)
+M4_PITCH = 0.048
 
 # Scan twin of each flop adds this area (SDFHx1 against DFFHQNx1, alike for x2, x3).
 SCAN_EXTRA_AREA = 0.0729
@@ -73,6 +83,52 @@ def sram_signal_pins(path):
     return len(re.findall(r"USE SIGNAL", text))
 
 
+def snap_down(value, grid):
+    return math.floor(round(value / grid, 6)) * grid
+
+
+def plain_channel(part_height, die_height):
+    """The channel between the north and south partitions as flow/bpu/macros.tcl places them."""
+    core_top = die_height - CORE_MARGIN_Y
+    north_y = snap_down(core_top - part_height, M4_PITCH)
+    south_y = snap(CORE_MARGIN_Y + part_height - M4_PITCH / 2, M4_PITCH) - part_height + M4_PITCH / 2
+    return north_y - south_y - part_height
+
+
+def top_die(part_width, part_height):
+    """The top's die for a partition die: the column at TOP_COLUMN_WIDTH, and of the heights
+    on the grid whose plain channel lies within PLAIN_CHANNEL_MIN and _MAX, the one nearest 3:2."""
+    die_width = snap(2 * part_width + 2 * CORE_MARGIN_X + TOP_COLUMN_WIDTH, TOP_WIDTH_GRID)
+    best = None
+    steps = int(round(2 * part_height / TOP_HEIGHT_GRID))
+    for step in range(steps, steps + int(PLAIN_CHANNEL_MAX / TOP_HEIGHT_GRID) + 20):
+        die_height = step * TOP_HEIGHT_GRID
+        channel = plain_channel(part_height, die_height)
+        if channel < PLAIN_CHANNEL_MIN or channel > PLAIN_CHANNEL_MAX:
+            continue
+        error = abs(die_width / die_height / TARGET_RATIO - 1)
+        if best is None or error < best[0]:
+            best = (error, die_width, die_height, channel)
+    if best is None:
+        fail(f"no top die height for a partition of {part_width:.3f} x {part_height:.3f} um")
+    return best
+
+
+def shape(core_area):
+    """Of the partition cores on the row and placement grid with at least core_area, the
+    one whose top die comes nearest 3:2 (to 0.01%); of equals the widest, which leaves the
+    most room beside the SRAM columns, and then the smallest top die."""
+    best = None
+    for rows in range(200, 600, 2):
+        core_height = rows * ROW_HEIGHT
+        core_width = snap(core_area / core_height, SITE_WIDTH * 4)
+        die = top_die(core_width + 2 * CORE_MARGIN_X, core_height + 2 * CORE_MARGIN_Y)
+        key = (round(die[0], 4), -core_width, die[1] * die[2])
+        if best is None or key < best[0]:
+            best = (key, core_width, core_height, die)
+    return best[1:]
+
+
 def partition(args):
     standard, flops, macros = synth_area(args.work, "bpu_part")
     sram_width, sram_height = lef_size(SRAM_LEF, "fakeram_256x64")
@@ -90,13 +146,7 @@ def partition(args):
     pair_width = 2 * sram_width
     minimum_width = west_channel + 3 * pair_width + 2 * pair_channel + EAST_STRIP_MIN
 
-    # Shape the partition so that the top comes out 3:2 with the column and the plain
-    # channels at their planned widths: 2 (w + mx) + column = 1.5 (2 (h + my) + channel).
-    a = 1.5
-    b = 1.5 * (2 * CORE_MARGIN_Y + PLAIN_CHANNEL / 2) - 2 * CORE_MARGIN_X - COLUMN_WIDTH / 2
-    core_height = (-b + math.sqrt(b * b + 4 * a * core_area)) / (2 * a)
-    core_height = round(core_height / (2 * ROW_HEIGHT)) * 2 * ROW_HEIGHT
-    core_width = snap(core_area / core_height, SITE_WIDTH * 4)
+    core_width, core_height, top_shape = shape(core_area)
     if core_width < minimum_width:
         fail(f"core width {core_width:.2f} is below the {minimum_width:.2f} um that the SRAM columns need")
     if core_height < 2 * sram_height + 12:
@@ -110,6 +160,9 @@ def partition(args):
     print(f"bpu_part: channels west {west_channel:.2f} um, between pairs {pair_channel:.2f} um")
     print(f"bpu_part: die {die_width:.3f} x {die_height:.3f} um, core {core_width:.3f} x {core_height:.3f} um, "
           f"utilization {100 * utilization:.1f}%")
+    error, top_width, top_height, channel = top_shape
+    print(f"bpu_part: gives a top die of {top_width:.3f} x {top_height:.3f} um (ratio {top_width / top_height:.4f}), "
+          f"plain channels {channel:.3f} um")
     return [
         f"export DIE_AREA = 0 0 {die_width:.3f} {die_height:.3f}",
         f"export CORE_AREA = {CORE_MARGIN_X:.3f} {CORE_MARGIN_Y:.3f} "
@@ -126,14 +179,12 @@ def top(args):
     die = re.search(r"DIE_AREA = 0 0 ([\d.]+) ([\d.]+)", part.read_text())
     part_width, part_height = map(float, die.groups())
     standard, flops, macros = synth_area(args.work, "bpu")
-    die_width = snap(2 * part_width + TOP_COLUMN_WIDTH, SITE_WIDTH * 8)
-    # Keep half the height on 0.064 um, so that the sensor at the centre has its M6 pins
-    # on tracks.
-    die_height = math.floor(round((2 * part_height + PLAIN_CHANNEL) / 0.128, 6)) * 0.128
-    column = die_width - 2 * part_width
+    error, die_width, die_height, channel = top_die(part_width, part_height)
+    column = die_width - 2 * CORE_MARGIN_X - 2 * part_width
     scan_standard = standard + flops * SCAN_EXTRA_AREA
     print(f"bpu: standard cells {standard:.1f} um2, {flops} flops, with scan {scan_standard:.1f} um2")
-    print(f"bpu: die {die_width:.3f} x {die_height:.3f} um (ratio {die_width / die_height:.3f}), column {column:.3f} um")
+    print(f"bpu: die {die_width:.3f} x {die_height:.3f} um (ratio {die_width / die_height:.4f}), "
+          f"column {column:.3f} um, plain channels {channel:.3f} um")
     return [
         f"export DIE_AREA = 0 0 {die_width:.3f} {die_height:.3f}",
         f"export CORE_AREA = {CORE_MARGIN_X:.3f} {CORE_MARGIN_Y:.3f} "
