@@ -6,6 +6,13 @@ create_clock -name sensor_clk -period 10000 [get_ports sensor_clk]
 set_clock_uncertainty -setup 38 [get_clocks {clk sensor_clk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk sensor_clk}]
 
+# Clock-path slew: at most 75 ps at every corner, 6% of clk's 1250 ps period (the
+# specification allows 10%). Sign-off holds clock pins to 60 ps at the typical corner, and
+# on the signed-off partition (part-signoff-2) the slow corner's worst clock-pin slew was
+# 1.32 times the typical one (36.8 against 27.8 ps), so 75 ps at the slow corner keeps the
+# typical one under 60 ps. The same tree serves the shift mode, with the same limit.
+set_max_transition -clock_path 75 [all_clocks]
+
 # Test controls
 # Hold scan_en and test_mode at 0 in this mode because the tester drives them low
 # outside test. The flow reads its own copy without these lines, so that shift paths
@@ -28,7 +35,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */droop_thermal_sensor]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */droop_thermal_sensor]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written without the driving cell, which write_timing_model would
+# otherwise count into every arc.
+if {![info exists ::env(SDC_NO_DRIVER)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Sensor crossings

@@ -4,6 +4,11 @@ source $::env(PROJECT_DIR)/flow/common/clock_tree.tcl
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
+# Drive the clk port's wire with a root buffer at the pin. The port's BUFx2 driver gave
+# 121 ps of slew at the slow corner at the register tree's root buffer, over the
+# 75 ps clock-path limit.
+buffer_clock_ports clk
+
 # Give each clock gate a buffer of its own at its clock pin. The macro tree's last net
 # spans 100 um to five gates, with 68 ps of slew at the slow corner when driven by BUFx16f.
 foreach inst [$block getInsts] {

@@ -35,4 +35,18 @@ puts "wrote $views/$::env(DESIGN_NAME)_$corner.lib"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
   puts "wrote $views/$::env(DESIGN_NAME).lef"
+
+  # Write the registers' mean clock insertion from the clock pin, which the top's tree
+  # adds to the pin's arrival to balance the partitions against its own registers. It is
+  # measured with the top's clock gate driving the pin, as in the die.
+  if {$::clock_tree_built} {
+    set_driving_cell -lib_cell ICGx4_ASAP7_75t_L -pin GCLK [get_ports clk]
+    set arrivals [lmap pin [all_registers -clock_pins] {get_property $pin arrival_max_rise}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set out [open $views/$::env(DESIGN_NAME)_clock.mk w]
+    puts $out "# written by flow/common/abstract.tcl: mean clock insertion of [llength $arrivals] registers at the slow corner, ps"
+    puts $out [format "export PART_CLOCK_INSERTION = %.1f" $mean]
+    close $out
+    puts [format "mean clock insertion %.1f ps over %d registers" $mean [llength $arrivals]]
+  }
 }
