@@ -156,8 +156,8 @@ RECORD ?= --record
 signoff-part: macro-views
 	signoff run signoff/bpu_part.toml -D work=$(SIGNOFF_WORK) --out $(SIGNOFF_OUT)/bpu_part $(RECORD)
 
-# The top's flow variant that sign-off reads
-TOP_VARIANT ?= base
+# The top's flow variant that sign-off reads: the timing ECO's
+TOP_VARIANT ?= eco
 
 signoff-top: macro-views
 	signoff run signoff/bpu.toml -D work=$(SIGNOFF_WORK) -D variant=$(TOP_VARIANT) \
@@ -171,7 +171,7 @@ check-flat-timing:
 
 check-scan:
 	python3 scripts/scan_shift.py bpu_part
-	python3 scripts/scan_shift.py bpu
+	python3 scripts/scan_shift.py bpu --variant $(TOP_VARIANT)
 
 check-idle-power:
 	python3 scripts/idle_power.py
@@ -183,3 +183,6 @@ check-layout:
 
 .PHONY: signoff signoff-part signoff-top check-flat-timing check-scan check-x-reset check-layout \
 	check-idle-power
+
+# Hand-off views for chip integration (after make signoff-part and signoff-top)
+include flow/handoff.mk

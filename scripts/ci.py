@@ -4,17 +4,20 @@
 import subprocess
 import sys
 import time
+from pathlib import Path
 
-# each step: name, command; a step passes when its command exits 0
+# each step: name, command, and whether it runs beside the later steps; a step passes
+# when its command exits 0
 STEPS = [
-    ("model self-test", "python3 model/selftest.py"),
-    ("elaboration at 6, 8 and 10 weight tables", "python3 scripts/elaborate_sizes.py"),
-    ("SRAM views for sign-off power", "make macro-views"),
-    ("signoff lock, design, bench, mutants", "signoff run signoff/bpu.toml --only lock,design,bench,mutants --out build/signoff/ci_function"),
-    ("partition through global placement", "make ci-place"),
-    ("partition early sign-off", "make part-early"),
-    ("top synthesis and early sign-off", "make top-early"),
-    ("floorplan and scan targets", "make check-floorplan"),
+    ("model self-test", "python3 model/selftest.py", False),
+    ("elaboration at 6, 8 and 10 weight tables", "python3 scripts/elaborate_sizes.py", False),
+    ("SRAM views for sign-off power", "make macro-views", False),
+    ("signoff lock, design, bench, coverage, mutants",
+     "signoff run signoff/bpu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function", True),
+    ("partition through global placement", "make ci-place", False),
+    ("partition early sign-off", "make part-early", False),
+    ("top synthesis and early sign-off", "make top-early", False),
+    ("floorplan and scan targets", "make check-floorplan", False),
 ]
 
 # make signoff: every level from a clean checkout to GDS, the sign-off command at
@@ -25,6 +28,7 @@ SIGNOFF_STEPS = [
     ("partition views from the routed layout", "make part-views"),
     ("top placement on the routed partition's views", "make top-place PART_VIEWS=$PWD/build/flow_route/bpu_part/views"),
     ("top clock tree, routing and GDS", "make top-final"),
+    ("top timing ECO on the routed database", "make top-eco"),
     ("signoff run bpu_part", "make signoff-part"),
     ("signoff run bpu", "make signoff-top"),
     ("flat timing", "make check-flat-timing"),
@@ -32,20 +36,43 @@ SIGNOFF_STEPS = [
     ("unknown outputs after reset", "make check-x-reset"),
     ("layout targets", "make check-layout"),
     ("idle power ratio", "make check-idle-power"),
+    ("hand-off views", "make handoff"),
 ]
+
+
+def finish(name, result, start, passed, failed):
+    seconds = time.time() - start
+    verdict = "passed" if result == 0 else f"failed (exit {result})"
+    print(f"== {name}: {verdict} in {seconds:.0f} s", flush=True)
+    (passed if result == 0 else failed).append(name)
 
 
 def main():
     steps = SIGNOFF_STEPS if sys.argv[1:] == ["signoff"] else STEPS
     passed, failed = [], []
-    for name, command in steps:
+    beside = []
+    for name, command, *background in steps:
         print(f"== {name}: {command}", flush=True)
         start = time.time()
+
+        # Start a background step with its output in a log, printed when it ends.
+        if background and background[0]:
+            log_path = Path("build") / f"ci_{len(beside)}.log"
+            log_path.parent.mkdir(parents=True, exist_ok=True)
+            log = open(log_path, "w")
+            process = subprocess.Popen(command, shell=True, stdout=log, stderr=subprocess.STDOUT)
+            beside.append((name, process, start, log, log_path))
+            print(f"== {name}: running beside the next steps, output in {log_path}", flush=True)
+            continue
         result = subprocess.run(command, shell=True)
-        seconds = time.time() - start
-        verdict = "passed" if result.returncode == 0 else f"failed (exit {result.returncode})"
-        print(f"== {name}: {verdict} in {seconds:.0f} s", flush=True)
-        (passed if result.returncode == 0 else failed).append(name)
+        finish(name, result.returncode, start, passed, failed)
+
+    for name, process, start, log, log_path in beside:
+        result = process.wait()
+        log.close()
+        print(f"== {name}: output", flush=True)
+        print(log_path.read_text(), flush=True)
+        finish(name, result, start, passed, failed)
     for name in failed:
         print(f"failed: {name}")
     print(f"{len(passed)} passed, {len(failed)} failed")
