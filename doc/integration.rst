@@ -37,16 +37,19 @@ the chip's bumps feed.
 Bump plan
 ---------
 
-The unit needs 45 supply bumps of 16 um on a 43.2 um square pitch over its
-die, VDD and VSS alternating in a checkerboard, so that each rail has a bump
-every 61 um on the diagonal. The centre row lies on the die's centre line
-through the sensor. A VDD bump (B24) lies over the sensor itself, and the
-nearest VSS bumps (B23, B25) are 39 and 47 um from its centre.
-Each bump lands on one M9 strap of its own net (the mesh has a VDD and a VSS
-strap every 21.6 um), and sign-off feeds the rail at three points along that
-strap under the pad (``signoff/bpu_bumps.toml``, written by
-``python3 scripts/bump_plan.py``). Positions are the pad centres in the
-unit's own coordinates. The design draws no bump or pad itself.
+The unit needs 40 supply bumps of 16 um on a 43.2 um square pitch over its
+die, 5 rows of 8, VDD and VSS alternating in a checkerboard, so that each
+rail has a bump every 61 um on the diagonal. The middle row lies on the die's
+centre line through the sensor, and the columns stand 21.6 um either side of
+the die's north-south centre line, which puts two columns 3 um from the
+partitions' supply centre lines. The sensor lies between a VSS bump (B23) and
+a VDD bump (B24), each 21.6 um from its centre. Each pad covers a VSS M9
+strap 2.7 um west of its centre and a VDD strap 2.7 um east of it (the mesh
+has a VDD and a VSS strap every 10.8 um), and sign-off feeds the rail at
+three points along its own net's strap under the pad
+(``signoff/bpu_bumps.toml``, written by ``python3 scripts/bump_plan.py``).
+Positions are the pad centres in the unit's own coordinates. The design draws
+no bump or pad itself.
 
 .. list-table::
    :header-rows: 1
@@ -57,184 +60,164 @@ unit's own coordinates. The design draws no bump or pad itself.
      - y (um)
    * - B00
      - VDD
-     - 7.632
-     - 32.448
+     - 28.944
+     - 33.728
    * - B01
      - VSS
-     - 47.632
-     - 32.448
+     - 72.144
+     - 33.728
    * - B02
      - VDD
-     - 94.032
-     - 32.448
+     - 115.344
+     - 33.728
    * - B03
      - VSS
-     - 134.032
-     - 32.448
+     - 158.544
+     - 33.728
    * - B04
      - VDD
-     - 180.432
-     - 32.448
+     - 201.744
+     - 33.728
    * - B05
      - VSS
-     - 220.432
-     - 32.448
+     - 244.944
+     - 33.728
    * - B06
      - VDD
-     - 266.832
-     - 32.448
+     - 288.144
+     - 33.728
    * - B07
      - VSS
-     - 306.832
-     - 32.448
-   * - B08
-     - VDD
-     - 353.232
-     - 32.448
+     - 331.344
+     - 33.728
    * - B10
      - VSS
-     - 4.432
-     - 75.648
+     - 28.944
+     - 76.928
    * - B11
      - VDD
-     - 50.832
-     - 75.648
+     - 72.144
+     - 76.928
    * - B12
      - VSS
-     - 90.832
-     - 75.648
+     - 115.344
+     - 76.928
    * - B13
      - VDD
-     - 137.232
-     - 75.648
+     - 158.544
+     - 76.928
    * - B14
      - VSS
-     - 177.232
-     - 75.648
+     - 201.744
+     - 76.928
    * - B15
      - VDD
-     - 223.632
-     - 75.648
+     - 244.944
+     - 76.928
    * - B16
      - VSS
-     - 263.632
-     - 75.648
+     - 288.144
+     - 76.928
    * - B17
      - VDD
-     - 310.032
-     - 75.648
-   * - B18
-     - VSS
-     - 350.032
-     - 75.648
+     - 331.344
+     - 76.928
    * - B20
      - VDD
-     - 7.632
-     - 118.848
+     - 28.944
+     - 120.128
    * - B21
      - VSS
-     - 47.632
-     - 118.848
+     - 72.144
+     - 120.128
    * - B22
      - VDD
-     - 94.032
-     - 118.848
+     - 115.344
+     - 120.128
    * - B23
      - VSS
-     - 134.032
-     - 118.848
+     - 158.544
+     - 120.128
    * - B24
      - VDD
-     - 180.432
-     - 118.848
+     - 201.744
+     - 120.128
    * - B25
      - VSS
-     - 220.432
-     - 118.848
+     - 244.944
+     - 120.128
    * - B26
      - VDD
-     - 266.832
-     - 118.848
+     - 288.144
+     - 120.128
    * - B27
      - VSS
-     - 306.832
-     - 118.848
-   * - B28
-     - VDD
-     - 353.232
-     - 118.848
+     - 331.344
+     - 120.128
    * - B30
      - VSS
-     - 4.432
-     - 162.048
+     - 28.944
+     - 163.328
    * - B31
      - VDD
-     - 50.832
-     - 162.048
+     - 72.144
+     - 163.328
    * - B32
      - VSS
-     - 90.832
-     - 162.048
+     - 115.344
+     - 163.328
    * - B33
      - VDD
-     - 137.232
-     - 162.048
+     - 158.544
+     - 163.328
    * - B34
      - VSS
-     - 177.232
-     - 162.048
+     - 201.744
+     - 163.328
    * - B35
      - VDD
-     - 223.632
-     - 162.048
+     - 244.944
+     - 163.328
    * - B36
      - VSS
-     - 263.632
-     - 162.048
+     - 288.144
+     - 163.328
    * - B37
      - VDD
-     - 310.032
-     - 162.048
-   * - B38
-     - VSS
-     - 350.032
-     - 162.048
+     - 331.344
+     - 163.328
    * - B40
      - VDD
-     - 7.632
-     - 205.248
+     - 28.944
+     - 206.528
    * - B41
      - VSS
-     - 47.632
-     - 205.248
+     - 72.144
+     - 206.528
    * - B42
      - VDD
-     - 94.032
-     - 205.248
+     - 115.344
+     - 206.528
    * - B43
      - VSS
-     - 134.032
-     - 205.248
+     - 158.544
+     - 206.528
    * - B44
      - VDD
-     - 180.432
-     - 205.248
+     - 201.744
+     - 206.528
    * - B45
      - VSS
-     - 220.432
-     - 205.248
+     - 244.944
+     - 206.528
    * - B46
      - VDD
-     - 266.832
-     - 205.248
+     - 288.144
+     - 206.528
    * - B47
      - VSS
-     - 306.832
-     - 205.248
-   * - B48
-     - VDD
-     - 353.232
-     - 205.248
+     - 331.344
+     - 206.528
 
 Power that the sign-off counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
