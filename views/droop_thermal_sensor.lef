@@ -3,6 +3,10 @@
 # so it is an estimate until the analog team's own abstract replaces it. The 16 um edge is the
 # west edge. Signal pins are on M6, on the kit's M6 tracks when the macro's origin is on a
 # multiple of 0.064 um in y, nine tracks apart. VDD and VSS are M7 stripes for the M8 mesh.
+# Each pin's cut-out in the M6 obstruction leaves 0.072 um, the deck's spacing to wide metal,
+# above and below the pin's own track, so a pin is met on that track from the west. M7 is
+# obstructed over the whole block except the supply stripes, since a route that reached a pin
+# from above could come back down to M6 only inside another pin's cut-out.
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
@@ -254,35 +258,35 @@ MACRO droop_thermal_sensor
       RECT 0.000 0.000 10.000 16.000 ;
     LAYER M6 ;
       RECT 0.416 0.000 10.000 16.000 ;
-      RECT 0.000 0.000 0.416 0.672 ;
-      RECT 0.000 0.896 0.416 1.248 ;
-      RECT 0.000 1.472 0.416 1.824 ;
-      RECT 0.000 2.048 0.416 2.400 ;
-      RECT 0.000 2.624 0.416 2.976 ;
-      RECT 0.000 3.200 0.416 3.552 ;
-      RECT 0.000 3.776 0.416 4.128 ;
-      RECT 0.000 4.352 0.416 4.704 ;
-      RECT 0.000 4.928 0.416 5.280 ;
-      RECT 0.000 5.504 0.416 5.856 ;
-      RECT 0.000 6.080 0.416 6.432 ;
-      RECT 0.000 6.656 0.416 7.008 ;
-      RECT 0.000 7.232 0.416 7.584 ;
-      RECT 0.000 7.808 0.416 8.160 ;
-      RECT 0.000 8.384 0.416 8.736 ;
-      RECT 0.000 8.960 0.416 9.312 ;
-      RECT 0.000 9.536 0.416 9.888 ;
-      RECT 0.000 10.112 0.416 10.464 ;
-      RECT 0.000 10.688 0.416 11.040 ;
-      RECT 0.000 11.264 0.416 11.616 ;
-      RECT 0.000 11.840 0.416 12.192 ;
-      RECT 0.000 12.416 0.416 12.768 ;
-      RECT 0.000 12.992 0.416 13.344 ;
-      RECT 0.000 13.568 0.416 13.920 ;
-      RECT 0.000 14.144 0.416 14.496 ;
-      RECT 0.000 14.720 0.416 15.072 ;
-      RECT 0.000 15.296 0.416 16.000 ;
+      RECT 0.000 0.000 0.416 0.696 ;
+      RECT 0.000 0.872 0.416 1.272 ;
+      RECT 0.000 1.448 0.416 1.848 ;
+      RECT 0.000 2.024 0.416 2.424 ;
+      RECT 0.000 2.600 0.416 3.000 ;
+      RECT 0.000 3.176 0.416 3.576 ;
+      RECT 0.000 3.752 0.416 4.152 ;
+      RECT 0.000 4.328 0.416 4.728 ;
+      RECT 0.000 4.904 0.416 5.304 ;
+      RECT 0.000 5.480 0.416 5.880 ;
+      RECT 0.000 6.056 0.416 6.456 ;
+      RECT 0.000 6.632 0.416 7.032 ;
+      RECT 0.000 7.208 0.416 7.608 ;
+      RECT 0.000 7.784 0.416 8.184 ;
+      RECT 0.000 8.360 0.416 8.760 ;
+      RECT 0.000 8.936 0.416 9.336 ;
+      RECT 0.000 9.512 0.416 9.912 ;
+      RECT 0.000 10.088 0.416 10.488 ;
+      RECT 0.000 10.664 0.416 11.064 ;
+      RECT 0.000 11.240 0.416 11.640 ;
+      RECT 0.000 11.816 0.416 12.216 ;
+      RECT 0.000 12.392 0.416 12.792 ;
+      RECT 0.000 12.968 0.416 13.368 ;
+      RECT 0.000 13.544 0.416 13.944 ;
+      RECT 0.000 14.120 0.416 14.520 ;
+      RECT 0.000 14.696 0.416 15.096 ;
+      RECT 0.000 15.272 0.416 16.000 ;
     LAYER M7 ;
-      RECT 0.416 0.000 1.144 16.000 ;
+      RECT 0.000 0.000 1.144 16.000 ;
       RECT 1.832 0.000 2.744 16.000 ;
       RECT 3.432 0.000 4.344 16.000 ;
       RECT 5.032 0.000 5.944 16.000 ;
