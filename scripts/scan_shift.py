@@ -19,8 +19,8 @@ LEVELS = {
     "bpu_part": {"chains": 4, "sensor_chains": []},
     "bpu": {"chains": 20, "sensor_chains": [19]},
 }
-DEFAULT_PART = "build/signoff/bpu_part/layout/final.v"
-DEFAULT_TOP = "build/signoff/bpu/layout/final.v"
+DEFAULT_FLOW = "build/flow_route"
+BALANCE = 10.0
 
 SCAN_FLOP = re.compile(r"^SDF([HL])x\w+_ASAP7_75t_\w+$")
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC)\w*_ASAP7_75t_\w+$")
@@ -506,6 +506,22 @@ def trace_back(module, out_bit, submodules, cache):
     return result
 
 
+def check_balance(chains, limit):
+    """Hold the longest chain of each clock within limit percent of its clock's mean"""
+    for clock in sorted({entry["clock"] for entry in chains}):
+        members = [entry for entry in chains if entry["clock"] == clock]
+        mean = sum(entry["length"] for entry in members) / len(members)
+        longest = max(members, key=lambda entry: entry["length"])
+        excess = 100 * (longest["length"] / mean - 1)
+        plural = "s" if len(members) > 1 else ""
+        say(f"{clock}: {len(members)} chain{plural}, longest {longest['length']} (chain {longest['chain']}), "
+            f"mean {mean:.1f}, {excess:.1f}% above the mean (limit {limit:g}%)")
+        if excess > limit:
+            raise CheckError("balance", longest["chain"],
+                             f"chain {longest['chain']} on {clock} holds {longest['length']} flops, "
+                             f"{excess:.1f}% above the mean of {mean:.1f}")
+
+
 def flops_of(module, submodules, prefix=""):
     names = []
     for instance in module.instances.values():
@@ -556,6 +572,14 @@ def trace_level(level, top, submodules, library):
                 raise CheckError("trace", chain, f"chain should run through {expected[0]} {expected[2]} to {expected[1]}, runs through {seen}")
         if level == "bpu" and chain >= 16 and partitions:
             raise CheckError("trace", chain, f"chain runs through {partitions[0][0]}")
+        inside = [index for index, stage in enumerate(stages) if "/" in stage.name]
+        if inside and inside[-1] - inside[0] + 1 != len(inside):
+            raise CheckError("trace", chain, f"top flops stand between flops of {partitions[0][0]}")
+        if inside:
+            parts = [f"{inside[0]} top", f"{len(inside)} {partitions[0][0]}", f"{len(stages) - inside[-1] - 1} top"]
+            composition = " + ".join(part for part in parts if not part.startswith("0 "))
+        else:
+            composition = f"{len(stages)} top"
         chains.append({
             "chain": chain,
             "stages": stages,
@@ -565,6 +589,7 @@ def trace_level(level, top, submodules, library):
             "invert": (len(stages) + inversions) % 2,
             "inverters": inversions,
             "partition": partitions[0][0] if partitions else "",
+            "composition": composition,
         })
 
     # find flops on no chain or on two
@@ -828,11 +853,12 @@ def check(args, work, part_path, top_path, library):
 
     # trace and list the chains
     chains, flops = trace_level(args.level, top, submodules, library)
-    say(f"{'chain':>5} {'length':>6} {'clock':>10} {'falling':>7} {'inverting':>9}  through")
+    say(f"{'chain':>5} {'length':>6} {'clock':>10} {'falling':>7} {'inverting':>9}  flops in shift order")
     for entry in chains:
         say(f"{entry['chain']:>5} {entry['length']:>6} {entry['clock']:>10} {entry['falling']:>7} "
-            f"{'yes' if entry['invert'] else 'no':>9}  {entry['partition'] or top.name}")
+            f"{'yes' if entry['invert'] else 'no':>9}  {entry['composition']}")
     say(f"all {flops} flops lie on exactly one chain")
+    check_balance(chains, args.balance)
 
     # shift through every chain
     simulate(args, work, top, submodules, netlists, library, chains)
@@ -876,6 +902,25 @@ def apply_fault(fault, level, part_path, top_path, library, folder):
         second_si = re.search(r"\.SI\([^()]*\)", texts[second_owner][1][second.span[0]:second.span[1]]).group(0)
         replacements.setdefault(first_owner, []).append((first, re.compile(re.escape(first_si)), second_si))
         replacements.setdefault(second_owner, []).append((second, re.compile(re.escape(second_si)), first_si))
+    elif fault["kind"] == "move_flops":
+        # Take the run of flops between the two positions out of its chain and put it in front
+        # of the first flop of to_chain.
+        (owner, first), (last_owner, last) = edits
+        target = chains[fault["to_chain"][level]]["stages"]
+        after_index = stages.index(picks[1]) + 1
+        if last_owner != owner or after_index >= len(stages) or "/" in target[0].name or "/" in stages[after_index].name:
+            raise CheckError("selftest", chain, "the moved run, the flop after it and to_chain's first flop must lie in the level's own netlist")
+        head = texts[owner][0].instances[target[0].name]
+        after = texts[owner][0].instances[stages[after_index].name]
+
+        def pin_text(instance, pin):
+            return re.search(rf"\.{pin}\([^()]*\)", texts[owner][1][instance.span[0]:instance.span[1]]).group(0)
+        run_input = pin_text(first, "SI")
+        head_input = pin_text(head, "SI")
+        run_output = ".SI" + pin_text(last, "QN")[3:]
+        for instance, old, new in ((after, pin_text(after, "SI"), run_input), (first, run_input, head_input),
+                                   (head, head_input, run_output)):
+            replacements.setdefault(owner, []).append((instance, re.compile(re.escape(old)), new))
     else:
         raise CheckError("selftest", None, f"unknown fault kind {fault['kind']}")
 
@@ -912,7 +957,7 @@ def selftest(args, part_path, top_path, library):
             say(f"== the check failed: {error.category}, chain {error.chain}: {error.reason}")
             if error.category != fault["expect"]:
                 raise CheckError("selftest", chain, f"fault {fault['name']} failed as {error.category}, expected {fault['expect']}")
-            if fault["expect"] == "simulation" and error.chain is None:
+            if fault["expect"] in ("simulation", "balance") and error.chain is None:
                 raise CheckError("selftest", chain, f"fault {fault['name']} failed without naming a chain")
             caught.append(fault["name"])
             continue
@@ -923,11 +968,16 @@ def selftest(args, part_path, top_path, library):
 def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a netlist.")
     parser.add_argument("level", choices=sorted(LEVELS))
-    parser.add_argument("--part-netlist", default=DEFAULT_PART, help=f"partition netlist (default {DEFAULT_PART})")
-    parser.add_argument("--top-netlist", default=DEFAULT_TOP, help=f"top netlist for bpu (default {DEFAULT_TOP})")
+    parser.add_argument("--flow", default=DEFAULT_FLOW,
+                        help=f"flow folder whose results/asap7/DESIGN/VARIANT/6_final.v are read (default {DEFAULT_FLOW})")
+    parser.add_argument("--variant", default="base", help="the top's flow variant (default base)")
+    parser.add_argument("--part-netlist", help="partition netlist, in place of the flow folder's")
+    parser.add_argument("--top-netlist", help="top netlist for bpu, in place of the flow folder's")
     parser.add_argument("--top-odb", help="write the top netlist from this database first, with openroad")
     parser.add_argument("--simulator", choices=["verilator", "icarus"], default="verilator")
     parser.add_argument("--threads", type=int, default=2, help="build jobs for verilator")
+    parser.add_argument("--balance", type=float, default=BALANCE,
+                        help=f"percent by which a clock's longest chain may exceed its mean (default {BALANCE:g})")
     parser.add_argument("--extra", type=int, default=200, help="cycles beyond the longest chain in each reset phase")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each tool run")
@@ -938,8 +988,9 @@ def main():
     name = f"scan_shift{' selftest' if args.selftest else ''} {args.level}"
     start = time.time()
     try:
-        part_path = ROOT / args.part_netlist
-        top_path = ROOT / args.top_netlist
+        results = ROOT / args.flow / "results/asap7"
+        part_path = ROOT / args.part_netlist if args.part_netlist else results / "bpu_part/base/6_final.v"
+        top_path = ROOT / args.top_netlist if args.top_netlist else results / f"bpu/{args.variant}/6_final.v"
         work = ROOT / args.work / args.level
         if args.top_odb:
             if args.level != "bpu":

@@ -33,6 +33,10 @@ export FAST_MACRO_LIBS = $(PLATFORM_LIB)/fakeram_256x64.lib \
                          $(PROJECT_DIR)/views/droop_thermal_sensor_ff.lib \
                          $(PART_VIEWS)/bpu_part_fast.lib
 
+# The partition registers' mean clock insertion at the slow corner, written with its views;
+# the top's tree adds it to each partition pin's arrival when it balances the trees.
+-include $(PART_VIEWS)/bpu_part_clock.mk
+
 # Floorplan
 # The outline comes from the partition's outline (make top-outline).
 -include $(WORK_HOME)/bpu/outline.mk
@@ -60,5 +64,9 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/bpu/pins.tcl
 export PLACE_DENSITY = 0.62
 
 # Scan
-# Three chains on clk and one on sensor_clk; chains 0 to 15 run through the partitions.
-export SCAN_CHAINS = clk 16 clk 17 clk 18 sensor_clk 19
+# Chains 0 to 15 run through the partitions, each behind a segment of top flops, and
+# chains 16 to 18 hold top flops only, so that the 19 chains on clk share their flops.
+# Chain 19 takes the sensor_clk flops. The list stays on one line, because
+# flow/common/check_floorplan.py reads each setting from a single line.
+export SCAN_CHAINS = clk 0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 clk 8 clk 9 clk 10 clk 11 clk 12 clk 13 clk 14 clk 15 clk 16 clk 17 clk 18 sensor_clk 19
+export SCAN_MACRO_CHAIN_LENGTH = bpu_part 439

@@ -143,6 +143,13 @@ def check_scan(design, data, chains_setting, require_chains):
     by_si = {}
     for inst in scan:
         by_si.setdefault(inst["si"], []).append(inst)
+    # a macro's scan_in[m] net leads on to its scan_out[m] net, through the macro's own chain
+    through = {}
+    for inst in data["insts"]:
+        for pin, net in inst.get("scan", {}).items():
+            match = re.fullmatch(r"scan_in\[(\d+)\]", pin)
+            if match and net:
+                through[net] = (f"{inst['name']} {pin}", inst["scan"].get(f"scan_out[{match.group(1)}]"))
     pins = {pin["name"]: pin for pin in data["pins"]}
     declared = chains_setting.split()
     chain_clocks = dict(zip(declared[1::2], declared[0::2]))
@@ -156,8 +163,16 @@ def check_scan(design, data, chains_setting, require_chains):
             continue
         members = []
         net = start["net"]
+        macros = []
+        ends_in_macro = False
         while True:
             following = [inst for each in reach(net) for inst in by_si.get(each, [])]
+            entry = next((through[each] for each in reach(net) if each in through), None)
+            if not following and entry and entry[1] and entry[0] not in macros:
+                macros.append(entry[0])
+                ends_in_macro = True
+                net = entry[1]
+                continue
             if len(following) != 1:
                 break
             member = following[0]
@@ -166,6 +181,7 @@ def check_scan(design, data, chains_setting, require_chains):
                 break
             on_chain.add(member["name"])
             members.append(member)
+            ends_in_macro = False
             net = member["qn"]
         end_net = end["net"]
         reaches_end = members and end_net in reach(net)
@@ -180,9 +196,11 @@ def check_scan(design, data, chains_setting, require_chains):
         edges = [member["master"].startswith("SDFL") for member in members]
         if any(not edges[k] and edges[k + 1] for k in range(len(edges) - 1)):
             fail(f"{design}: chain {number} has a falling-edge flop after a rising-edge one, which loses a bit in shift")
-        if SYNCHRONIZER_FIRST.search(members[-1]["name"]):
+        if not ends_in_macro and SYNCHRONIZER_FIRST.search(members[-1]["name"]):
             fail(f"{design}: chain {number} ends on the synchronizer stage {members[-1]['name']}")
-        print(f"check_floorplan:      chain {number} on {clock}: {len(members)} flops, ends at {members[-1]['name']}")
+        last = macros[-1] if ends_in_macro else members[-1]["name"]
+        print(f"check_floorplan:      chain {number} on {clock}: {len(members)} top flops"
+              f"{''.join(f', then {name}' for name in macros)}, ends at {last}")
     if stitched == 0 and not require_chains:
         print(f"check_floorplan: note {design}: chains are not stitched in this database yet, so only the scan flops are judged")
         return

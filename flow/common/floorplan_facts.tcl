@@ -110,6 +110,15 @@ foreach inst [$block getInsts] {
       "\"qn\": [net_name [$inst findITerm QN]]"
   } elseif {[regexp {^(BUF|HB)} $name]} {
     lappend fields "\"a\": [net_name [$inst findITerm A]]" "\"y\": [net_name [$inst findITerm Y]]"
+  } elseif {[$master isBlock]} {
+    set scan_pins {}
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^scan_(in|out)\[\d+\]$} $pin]} {
+        lappend scan_pins "[quote $pin]: [net_name $iterm]"
+      }
+    }
+    lappend fields "\"scan\": {[join $scan_pins {, }]}"
   }
   lappend insts "{[join $fields {, }]}"
 }
