@@ -285,12 +285,20 @@ def check_slvt(name, counts):
 
 # Clock tree
 
-def timing_problems(label, facts):
-    """Reasons why one corner's clock figures can't be trusted."""
-    problems = []
+SRAMS = ("fakeram_256x64", "fakeram7_64x256")
+PARTITION = "bpu_part"
+
+
+def annotation_problems(label, facts):
     floating = [pin for pin, loads in facts["unannotated"] if loads != 0]
     if floating:
-        problems.append(f"{label}: {len(floating)} loaded drivers have no parasitics, first {floating[0]}")
+        return [f"{label}: {len(floating)} loaded drivers have no parasitics, first {floating[0]}"]
+    return []
+
+
+def timing_problems(label, facts):
+    """Reasons why one corner's clock figures can't be trusted."""
+    problems = annotation_problems(label, facts)
     unclocked = [sink[0] for sink in facts["sinks"] if sink[2] is None]
     ideal = [sink[0] for sink in facts["sinks"] if sink[4] not in (None, "prop")]
     if unclocked:
@@ -300,38 +308,128 @@ def timing_problems(label, facts):
     return problems
 
 
-def check_clock_tree(name, level, corners):
+def spread(values):
+    """Min, mean, max and skew of (insertion, pin) pairs."""
+    first = min(values)
+    last = max(values)
+    return {"sinks": len(values), "min_ps": first[0], "mean_ps": statistics.mean(value[0] for value in values),
+            "max_ps": last[0], "skew_ps": last[0] - first[0], "first": first[1], "last": last[1]}
+
+
+def clock_tree_paths(path):
+    """The min and max clock-tree path of the partition view's clk pin, rising edge."""
+    if not path.exists():
+        raise Missing(f"missing partition view {path}")
+    text = path.read_text()
+    found = {}
+    for kind in ("min", "max"):
+        match = re.search(rf"timing_type\s*:\s*{kind}_clock_tree_path\s*;\s*cell_rise\s*\(\s*scalar\s*\)\s*\{{\s*"
+                          rf"values\s*\(\s*\"([-+\d.eE]+)\"", text)
+        if not match:
+            raise Missing(f"{path} has no {kind}_clock_tree_path on clk")
+        found[kind] = float(match.group(1))
+    return found["min"], found["max"]
+
+
+def partition_insertion(corner, part_facts, part_views):
+    """The partition's own register insertion at one corner: from its final layout when that
+    level is measured too, otherwise from its Liberty view."""
+    if part_facts is not None:
+        facts = need(part_facts)
+        late = [(sink[6], sink[0]) for sink in facts["sinks"]
+                if sink[2] == "clk" and sink[6] is not None and sink[1] not in SRAMS]
+        if not late:
+            raise Missing(f"the partition's final layout has no register on clk at {corner}")
+        return dict(spread(late), source="partition final layout")
+    if part_views is None:
+        raise Missing("neither the partition's final layout nor its views are given")
+    low, high = clock_tree_paths(part_views / f"bpu_part_{CORNERS[corner]}.lib")
+    return {"sinks": None, "min_ps": low, "mean_ps": None, "max_ps": high, "skew_ps": high - low,
+            "first": None, "last": None, "source": f"bpu_part_{CORNERS[corner]}.lib clock-tree paths"}
+
+
+def clock_groups(level, corner, facts, part_facts, part_views):
+    """Late insertion of each group of sinks at one corner; partition copies add their own insertion."""
+    own = "top " if level == "bpu" else ""
+    members = {}
+    copies = {}
+    for pin, cell, clock, edge, kind, early, late in facts["sinks"]:
+        if clock is None or late is None:
+            continue
+        if clock != "clk":
+            members.setdefault(f"{clock} sinks", []).append((late, pin))
+        elif cell == PARTITION:
+            copies[f"{pin.split('/')[0]} registers"] = (late, pin)
+        elif cell in SRAMS:
+            members.setdefault(f"{own}SRAM clock pins", []).append((late, pin))
+        else:
+            members.setdefault(f"{own}registers", []).append((late, pin))
+    groups = {group: spread(values) for group, values in members.items()}
+    if copies:
+        inside = partition_insertion(corner, part_facts, part_views)
+        for group, (arrival, pin) in copies.items():
+            mean = None if inside["mean_ps"] is None else arrival + inside["mean_ps"]
+            groups[group] = {"sinks": inside["sinks"], "pin": pin, "pin_ps": arrival,
+                             "min_ps": arrival + inside["min_ps"], "mean_ps": mean,
+                             "max_ps": arrival + inside["max_ps"], "skew_ps": inside["skew_ps"],
+                             "first": inside["first"], "last": inside["last"], "source": inside["source"]}
+    return groups
+
+
+def unit_spread(groups):
+    """Every clk register and SRAM of the unit taken together."""
+    chosen = {name: group for name, group in groups.items() if not name.endswith(" sinks")}
+    if not chosen:
+        return None
+    low = min(chosen.values(), key=lambda group: group["min_ps"])
+    high = max(chosen.values(), key=lambda group: group["max_ps"])
+    counted = [group for group in chosen.values() if group["mean_ps"] is not None and group["sinks"]]
+    mean = None
+    if len(counted) == len(chosen):
+        mean = sum(group["mean_ps"] * group["sinks"] for group in counted) / sum(group["sinks"] for group in counted)
+    return {"min_ps": low["min_ps"], "mean_ps": mean, "max_ps": high["max_ps"],
+            "skew_ps": high["max_ps"] - low["min_ps"], "earliest": low["first"] or low.get("pin"),
+            "latest": high["last"] or high.get("pin")}
+
+
+def number(value):
+    return "-" if value is None else f"{value:.0f}"
+
+
+def check_clock_tree(name, level, corners, part_corners=None, part_views=None):
     figures = {}
     problems = []
     for corner, facts in corners.items():
         facts = need(facts)
         problems += timing_problems(corner, facts)
-        by_clock = {}
-        for pin, cell, clock, edge, kind, early, late in facts["sinks"]:
-            if clock is None or late is None:
-                continue
-            by_clock.setdefault(clock, []).append((late, early, pin, cell))
-        for clock, sinks in by_clock.items():
-            late = [sink[0] for sink in sinks]
-            early = [sink[1] for sink in sinks if sink[1] is not None]
-            first = min(sinks)
-            last = max(sinks)
-            boundary = [sink for sink in sinks if sink[3] == "bpu_part"]
-            figures.setdefault(clock, {})[corner] = {
-                "sinks": len(sinks), "min_ps": first[0], "mean_ps": statistics.mean(late), "max_ps": last[0],
-                "skew_ps": last[0] - first[0], "earliest_ps": min(early) if early else None,
-                "first": first[2], "last": last[2],
-                "partition_pins": {sink[2]: sink[0] for sink in boundary}}
-    if "clk" not in figures:
-        problems.append("clk reaches no sink")
+        part_facts = part_corners[corner] if part_corners else None
+        groups = clock_groups(level, corner, facts, part_facts, part_views)
+        copies = [group for group in groups if "pin" in groups[group]]
+        if level == "bpu" and len(copies) != PARTITIONS:
+            problems.append(f"{corner}: clk reaches {len(copies)} of the {PARTITIONS} partition clock pins")
+        figures[corner] = {"groups": groups, "unit": unit_spread(groups)}
+        say(f"{level} clk insertion at {corner}, late, ps: group, min, mean, max, skew, sinks")
+        for group, values in sorted(groups.items()):
+            via = f", {values['pin_ps']:.0f} at {values['pin']} plus {values['source']}" if "pin" in values else ""
+            say(f"  {group:24s} {number(values['min_ps']):>5s} {number(values['mean_ps']):>5s} "
+                f"{number(values['max_ps']):>5s} {number(values['skew_ps']):>5s} {values['sinks'] or '-'}{via}")
+    if any(figures[corner]["unit"] is None for corner in figures):
+        problems.append("clk reaches no register or SRAM")
     parts = []
-    for corner in corners:
-        values = figures.get("clk", {}).get(corner)
-        if values:
-            parts.append(f"{corner} {values['min_ps']:.0f}/{values['mean_ps']:.0f}/{values['max_ps']:.0f} ps, "
-                         f"skew {values['skew_ps']:.0f} ps")
-    figure = f"clk insertion min/mean/max over {figures.get('clk', {}).get('SS', {}).get('sinks', 0)} sinks: " \
-        + "; ".join(parts)
+    for corner, values in figures.items():
+        unit = values["unit"]
+        if unit is None:
+            continue
+        inner = max((group for group in values["groups"].items() if not group[0].endswith(" sinks")),
+                    key=lambda group: group[1]["skew_ps"])
+        parts.append(f"{corner} {unit['skew_ps']:.0f} ps ({number(unit['min_ps'])}/{number(unit['mean_ps'])}/"
+                     f"{number(unit['max_ps'])}), widest group {inner[0]} {inner[1]['skew_ps']:.0f} ps")
+    whole = "every clk register and SRAM of the unit, partitions' own registers included" if level == "bpu" \
+        else "every clk register and SRAM"
+    figure = f"clk skew over {whole}, late insertion min/mean/max: " + "; ".join(parts)
+    if level == "bpu":
+        source = "partition final layout" if part_corners else "partition views' clock-tree paths"
+        figure += f"; partition copies as pin arrival plus insertion from the {source}"
     if problems:
         return record(name, False, figure, "; ".join(problems), figures)
     return record(name, True, figure + " (no skew or insertion limit in the specification; figures only)",
@@ -348,43 +446,93 @@ def clock_path_limits(sdc):
         if not line.startswith("set_max_transition") or "-clock_path" not in line:
             continue
         numbers = [token for token in line.split()[1:] if re.fullmatch(r"[\d.]+(e-?\d+)?", token)]
-        if not numbers:
+        if len(numbers) != 1 or "$" in line or line.endswith("\\"):
             raise Missing(f"unparsed line in {sdc}: {line}")
         limits.append(float(numbers[0]))
     return limits
+
+
+def pin_kind(cell, direction):
+    side = "outputs" if direction == "output" else "inputs"
+    if cell == "(port)":
+        return "clock ports"
+    if cell in SRAMS:
+        return "SRAM clock pins"
+    if cell == PARTITION:
+        return "partition clock pins"
+    if cell.startswith("droop_thermal_sensor"):
+        return "sensor clock pins"
+    if cell.startswith("ICG"):
+        return f"clock gate {side}"
+    if cell.startswith(("BUF", "HB", "CKBUF")):
+        return f"buffer {side}"
+    if cell.startswith(("INV", "CKINV")):
+        return f"inverter {side}"
+    if re.match(r"(S?DF|DHL|DLL|ASYNC)", cell):
+        return "register clock pins"
+    return f"other cell {side}"
 
 
 def check_clock_slew(name, level, modes, limits):
     figures = {}
     problems = []
     parts = []
-    for mode, corners in modes.items():
+    shown = {}
+    for mode, found in limits.items():
+        if not found:
+            problems.append(f"{level}_{mode}.sdc sets no set_max_transition -clock_path, so there is no limit")
+    for mode in limits:
         limit = min(limits[mode]) if limits[mode] else None
-        for corner, facts in corners.items():
-            facts = need(facts)
-            problems += timing_problems(f"{mode} {corner}", facts)
+        for corner in CORNERS:
+            label = f"{mode} {corner}"
+            facts = modes.get(mode, {}).get(corner)
+            if facts is None:
+                problems.append(f"{label}: not measured")
+                continue
+            if isinstance(facts, Missing):
+                problems.append(f"{label}: {facts}")
+                continue
+            problems += annotation_problems(label, facts)
             pins = facts["clock_pins"]
             if not pins:
-                raise Missing(f"no clock pins found at {corner} in {mode}")
-            worst = max(pins, key=lambda pin: pin[2])
-            sinks = {sink[0] for sink in facts["sinks"]}
-            at_sinks = [pin for pin in pins if pin[0] in sinks]
-            worst_sink = max(at_sinks, key=lambda pin: pin[2]) if at_sinks else None
-            over = [pin for pin in pins if limit is not None and pin[2] > limit]
-            figures[f"{mode}/{corner}"] = {"pins": len(pins), "worst": worst, "worst_sink": worst_sink,
-                                           "limit_ps": limit, "over": over[:50]}
-            parts.append(f"{mode} {corner} {worst[2]:.1f} ps at {worst[0]}"
-                         + (f", sinks {worst_sink[2]:.1f} ps" if worst_sink else ""))
+                problems.append(f"{label}: no clock pins found")
+                continue
+            unread = [pin for pin in pins if pin[2] is None]
+            if unread:
+                problems.append(f"{label}: {len(unread)} clock pins have no slew, first {unread[0][0]}")
+            read = [pin for pin in pins if pin[2] is not None]
+            if not read:
+                continue
+            kinds = {}
+            for pin in pins:
+                kind = pin_kind(pin[1], pin[3])
+                kinds[kind] = kinds.get(kind, 0) + 1
+            traced_only = [pin[0] for pin in pins if pin[5] and not pin[4] and pin[1] != "(port)"]
+            network_only = [pin[0] for pin in pins if pin[4] and not pin[5]]
+            unclocked = [sink[0] for sink in facts["sinks"] if sink[2] is None]
+            worst = max(read, key=lambda pin: pin[2])
+            limit_ps = None if limit is None else limit * facts["time_unit_ps"]
+            if limit_ps is not None:
+                shown[mode] = limit_ps
+            over = sorted((pin for pin in read if limit_ps is not None and pin[2] > limit_ps), key=lambda pin: -pin[2])
+            figures[label] = {"pins": len(pins), "kinds": kinds, "worst": worst, "limit_ps": limit_ps,
+                              "over": over[:50], "traced_only": traced_only[:50], "network_only": network_only[:50],
+                              "unclocked_sinks": len(unclocked), "first_unclocked": unclocked[:5]}
+            say(f"{level} {label}: {len(pins)} clock pins read, "
+                + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())))
+            note = f" ({len(unclocked)} sinks get no clock arrival here, their slews read all the same)" if unclocked else ""
+            parts.append(f"{label} {worst[2]:.1f} ps at {worst[0]} ({pin_kind(worst[1], worst[3])[:-1]}){note}")
+            if traced_only or network_only:
+                parts[-1] += (f", {len(traced_only)} pins traced that the analysis leaves out of its clock "
+                              f"network and {len(network_only)} the other way, all read")
             if over:
-                problems.append(f"{mode} {corner}: {len(over)} clock pins over {limit:g} ps, worst {worst[0]} {worst[2]:.1f} ps")
-    figure = "worst clock-network slew " + "; ".join(parts)
+                problems.append(f"{label}: {len(over)} clock pins over {limit_ps:g} ps, worst {worst[0]} {worst[2]:.1f} ps")
+    limit_text = ", ".join(f"{mode} {limit:g} ps" for mode, limit in shown.items())
+    figure = f"worst clock-path slew against the SDC's limit ({limit_text or 'none'}): " + "; ".join(parts)
     if problems:
         return record(name, False, figure, "; ".join(problems), figures)
-    if not any(limits.values()):
-        sdcs = " and ".join(f"{level}_{mode}.sdc" for mode in limits)
-        return record(name, True, figure + f" ({sdcs} set no set_max_transition -clock_path, "
-                      "so there is no limit to judge)", details=figures)
-    return record(name, True, figure + " (within the SDC's clock-path limit)", details=figures)
+    return record(name, True, figure + " (every pin of the clock tree within the SDC's clock-path limit)",
+                  details=figures)
 
 
 # Sensor pin IR
@@ -478,9 +626,7 @@ def measure(args, levels):
                 limits[level][mode] = clock_path_limits(sdc)
             except (Missing, OSError) as error:
                 limits[level][mode] = error
-        modes = [mode for mode in ("func", "shift")
-                 if mode == "func" or (isinstance(limits[level][mode], list) and limits[level][mode])]
-        for mode in modes:
+        for mode in ("func", "shift"):
             for corner in CORNERS:
                 sdc = args.constraints / f"{level}_{mode}.sdc"
                 spef = signoff / "parasitics" / f"{corner}.spef"
@@ -498,14 +644,18 @@ def measure(args, levels):
             guarded("sensor_halo", check_halo, facts[(level, "final")])
         guarded(f"slvt_{level}", lambda name: check_slvt(name, slvt_count(facts[(level, "final")])))
         corners = {corner: facts[(level, "func", corner)] for corner in CORNERS}
-        guarded(f"clock_tree_{level}", check_clock_tree, level, corners)
+        # Take the partition copies' own insertion from the partition's final layout when it
+        # is measured in this run, else from the views the top was built with.
+        part_corners = None
+        if level == "bpu" and "bpu_part" in levels:
+            part_corners = {corner: facts[("bpu_part", "func", corner)] for corner in CORNERS}
+        guarded(f"clock_tree_{level}", check_clock_tree, level, corners, part_corners, views)
 
         def slew(name, level=level):
             for mode, found in limits[level].items():
                 if isinstance(found, Exception):
                     raise Missing(str(found))
-            modes = {mode: {corner: facts[(level, mode, corner)] for corner in CORNERS}
-                     for mode in limits[level] if (level, mode, "SS") in facts}
+            modes = {mode: {corner: facts.get((level, mode, corner)) for corner in CORNERS} for mode in limits[level]}
             return check_clock_slew(name, level, modes, limits[level])
         guarded(f"clock_slew_{level}", slew)
         if level == "bpu":
@@ -561,17 +711,35 @@ def selftest(args):
         start = layout_facts(bad, folder, "core", timeout)
         return check_utilization(name, "bpu_part", start, start)
 
+    constraints = folder / "constraints"
+    constraints.mkdir()
+    slew_facts = {}
+
     def slew_case(name):
-        constraints = folder / "constraints"
-        constraints.mkdir()
         limit = (CASES / "layout_targets_clock_slew.sdc").read_text()
         sdc = constraints / "bpu_part_func.sdc"
         sdc.write_text((args.constraints / "bpu_part_func.sdc").read_text() + "\n" + limit)
         corners = {corner: (lambda corner=corner: timing_facts(
             "bpu_part", part_odb, sdc, part_signoff / "parasitics" / f"{corner}.spef", corner, None, folder,
             f"slew_{corner}", timeout)) for corner in CORNERS}
-        found = dict(zip(corners, run_all(list(corners.values()), args.threads)))
-        return check_clock_slew(name, "bpu_part", {"func": found}, {"func": clock_path_limits(sdc)})
+        slew_facts.update(zip(corners, run_all(list(corners.values()), args.threads)))
+        return check_clock_slew(name, "bpu_part", {"func": slew_facts}, {"func": clock_path_limits(sdc)})
+
+    def unparsed_case(name):
+        sdc = constraints / "bpu_part_shift.sdc"
+        sdc.write_text((CASES / "layout_targets_clock_slew_unparsed.sdc").read_text())
+        return check_clock_slew(name, "bpu_part", {"shift": slew_facts}, {"shift": clock_path_limits(sdc)})
+
+    def limitless_case(name):
+        sdc = constraints / "bpu_part_shift.sdc"
+        sdc.write_text((args.constraints / "bpu_part_shift.sdc").read_text().replace("-clock_path", "-data_path"))
+        return check_clock_slew(name, "bpu_part", {"func": slew_facts, "shift": slew_facts},
+                                {"func": [75.0], "shift": clock_path_limits(sdc)})
+
+    def unmeasured_case(name):
+        partial = {corner: facts for corner, facts in slew_facts.items() if corner != "FF"}
+        return check_clock_slew(name, "bpu_part", {"func": slew_facts, "shift": partial},
+                                {"func": [75.0], "shift": [75.0]})
 
     def spef_case(name):
         empty = folder / "no_signoff"
@@ -589,6 +757,10 @@ def selftest(args):
         ("every partition cell swapped to SLVT", "slvt_bpu_part", slvt_case, "over 25%"),
         ("a partition core of half the height", "utilization_bpu_part", core_case, "starting utilization"),
         ("a clock-path slew limit of 5 ps", "clock_slew_bpu_part", slew_case, "clock pins over 5"),
+        ("a clock-path limit set through a variable", "clock_slew_bpu_part", unparsed_case, "unparsed line"),
+        ("a shift SDC with no clock-path limit", "clock_slew_bpu_part", limitless_case,
+         "bpu_part_shift.sdc sets no set_max_transition -clock_path"),
+        ("shift facts missing at FF", "clock_slew_bpu_part", unmeasured_case, "shift FF: not measured"),
         ("no sign-off parasitics", "clock_tree_bpu_part", spef_case, "missing parasitics"),
         ("a sensor VDD pin 1.4% low", "sensor_ir",
          lambda name: check_sensor_ir(name, CASES / "layout_targets_sensor_ir"), "over 1%"),

@@ -267,14 +267,55 @@ if {$::env(FACTS_PART) eq "layout"} {
   }
   puts $out "\"sinks\": \[[join $arrivals ",\n"]\],"
 
-  # Write the slew of every pin in the clock network
-  set slews {}
-  foreach pin [get_pins -hierarchical *] {
-    if {[sta::is_clock $pin]} {
-      set slew [expr {[get_property $pin slew_max] * $time_scale * 1e12}]
-      lappend slews "\[[quote [get_full_name $pin]], [quote [get_property [get_cells -of_objects $pin] ref_name]], [format %.3f $slew]\]"
+  # Trace the clock network from each clock's sources over wire and cell arcs, whatever the
+  # case analysis, so that a pin left out of the analysis' own clock network is still read
+  set traced {}
+  set queue {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set traced $source 1
+      lappend queue $source
     }
   }
+  while {$queue ne {}} {
+    set pin [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    foreach vertex [$pin vertices] {
+      set arcs [$vertex out_edge_iterator]
+      while {[$arcs has_next]} {
+        set edge [$arcs next]
+        if {[$edge role] in {wire combinational "tristate enable" "tristate disable"}} {
+          set next [$edge to_pin]
+          if {![dict exists $traced $next]} {
+            dict set traced $next 1
+            lappend queue $next
+          }
+        }
+      }
+      $arcs finish
+    }
+  }
+
+  # Write the slew of every pin in either set, and which set holds it
+  set network {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[sta::is_clock $pin]} {
+      dict set network $pin 1
+    }
+  }
+  set slews {}
+  foreach pin [lsort -unique [concat [dict keys $network] [dict keys $traced]]] {
+    if {[$pin is_top_level_port]} {
+      set cell "(port)"
+    } else {
+      set cell [get_property [$pin instance] ref_name]
+    }
+    set slew [get_property $pin slew_max]
+    set slew [expr {$slew eq "" ? "null" : [format %.3f [expr {$slew * $time_scale * 1e12}]]}]
+    lappend slews "\[[quote [get_full_name $pin]], [quote $cell], $slew, [quote [get_property $pin direction]], \
+      [dict exists $network $pin], [dict exists $traced $pin]\]"
+  }
+  puts $out "\"time_unit_ps\": [expr {$time_scale * 1e12}],"
   puts $out "\"clock_pins\": \[[join $slews ",\n"]\]"
 }
 puts $out "}"
