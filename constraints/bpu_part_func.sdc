@@ -7,10 +7,10 @@ set_clock_uncertainty -setup 38 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # Clock-path slew: at most 75 ps at every corner, 6% of clk's 1250 ps period (the
-# specification allows 10%). Sign-off holds clock pins to 60 ps at the typical corner, and
-# on the signed-off partition (part-signoff-2) the slow corner's worst clock-pin slew was
-# 1.32 times the typical one (36.8 against 27.8 ps), so 75 ps at the slow corner keeps the
-# typical one under 60 ps. The same tree serves the shift mode, with the same limit.
+# specification allows 10%). The trees are built to 55 ps at the slow corner, so that
+# clock pins also keep under the 60 ps that sign-off allows at the typical corner, where a
+# wire-bound net is nearly as slow as at the slow corner. The same tree serves the shift
+# mode, with the same limit.
 set_max_transition -clock_path 75 [all_clocks]
 
 # Test controls

@@ -6,7 +6,9 @@ and received only the requirements and the plan. Each finding below was
 shown with a failing case and fixed in the plan or in the specification
 (``doc/interface.rst``). The last column names the bench run
 (``+test=NAME`` of ``tb/bpu_tb.sv``) or flow run that covers it. Runs are
-described in ``doc/verification.rst``.
+described in ``doc/verification.rst``. DR-16 to DR-19 come from a later
+review of the changed outline, clock tree and power grid by a reader who had
+no part in those changes, with the requirements, the plan and the scripts.
 
 .. list-table::
    :header-rows: 1
@@ -156,3 +158,67 @@ described in ``doc/verification.rst``.
        chooser, each with its own credit, and the ready rule counts six
        buffers.
      - ``workload`` (no refused update), ``backpressure``
+   * - DR-16
+     - The update gate's enable cannot reach it in time. The gate stands
+       beside the root at the die centre, about 110 um north of its 1,126
+       registers at the south edge, so its clock comes about 320 ps before
+       theirs at the slow corner, and ``upd_valid`` reaches it through
+       the accept logic 680 ps after their mean. That leaves about 160 ps
+       to cross the column. The flow's own tree (``flow/bpu/cts.tcl`` and
+       ``flow/bpu/post_cts.tcl``) built on top-9's placed database and
+       timed without the 5% derate fails the gating check at
+       ``u_update_clock_gate`` by 130 ps before setup repair and by 23 ps
+       after it. The prediction gate, fed from ``req_valid`` at 500 ps,
+       closes with 0.2 ps.
+     - high
+     - The prediction and update gates stand at the centre of their own
+       loads as LVT cells, reached from the root over repeaters, and each
+       tree's balancing delay goes in front of its gate. The timing ECO
+       swaps a gate whose enable still misses setup to its LVT twin.
+     - top-10's clock tree stage (update gate's enable at -31.9 ps after
+       repair, from -130 ps on E4, ``runs/bpu_top_clock_tree.rst``); sign-off
+       timing of the routed top
+   * - DR-17
+     - The top's SRAMs are clocked after its registers. The prediction
+       tree hangs the three SRAM gates on its register leaves, the
+       arrangement that ``runs/bpu_part_clock_tree.rst`` rejected for the
+       partition. On the same database the SRAM clock pins arrive 577 to
+       593 ps at the slow corner against the registers' mean of 519 ps,
+       and 404 of the 415 timed SRAM inputs fail hold at the fast corner
+       before repair, worst -47 ps at ``g_bimodal[1]`` ``wd_in[7]``.
+     - medium
+     - The SRAM gates hang on a tree of their own from the prediction gate
+       (``predict_srams``), so that the SRAM clock pins come before the
+       registers that their read paths reach.
+     - E5 of the clock tree study (``runs/bpu_top_clock_tree.rst``); hold
+       at the SRAM inputs in sign-off timing of the routed top
+   * - DR-18
+     - The 75 ps clock-path limit does not keep register clock pins under
+       sign-off's 60 ps at the typical corner. It rests on one ratio of
+       1.32 between the slow and typical corners, but on a wire-dominated
+       net the ratio is near 1, since the kit has one RC corner. In
+       top-9's routed top with sign-off's parasitics,
+       ``u_history.history[144]`` has 63.3 ps at the slow corner and
+       58.2 ps at the typical one (1.09). At 1.09 a register clock pin
+       that meets 75 ps at the slow corner can have 69 ps at the typical
+       corner, which ``scripts/layout_targets.py`` passes.
+     - low
+     - The SDC comments and the plan no longer rest on the ratio. The trees
+       are built to 55 ps at the slow corner, and sign-off's clock check holds
+       clock pins to 60 ps at the typical corner, which the project's check
+       does not repeat.
+     - sign-off's clock slew check at the typical corner on the routed
+       top
+   * - DR-19
+     - Two figures in the changed text disagree with what is built. The
+       outline section calls the new partition 1.3 um narrower than the
+       first one, but its table goes from 151.200 to 149.472 um, which is
+       1.728 um. The clock section puts the root 5 um north of the
+       sensor's halo, but ``flow/bpu/cts.tcl`` places it 5 um north of the
+       sensor's edge, 2 um beyond the 3 um halo.
+     - low
+     - The plan gives the partition as 1.296 um narrower than the first die
+       as built (150.768 um; the old table's 151.200 um was stale) and the
+       root 5 um north of the sensor, 2 um beyond its halo.
+     - a reading of ``flow/common/outline.py``'s log and the clock tree
+       stage's log against the plan (top-10)

@@ -163,9 +163,10 @@ Ports
      - Scan chain outputs
 
 ``scan_en`` and ``test_mode`` must be 0 in functional operation. Scan chains
-0 to 15 run through the partitions (chain ``4k + j`` is chain ``j`` of
-partition ``k``), chains 16 to 18 through the top's ``clk`` domain, and
-chain 19 through the ``sensor_clk`` domain.
+0 to 15 run through the partitions: chain ``4k + j`` passes 125 of the top's
+``clk`` flops and then chain ``j`` of partition ``k`` (439 flops), 564 in all.
+Chains 16 to 18 hold the rest of the top's ``clk`` flops (564, 564 and 563),
+and chain 19 the 34 flops of the ``sensor_clk`` domain.
 
 Tables and their sizes
 ----------------------

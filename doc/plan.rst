@@ -226,14 +226,67 @@ idle the tree therefore stops next to its root, which is what holds idle
 standard-cell power under 15% of full load: leaf gates alone would leave the
 whole tree toggling. Every gate's test enable is ``test_mode``.
 
-As built, the tree has a root buffer at each clock port, and the partition
-gates and SRAM gates stand beside their macro's clock pin with a buffer at
-the SRAM's pin. The tree builder hangs the SRAM gates on a short tree of
-their own beside the register tree, balanced to it. Hung on the register
-tree's leaves instead, the partition's SRAMs were clocked 45 ps after its
-flops and hold repair at their inputs ran out of buffers
-(``runs/bpu_part_clock_tree.rst``), so the SRAM clocks do not hang on the
-register tree at either level.
+The top's ``clk`` tree is built by the flow's own scripts, not by the tree
+builder, because the tree builder's branches in the narrow column left long
+wires with up to 214 ps of slew at the slow corner (top-9). ``clk`` enters
+through a BUFx12f at its port on the north edge and runs down the column's
+centre line on repeaters at most 40 um apart to a BUFx16f root 5 um north of
+the sensor, 2 um beyond its halo. The root drives these trees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Loads
+   * - ``regs``
+     - the free-running registers
+   * - ``predict``, ``predict_srams``
+     - the prediction gate's registers, and on a short tree of their own
+       from the same gate, the three SRAM gates
+   * - ``update``
+     - the update gate's registers
+   * - ``parts_north``, ``parts_south``
+     - the clock gates beside ``u_part0`` and ``u_part1``, and beside
+       ``u_part2`` and ``u_part3``
+
+The prediction and update gates each stand at the centre of their own loads
+and are reached from the root over repeaters, so that their clock comes as
+late as the enables from the request and update ports need. The SRAMs are
+clocked ahead of the registers that their read paths reach, since those
+paths carry the SRAM's access time and the chooser's sum. A tree splits its
+loads in half across their longer side until at most 16 remain, which a leaf
+buffer drives from their centre. Every other buffer stands halfway between
+its two children, so both branches hang on equal wire, and a segment longer
+than 40 um gets repeaters along it. The partition pairs hang on segments of
+up to 50 um, so that the partitions' own insertion starts early. The tree
+builder builds only ``sensor_clk``'s tree of about 40 registers.
+
+After the trees are built, each SRAM clock pin gets a buffer at the pin,
+and every clock driver whose loads see over 55 ps at the slow corner is
+upsized. The trees are then balanced at the slow corner, first the leaves
+of each register tree (delay buffers in front of a leaf whose registers
+come more than 20 ps before the tree's 95th percentile) and then the trees
+(delay buffers in front of a tree more than 10 ps before the latest, and
+for a gated tree in front of its gate, whose enable comes from the request
+or update port and needs the later clock). A
+partition counts at its clock pin's arrival plus the mean insertion of its
+own registers, which its views record, so the partitions' registers and the
+top's arrive together, as the port budgets of both levels assume.
+
+The partition's tree is the tree builder's, from a BUFx12f at its clock pin.
+Its SRAM gates hang on a short tree of their own beside the register tree,
+balanced to it. Hung on the register tree's leaves instead, the SRAMs were
+clocked 45 ps after the flops and hold repair at their inputs ran out of
+buffers (``runs/bpu_part_clock_tree.rst``).
+
+Both levels' SDC limit the slew on clock paths to 75 ps at every corner,
+6% of the period. The trees are built to 55 ps at the slow corner, which also
+keeps clock pins under the 60 ps that sign-off allows at the typical corner:
+the kit has one RC corner, so a wire-bound net is nearly as slow at the
+typical corner as at the slow one (1.09 times on top-9's worst register clock
+pin). ``scripts/layout_targets.py`` reads the slew at every pin
+of both trees on the final layout, at each corner and in both modes, and
+fails ``make signoff`` where one is over.
 
 The sensor crossing
 ~~~~~~~~~~~~~~~~~~~
@@ -251,9 +304,11 @@ Test
 ----
 
 Every flop is a scan flop, and chains never mix clock domains. Each
-partition has four chains. The top has three chains on ``clk`` and one on
-``sensor_clk``, and brings the partitions' 16 chains to the east edge, 20 in
-all. No chain ends on the first stage of a synchronizer. Scan ports are
+partition has four chains of 439 flops. The top puts a segment of 125 of its
+own ``clk`` flops, the ones nearest the partition's scan pins, in front of
+each of the partitions' 16 chains, and fills three more ``clk`` chains and
+one ``sensor_clk`` chain, 20 in all on the east edge. Every ``clk`` chain
+holds 563 or 564 flops, so a pattern shifts in 564 cycles. No chain ends on the first stage of a synchronizer. Scan ports are
 declared in the RTL of both levels and stitched by the flow.
 
 Sizes
@@ -306,17 +361,29 @@ register and dispatch hold about 1,200 flops.
 Outlines
 ~~~~~~~~
 
-The partition holds 7,022 um2 of SRAM and about 2,000 um2 of placed standard
-cells, 9,121 um2 in all at its first placement as the flow counts it. At 54% of the core that is a
-core of 150.336 x 111.780 um (16,805 um2) and a die of 151.200 x 112.860 um.
-The shape is chosen so that the top comes out 3:2 with a 55 um column and
-channels under 12 um. The top's die is 362.880 x 237.696 um (ratio 1.527), with a column
-60.48 um wide and plain channels 10.776 um high. The column is 6 um wider
-than the 3:2 outline allows: the first global route overflowed in the
-strips beside the chooser SRAM, where up to 535 wires met about 492 usable
-tracks, and each strip needed 2.2 um more at 90% use. The outline is
-therefore 1.8% off 3:2, which stays open. All figures
-rest on the SRAMs' abstract views.
+The partition holds 7,022 um2 of SRAM and 2,022 um2 of standard cells as
+synthesized, with each flop counted at its scan twin's size, 9,044 um2 in all.
+At 54% that calls for a core of 16,748 um2. The column between the partitions is
+60.48 um wide inside the top's core margins: the first global route at 55 um
+overflowed in the strips beside the chooser SRAM, where up to 535 wires met
+about 492 usable tracks, and each strip needed 2.2 um more at 90% use
+(``runs/bpu_top_congestion.rst``). The plain channels between the north and
+south partitions carry only the sensor and test wires and are held between
+10 and 12 um.
+
+With the column and channels fixed, the partition's shape sets the die's
+ratio: two partition widths and the column against two partition heights and
+a channel. ``flow/common/outline.py`` tries every core height on the row
+pair grid (0.54 um), takes the width on the placement grid (0.216 um) that
+gives at least the core area, derives the top's die on its own grid (width
+on 0.432 um, height on 0.128 um so that the sensor's M6 pins stay on tracks)
+with the partitions placed as ``flow/bpu/macros.tcl`` places them, and keeps
+the shape whose die comes nearest 3:2. A partition die of 149.472 x 113.940 um,
+1.296 um narrower and 1.080 um taller than the first one (150.768 x 112.860
+um), gives 3:2 to 0.03%. The macro placer puts the
+northern partitions 0.24 um lower than the script assumes (still on the M4
+track grid), so the plain channels come out 11.016 um high instead of
+11.256 um.
 
 RTL freeze and die outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -337,14 +404,14 @@ partitions:
      - Size (um)
      - Area (um2)
    * - Partition core at 54%
-     - 150.336 x 111.780
-     - 16,805
+     - 148.608 x 112.860
+     - 16,772
    * - Partition die
-     - 151.200 x 112.860
-     - 17,064
-   * - Top die, four partitions and a 60.48 um column
-     - 362.880 x 237.696
-     - 86,255
+     - 149.472 x 113.940
+     - 17,031
+   * - Top die, four partitions, a 60.48 um column and 11.016 um channels
+     - 360.288 x 240.256 (ratio 1.4996)
+     - 86,561
 
 Pins
 ~~~~
@@ -415,4 +482,91 @@ Partitions route M1 to M6 and bring their supply pins out on M6. The top
 routes M1 to M7, runs M7 straps across the partitions and an M8 and M9 mesh
 over the whole die, fed from bumps that ``doc/integration.rst`` places. The
 2% static drop budget per rail is split as 0.5% inside a partition and 1.5%
-at the top. The sensor's pins may drop at most 1%.
+at the top. The sensor's pins may drop at most 1%. The top's grid is drawn
+for at most about 1.2% on each rail, which leaves the rest of the 1.5% for
+the final layout.
+
+The grid is set by the way sign-off's IR check sees a partition. It feeds
+each rail at the bump feed points of ``signoff/bpu_bumps.toml``, uses the
+kit's resistances (0.401 ohm a square on M7 to M9, 0.38 on M6, and 8.2, 8.2
+and 6.3 ohm a cut on V6, V7 and V8), and draws a partition's whole current
+at the middle of each of its M6 pin straps. Each partition takes about
+16.2 mW, which is 23 mA a rail, or 1.1 mA at each of its 21 pin straps a
+net, all on one north to south line through the partition's centre
+(x = 75.168 and 285.120 um on the 360.288 x 240.256 um die). The top's grid
+therefore has to carry 92 of the die's 114 mA to those two lines.
+
+The old grid had 1.6 um M8 and M9 straps every 21.6 um a net, M7 straps
+every 10.8 um with the nearest one about 3 um from a partition's centre
+line, and bump columns 15 to 28 um from those lines. The table splits the
+drop at the worst partition pin into the path's sections, each found by
+making the sections above it ideal in turn (an analysis of the routed top-9
+database with the kit's resistances, which gives sign-off's 2.28%, and of a
+floorplan of the new die with the grid below, both in
+``runs/bpu_top_power_grid.rst``).
+
+=================================================  =============  =============
+Section of the path (VDD, worst partition pin)     Old grid       New grid
+=================================================  =============  =============
+M9 from the bump feed points                       0.85%          0.31%
+M8 and V8                                          0.61%          0.10%
+V7                                                 0.03%          0.01%
+M7                                                 0.25%          0.06%
+V6 at the partition's pins                         0.12%          0.16%
+M6 pin strap to the partition's centre line        0.43%          under 0.01%
+Total                                              2.28%          0.64%
+=================================================  =============  =============
+
+The new grid takes the drop out in three places:
+
+- The M8 and M9 mesh is denser, since no signal runs above M7. M8 straps are
+  1.6 um wide every 5.4 um a net (1.35 ohm a square a rail, against 5.4
+  before), and M9 straps 1.6 um wide every 10.8 um a net (2.7 ohm a square).
+  The VDD and VSS M9 straps stand 2.7 um either side of each bump column.
+- Each partition has M7 straps of its own, 0.544 um wide every 5.4 um a net,
+  placed from the partition's bounding box so that a VSS and VDD pair
+  straddles the pin centre line in every orientation (strap centres 0.32 um
+  either side of it). They replace the die grid's M7 over the partitions.
+  In the column the die grid's M7 straps stay at 0.544 um every 10.8 um,
+  about 10% of the M7 tracks, and the column's M5 and M6 straps are
+  unchanged. The die grid keeps 1 um clear of the sensor's west edge, so
+  that no M6 strap ends just in front of the sensor's signal pins.
+- The bump columns stand 21.6 um either side of the die's centre line, on
+  the same 43.2 um pitch, so the columns nearest the partitions' centre
+  lines are 3.0 um off them. The die holds 40 bumps, 5 rows of 8, and the
+  sensor lies between a VSS and a VDD bump 21.6 um to its west and east.
+
+The vias keep the arrays that passed the deck: V6 on a cut pitch of
+0.34 x 0.08 um (6 cuts on a 0.544 um strap), V7 as pdngen draws it (147 cuts
+at a 0.544 x 1.6 um crossing), and V8 on a 0.114 um pitch (196 cuts). V6 is
+now the largest section below M8. A V6 pitch of 0.08 um both ways (21 to
+28 cuts) took 0.07 to 0.09% off in the trials of the run record, but it
+has not been through the deck.
+
+Each change, reverted alone from the new grid, gives the worst partition
+pin on VDD:
+
+=================================================================  ==========
+Grid                                                               VDD drop
+=================================================================  ==========
+New grid                                                           0.64%
+M8 and M9 back to 1.6 um every 21.6 um a net                       1.45%
+No M7 of the partitions' own (die grid's M7 over them)             1.14%
+Partitions' M7 pairs every 10.8 um instead of 5.4 um               0.72%
+Bump columns on the die's centre line, as before                   0.81%
+Old grid and old bump rule on the new die                          2.05%
+=================================================================  ==========
+
+The estimate for the new die is 0.65% on VDD and 0.66% on VSS at the worst
+partition pin, and 0.33% and 0.34% at the sensor's pins. With every
+partition at 20% more power it is 0.78% and 0.79%. These figures come from
+a floorplan on the rebuilt partition's view, the partition and macro powers
+of top-9's sign-off, and the top's own 9.7 mW spread evenly over the
+column's tap cells, which put the column's cells at 0.61% and 0.63%. The
+tables above come from the same floorplan on a resized copy of top-9's
+partition view, which has the same supply pins and gave 0.64% and 0.66%. The
+same model on top-9's floorplan and grid gave 2.280% against sign-off's
+2.278%. A detailed placement of the new top, with each cell at its power in
+top-9's sign-off where the names match (77.6 of 79.9 mW), gave 0.64% and
+0.66% at the partitions, 0.47% and 0.43% at the cells, and 0.32% and 0.33%
+at the sensor. All are estimates until sign-off runs on the routed top.

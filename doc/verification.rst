@@ -105,8 +105,9 @@ Scan shift
 ~~~~~~~~~~
 
 ``scripts/scan_shift.py LEVEL`` checks that each chain shifts in the final
-netlist (``build/signoff/LEVEL/layout/final.v``, with the partition's for the
-top). It traces every chain back from its ``scan_out`` through the SI pins of
+netlist (``build/flow_route/results/asap7/LEVEL/VARIANT/6_final.v``, with the
+partition's for the top; ``--flow``, ``--variant``, ``--part-netlist`` and
+``--top-netlist`` point it elsewhere). It traces every chain back from its ``scan_out`` through the SI pins of
 the scan flops, through port and repair buffers and, at the top, through the
 partition copy that carries it, until it reaches ``scan_in``. The trace gives
 each chain's length, clock, number of falling-edge flops and polarity. SDFH
@@ -114,7 +115,8 @@ and SDFL cells have only a QN output, so a chain with an odd number of flops
 inverts. The trace fails if a path reaches any other cell, a constant or a net
 with two drivers, if a chain mixes clocks or puts a falling-edge flop behind a
 rising-edge one, if a chain's clock or partition differs from the Scan section
-of ``doc/interface.rst``, or if a flop lies on no chain.
+of ``doc/interface.rst``, if a flop lies on no chain, or if a clock's longest
+chain is more than 10% above that clock's mean.
 
 The script then simulates the netlist with Verilator in shift mode.
 ``scan_en`` and ``test_mode`` are 1, the other inputs are 0, and both clocks
@@ -131,7 +133,8 @@ neighbour's new bit in the same edge.
 
 The selftest applies each fault of ``tests/cases/scan_faults.toml`` to a copy
 of the netlists: a scan enable tied low (caught by the simulation), two SI
-nets exchanged and an SI pin tied low (caught by the trace). The simulation
+nets exchanged and an SI pin tied low (caught by the trace), and flops moved
+from one chain to another (caught by the balance rule). The simulation
 checks connectivity and function with idealized delays, not shift timing,
 which the sign-off's ``shift`` mode times.
 

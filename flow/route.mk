@@ -89,12 +89,14 @@ TOP_ROUTE_SETTINGS = \
 	PRE_FINAL_REPORT_TCL=$(ROOT)/flow/bpu/final_report.tcl \
 	ADDITIONAL_GDS=$(ROUTED)/6_final.gds \
 	GDS_ALLOW_EMPTY="fakeram.*|droop_thermal_sensor" \
-	CTS_BUF_DISTANCE=40 \
 	GLOBAL_ROUTE_ARGS="-congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose" \
 	DETAILED_ROUTE_END_ITERATION=15 \
-	CTS_BUF_LIST="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
-	CTS_CLUSTER_SIZE=16 \
-	CTS_CLUSTER_DIAMETER=30
+	CTS_ARGS="$(TOP_CTS_ARGS)"
+
+# clk's trees are built by flow/bpu/cts.tcl, so the tree builder only takes sensor_clk
+TOP_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clk_nets sensor_clk \
+	-distance_between_buffers 40 -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
+	-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 orfs_top_route = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	DESIGN_CONFIG=$(ROOT)/flow/bpu/config.mk WORK_HOME=$(ROUTE_WORK) PROJECT_DIR=$(ROOT) \
@@ -143,16 +145,26 @@ top-routed-picture:
 	convert $(ROUTE_WORK)/reports/asap7/bpu/base/final_routing.webp.png -resize 800x \
 		$(ROOT)/runs/bpu_routed.png
 
-# Timing ECO on the routed top, as a flow variant of its own (flow/common/eco_timing.tcl),
-# with sign-off's parasitics of the base variant (make signoff-top first). Not part of
-# make signoff yet: its first run left six overlapping cells (runs/bpu_top_signoff.rst),
-# and the fix for that has not been run.
+# Timing ECO on the routed top, as a flow variant of its own (flow/common/eco_timing.tcl).
+# It reads sign-off's parasitics of the base variant, extracted by the sign-off command
+# alone (--only parasitics), and its result is the variant that make signoff judges.
+SIGNOFF_OUT ?= $(ROOT)/build/signoff
 TOP_ECO = $(ROUTE_WORK)/results/asap7/bpu/eco
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 10
-ECO_SPEF_DIR ?= $(ROOT)/build/signoff/bpu/parasitics
+ECO_SPEF_DIR ?= $(SIGNOFF_OUT)/bpu_base/parasitics
 
-top-eco:
+.PHONY: top-base-parasitics
+
+top-base-parasitics: $(ECO_SPEF_DIR)/FF.spef
+
+$(ECO_SPEF_DIR)/FF.spef: $(TOP_ROUTED)/6_final.gds
+	signoff run signoff/bpu.toml --only parasitics -D work=$(ROUTE_WORK) -D variant=base \
+		--out $(SIGNOFF_OUT)/bpu_base
+
+top-eco: $(TOP_ECO)/6_final.gds
+
+$(TOP_ECO)/6_final.gds: $(TOP_ROUTED)/6_final.gds $(ECO_SPEF_DIR)/FF.spef $(ROOT)/flow/common/eco_timing.tcl
 	mkdir -p $(TOP_ECO)
 	cp -p $(TOP_ROUTED)/1_2_yosys.v $(TOP_ROUTED)/1_synth.sdc $(TOP_ROUTED)/5_route.sdc $(TOP_ROUTED)/6_final.odb \
 		$(TOP_ROUTED)/6_final.sdc $(TOP_ECO)/

@@ -32,15 +32,15 @@ bpu_part,bench_max_latency_cycles,5
 bpu_part,bench_offered_request_pct,75
 bpu_part,bench_offered_update_pct,10
 bpu_part,bench_refused_updates,0
-bpu_part,cell_area_um2,2275.4
-bpu_part,core_area_um2,16756.3
-bpu_part,die_area_um2,17015.7
+bpu_part,cell_area_um2,2268.12
+bpu_part,core_area_um2,16771.9
+bpu_part,die_area_um2,17030.8
 bpu_part,excepted_endpoints,0
 bpu_part,exceptions,4
-bpu_part,hold_slack_ns,0.00601
+bpu_part,hold_slack_ns,0.006161
 bpu_part,period_ns,1.25
-bpu_part,power_mw,16.1901
-bpu_part,setup_slack_ns,0.133994
+bpu_part,power_mw,16.2017
+bpu_part,setup_slack_ns,0.163774
 bpu_part,synth_cells,16314
 bpu_part,timed_endpoints,8774
-bpu_part,wire_length_um,135587
+bpu_part,wire_length_um,135369

@@ -184,3 +184,143 @@ proc buffer_sram_clock_pins {} {
   }
   estimate_parasitics -placement
 }
+
+# Drive each clock port's wire into the die with a BUFx12f at the pin, so that the port's
+# driver sees only a short stub.
+proc buffer_clock_ports {ports} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $units}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $units}]
+    set x [expr {min(max($pin_x, 2.0), [$die xMax] / double($units) - 4.0)}]
+    set y [expr {min(max($pin_y, 2.0), [$die yMax] / double($units) - 2.0)}]
+    set loads {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
+      -buffer_name ${port}_root_clkbuf -net_name ${port}_root
+    puts "root buffer for $port at ($x, $y) drives [llength $loads] loads"
+  }
+  estimate_parasitics -placement
+}
+
+# Own clock trees
+# A tree is built by recursive bisection of its loads: each half is split again across
+# its longer side until at most leaf_size loads remain, which get a leaf buffer at their
+# centre. A node buffer stands at the centre of its children, and a segment longer than
+# ::tree_segment um gets repeaters along it.
+set ::tree_segment 40.0
+set ::tree_count 0
+
+proc tree_buffer {name master x y} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Drive a buffer's output into a new net and return the net.
+proc tree_output {inst net_name} {
+  set net [odb::dbNet_create [ord::get_db_block] $net_name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+# Connect a net at (x, y) to a child input at (child_x, child_y), with repeaters every
+# ::tree_segment um or less along the way.
+# Return the first input on the net.
+proc tree_segment {net x y child_iterm child_x child_y group} {
+  set distance [expr {abs($child_x - $x) + abs($child_y - $y)}]
+  set repeaters [expr {int(ceil($distance / $::tree_segment)) - 1}]
+  set first $child_iterm
+  for {set step 1} {$step <= $repeaters} {incr step} {
+    set fraction [expr {double($step) / ($repeaters + 1)}]
+    set name "clkbuf_${group}_[incr ::tree_count]"
+    set repeater [tree_buffer $name BUFx12f_ASAP7_75t_L \
+      [expr {$x + ($child_x - $x) * $fraction}] [expr {$y + ($child_y - $y) * $fraction}]]
+    [$repeater findITerm A] connect $net
+    if {$step == 1} {
+      set first [$repeater findITerm A]
+    }
+    set net [tree_output $repeater "clknet_${group}_$::tree_count"]
+  }
+  $child_iterm connect $net
+  return $first
+}
+
+# Build the subtree of loads, a list of {iterm x y} in um, and return {input x y}.
+proc tree_node {loads group leaf_size} {
+  set count [llength $loads]
+  if {$count <= $leaf_size} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+      set sum_x [expr {$sum_x + [lindex $load 1]}]
+      set sum_y [expr {$sum_y + [lindex $load 2]}]
+    }
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    set leaf [tree_buffer "clkbuf_${group}_leaf_[incr ::tree_count]" BUFx8_ASAP7_75t_L $x $y]
+    set net [tree_output $leaf "clknet_${group}_leaf_$::tree_count"]
+    foreach load $loads {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    return [list [$leaf findITerm A] $x $y]
+  }
+
+  # Split in four while over four leaves' worth, else in two, which keeps the tree
+  # shallow above its gates
+  set parts [bisect $loads]
+  if {$count > 4 * $leaf_size} {
+    set parts [concat [bisect [lindex $parts 0]] [bisect [lindex $parts 1]]]
+  }
+  set children [lmap part $parts {tree_node $part $group $leaf_size}]
+
+  # Place the node at its children's centre
+  set x [expr {[tcl::mathop::+ {*}[lmap child $children {lindex $child 1}]] / [llength $children]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap child $children {lindex $child 2}]] / [llength $children]}]
+  set node [tree_buffer "clkbuf_${group}_[incr ::tree_count]" BUFx12f_ASAP7_75t_L $x $y]
+  set net [tree_output $node "clknet_${group}_$::tree_count"]
+  foreach child $children {
+    tree_segment $net $x $y {*}$child $group
+  }
+  return [list [$node findITerm A] $x $y]
+}
+
+# Split loads in two halves across their longer side.
+proc bisect {loads} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width > $height ? 1 : 2}] $loads]
+  set half [expr {[llength $loads] / 2}]
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+# Build a tree from the net of a driver at (x, y) to the given load pins (dbITerms). The
+# tree's first buffer is recorded in ::tree_tops for later balancing.
+proc build_clock_tree {net x y iterms group leaf_size {segment 40.0}} {
+  set ::tree_segment $segment
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set loads {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found load_x load_y
+    lappend loads [list $iterm [expr {$load_x / double($units)}] [expr {$load_y / double($units)}]]
+  }
+  lassign [tree_node $loads $group $leaf_size] top_iterm top_x top_y
+  set first [tree_segment $net $x $y $top_iterm $top_x $top_y $group]
+  set ::tree_tops($group) [[$first getInst] getName]
+  puts [format "clock tree %s: %d loads, top node at (%.1f, %.1f), first buffer %s" $group \
+    [llength $iterms] $top_x $top_y $::tree_tops($group)]
+}

@@ -26,6 +26,20 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Swap each clock gate whose enable misses setup to its LVT twin of the same drive. The
+# twins share their footprint, so the routed pins stay where they are.
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(ICGx\d+)_ASAP7_75t_R$} $master -> drive]} {
+    continue
+  }
+  set enable [get_pins [$inst getName]/ENA]
+  if {[get_property $enable slack_max] < 0} {
+    $inst swapMaster [[ord::get_db] findMaster ${drive}_ASAP7_75t_L]
+    puts "eco: clock gate [$inst getName] $master to ${drive}_ASAP7_75t_L"
+  }
+}
+
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 remove_fillers
