@@ -207,6 +207,16 @@ In ``shift`` mode ``scan_en`` and ``test_mode`` are 1. Uncertainty is 38 ps
 for setup and 10 ps for hold on both clocks in both modes, and timing uses
 5% OCV on cells and nets and 10% on the SRAMs.
 
+The flow repairs hold to 20 ps at the fast corner, and the timing ECO on the
+routed top to 10 ps with sign-off's parasitics. The margin covers a weakness
+of the flow's sessions: they load the slow and fast libraries together, and
+OpenSTA then finds no match for some fast arcs of the RVT XOR, XNOR and
+half-adder cells (STA-1111), so a hold path through those cells may read
+slower in the flow than it is, which hides a hold miss. Sign-off and the
+project's flat timing load one corner a session and see the fast library's
+own arcs. A partition also keeps 4 to 6 ps for the hold that it loses in
+flat timing against its own sign-off.
+
 Each domain's reset is synchronized by two flops in its own domain and used
 as a synchronous reset, so every flop can be a scan flop. Each synchronized
 reset is also synchronized into the other domain. The synchronized reset is

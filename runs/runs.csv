@@ -20,3 +20,7 @@ top-9,bpu,6_final (update pins spread; rail above the halo; register trees balan
 top-signoff-1,bpu,full signoff run: SIGNOFF FAIL (24 pass; routing ir slack clocks electrical fail); power 79.85 mW; IR 2.28%,-53.2,-624.2,-1.6 (FF),0,4595.0,87.9,8.4,bpu_top_signoff.rst
 top-eco-1,bpu,ECO on top-9's 6_final (17 slew buffers; 71 resized; 70 hold cells; 6 overlapping cells),-4.3,-8.4,,0,,,,bpu_top_signoff.rst
 top-signoff-2,bpu,full signoff run of top-eco-1: placement routing lvs fail (6 overlaps; 3 shorts); not the top's result,-0.35,-0.5,met (FF),0,,,,bpu_top_signoff.rst
+part-5,bpu_part,6_final (149.472 x 113.940 um for the 3:2 die; clock port buffered; 0 router markers),+160.6,0.0,,0,2268.1,55.9,,bpu_outline.rst
+part-signoff-3,bpu_part,full signoff run of part-5: SIGNOFF PASS (28 checks); power 16.2 mW; IR 0.37%,+163.8,0.0,+6.2 (FF),0,2268.1,55.9,,bpu_outline.rst
+clk-study,bpu,4_cts on top-9's placement: tree builder variants A to C and the own trees E to E5,,,,,,,,bpu_top_clock_tree.rst
+top-10,bpu,5_1_grt (3:2 die; new grid; own clock trees; scan over 19 clk chains),-35.4,-35.4,+16.1 (FF),0,4706.7,89,,bpu_top_clock_tree.rst

@@ -21,6 +21,8 @@ LIBRARY_DIR = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/a
 
 UTILIZATION = 54.0
 UTILIZATION_TOLERANCE = 1.0
+OUTLINE_RATIO = 1.5
+OUTLINE_TOLERANCE_PCT = 0.2
 SENSOR = "u_sensor"
 SENSOR_HALO = 3.0
 SENSOR_IR_PCT = 1.0
@@ -235,6 +237,19 @@ def check_utilization(name, level, placed, routed):
                       details)
     return record(name, True, figure + f"; start within {UTILIZATION}% +- {UTILIZATION_TOLERANCE}, no limit on the final",
                   details)
+
+
+# Die outline
+
+def check_outline(name, layout):
+    x0, y0, x1, y1 = need(layout)["die"]
+    width, height = x1 - x0, y1 - y0
+    ratio = width / height
+    error_pct = 100 * abs(ratio / OUTLINE_RATIO - 1)
+    figure = f"die {width:.3f} x {height:.3f} um, ratio {ratio:.4f}, {error_pct:.2f}% from 3:2"
+    if error_pct > OUTLINE_TOLERANCE_PCT:
+        return record(name, False, figure, f"more than {OUTLINE_TOLERANCE_PCT}% from 3:2")
+    return record(name, True, figure + f" (at most {OUTLINE_TOLERANCE_PCT}%)")
 
 
 # Sensor halo
@@ -641,6 +656,7 @@ def measure(args, levels):
         odb, placed, signoff, views = level_inputs(args, level)
         guarded(f"utilization_{level}", check_utilization, level, facts[(level, "start")], facts[(level, "final")])
         if level == "bpu":
+            guarded("outline", check_outline, facts[(level, "final")])
             guarded("sensor_halo", check_halo, facts[(level, "final")])
         guarded(f"slvt_{level}", lambda name: check_slvt(name, slvt_count(facts[(level, "final")])))
         corners = {corner: facts[(level, "func", corner)] for corner in CORNERS}
@@ -702,6 +718,10 @@ def selftest(args):
             return check_halo(name, layout_facts(bad, folder, label, timeout))
         return run
 
+    def outline_case(name):
+        bad = case_odb(CASES / "layout_targets_outline.tcl", top_odb, folder / "outline.odb", timeout)
+        return check_outline(name, layout_facts(bad, folder, "outline", timeout))
+
     def slvt_case(name):
         bad = case_odb(CASES / "layout_targets_slvt.tcl", part_odb, folder / "slvt.odb", timeout)
         return check_slvt(name, slvt_count(layout_facts(bad, folder, "slvt", timeout)))
@@ -754,6 +774,7 @@ def selftest(args):
          "instance "),
         ("a signal wire on M3 into the sensor's halo", "sensor_halo",
          halo_case("layout_targets_halo_wire.tcl", "halo_wire"), "on M3"),
+        ("a die 2 um wider", "outline", outline_case, "from 3:2"),
         ("every partition cell swapped to SLVT", "slvt_bpu_part", slvt_case, "over 25%"),
         ("a partition core of half the height", "utilization_bpu_part", core_case, "starting utilization"),
         ("a clock-path slew limit of 5 ps", "clock_slew_bpu_part", slew_case, "clock pins over 5"),

@@ -116,9 +116,11 @@ You need the machine's `signoff` command (the project's sign-off), ORFS in
 Python 3.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
-self-test, `signoff run signoff/bpu.toml --only lock,design,bench,mutants`, the
-partition through global placement with its constraint and supply checks, the
-early sign-off of both levels, and the floorplan and scan target checks.
+self-test, the elaboration at 6, 8 and 10 weight tables, and
+`signoff run signoff/bpu.toml --only lock,design,bench,coverage,mutants`
+beside the partition through global placement with its constraint and supply
+checks, the early sign-off of both levels, and the floorplan and scan target
+checks. It takes about 20 minutes from a clean clone.
 
 Other targets:
 
@@ -130,11 +132,44 @@ Other targets:
 | `make part-views` | The routed partition's LEF and Liberty views, one corner a session |
 | `make top-final` (after `make top-place` and `make part-views`) | Clock tree, routing and GDS of the top |
 | `make top-routed-picture` | The routed top's picture in `runs/` (needs ImageMagick) |
-| `make top-eco` (after `make signoff-top`) | Timing ECO on the routed top as flow variant `eco`; its sign-off is `make signoff-top TOP_VARIANT=eco` |
-| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` of each (recorded in `runs/signoff.csv`), and every project check; takes hours |
+| `make top-eco` (after `make top-final`) | Sign-off's parasitics of the routed top (`signoff run --only parasitics`), then the timing ECO on it as flow variant `eco`, which `make signoff-top` judges |
+| `make signoff` | Both levels from a clean checkout to GDS, the timing ECO, `signoff run` of each (recorded in `runs/signoff.csv`), every project check and the hand-off views; takes hours |
+| `make handoff` (after `make signoff-part` and `make signoff-top`) | The hand-off views in `build/handoff` (below) |
 | `make signoff-part`, `make signoff-top` | The full sign-off run of one level on the routed layout |
 | `make check-scan`, `check-x-reset`, `check-flat-timing`, `check-idle-power`, `check-layout` | One project check |
 | `make part-grt`, `make top-grt` | Trial global route of a placed level |
+
+## Hand-off views
+
+`make handoff` collects every view that chip integration needs in
+`build/handoff/`, from the routed databases and sign-off's outputs. It
+rebuilds nothing: run `make signoff-part` and `make signoff-top` first, with
+the same `TOP_VARIANT`. It stops on a missing input, and fails when a layout,
+view or constraint file differs from the one that sign-off read, when the
+parasitics leave a loaded net out, or when an SDC does not read back alike. A
+failed run leaves its views and `PROBLEMS.txt` but no manifest. You can point
+it at another build with `HANDOFF_WORK`, `HANDOFF_TOP_PARASITICS`,
+`HANDOFF_PART_PARASITICS` and `HANDOFF_OUT`. `make handoff-selftest` checks
+that two bad SDC files are caught.
+
+| File | Contents |
+|---|---|
+| `gds/bpu.gds`, `gds/bpu_part.gds` | The top with its four partitions (the file the top's sign-off judged), and the partition |
+| `lef/bpu.lef`, `lef/bpu_part.lef` | Abstracts with signal and supply pins, obstructed over every occupied layer |
+| `lib/bpu_*.lib`, `lib/bpu_part_*.lib` | Timing models at SS, TT and FF (`slow`, `typical`, `fast`) |
+| `verilog/bpu.v`, `verilog/bpu_part.v` | Netlists after scan insertion and the last layout stage |
+| `spef/*_{SS,TT,FF}.spef` | Sign-off's extracted parasitics |
+| `sdc/*_{func,shift}.sdc` | Constraints of each mode, in ps and fF, with no file sourced |
+| `lef/`, `lib/`, `verilog/droop_thermal_sensor*` | The sensor's views as the design uses them |
+| `README.txt`, `manifest.txt` | Notes, and every file's size and sha256 with the commit that built it |
+
+The top's timing models are written one corner per session from the routed
+top with its extracted parasitics, without a driving cell, as the
+partition's are. The SDC files are written by `write_sdc` from the routed
+design at SS, so each port budget is referenced to one register's clock pin.
+The GDS holds the SRAMs and the sensor as empty cells. Figures that rest on
+the SRAMs' typical-only models, and all of the sensor's views, which were
+written from its stated figures, are estimates.
 
 ## Layout of the repository
 
