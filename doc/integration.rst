@@ -9,8 +9,8 @@ writes. The behaviour at the ports is in ``doc/interface.rst``.
 Outline and pins
 ----------------
 
-The die is 362.880 x 237.696 um (estimate until the routed layout is signed
-off). Signal pins sit on the four edges by interface.
+The die is 360.288 x 240.256 um, 3:2 to 0.03%. Signal pins sit on the four
+edges by interface.
 
 .. list-table::
    :header-rows: 1
@@ -273,7 +273,15 @@ Clocks, resets and test
 -----------------------
 
 ``clk`` runs at 1.25 ns and ``sensor_clk`` at 10 ns, asynchronous to each
-other. Both run at 10 ns in scan shift. ``rst_n`` and ``sensor_rst_n`` are
+other. Both run at 10 ns in scan shift. ``clk`` enters at the north edge and
+reaches the registers of the top and of all four partitions about 475 ps
+later at the slow corner (top-10 after its clock tree, an estimate before
+extraction). Clock paths are held to 75 ps of slew at every corner.
+
+The scan chains on ``clk`` hold 563 or 564 flops each, so a pattern shifts in
+564 cycles. Chains 0 to 15 pass 125 top flops and then one partition chain,
+chains 16 to 18 hold top flops only, and chain 19 holds the 34 flops of
+``sensor_clk``. ``rst_n`` and ``sensor_rst_n`` are
 asynchronous, active low, and must stay low for the lengths given in
 ``doc/interface.rst``. Hold ``scan_en`` and ``test_mode`` at 0 in functional
 operation. In shift mode set both to 1.

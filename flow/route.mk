@@ -141,8 +141,10 @@ top-route-report:
 
 
 # The routed top's picture in runs/, from the flow's final routing image (ImageMagick)
+TOP_VARIANT ?= eco
+
 top-routed-picture:
-	convert $(ROUTE_WORK)/reports/asap7/bpu/base/final_routing.webp.png -resize 800x \
+	convert $(ROUTE_WORK)/reports/asap7/bpu/$(TOP_VARIANT)/final_routing.webp.png -resize 800x \
 		$(ROOT)/runs/bpu_routed.png
 
 # Timing ECO on the routed top, as a flow variant of its own (flow/common/eco_timing.tcl).

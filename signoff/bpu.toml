@@ -39,10 +39,10 @@ gds = "$work/results/asap7/bpu/$variant/6_final.gds"
 
 # Scan flops and chains are added by the flow after synthesis
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "bpu_part/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps every flop for its scan twin and stitches the chains after global placement"
+reason = "the flow swaps every flop for its scan twin and stitches the chains after global placement; the partitions' scan inputs now come from the top's own chain segments, and a partition reads them only while scan_en is 1, so they are held in the comparison, and scripts/scan_shift.py checks the chains"
 
 [[mode]]
 name = "func"
@@ -91,6 +91,6 @@ reason = "the sample is held in sensor_clk from the falling edge that toggles he
 
 [[crossing]]
 scheme = "other"
-from = ["u_sensor_bridge.u_trim.u_request_sync.q"]
+from = ["u_reset.u_core_reset_to_sensor.q"]
 to = ["scan_out"]
-reason = "the sensor_clk scan chain ends at scan_out[19], which is read only in shift mode, where one tester clock drives both clocks"
+reason = "the sensor_clk scan chain ends at scan_out[19], which is read only in shift mode, where one tester clock drives both clocks; the chain's last flop follows the placement (u_sensor_bridge.u_trim.u_request_sync.q on the old outline)"
