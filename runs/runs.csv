@@ -24,3 +24,6 @@ part-5,bpu_part,6_final (149.472 x 113.940 um for the 3:2 die; clock port buffer
 part-signoff-3,bpu_part,full signoff run of part-5: SIGNOFF PASS (28 checks); power 16.2 mW; IR 0.37%,+163.8,0.0,+6.2 (FF),0,2268.1,55.9,,bpu_outline.rst
 clk-study,bpu,4_cts on top-9's placement: tree builder variants A to C and the own trees E to E5,,,,,,,,bpu_top_clock_tree.rst
 top-10,bpu,5_1_grt (3:2 die; new grid; own clock trees; scan over 19 clk chains),-35.4,-35.4,+16.1 (FF),0,4706.7,89,,bpu_top_clock_tree.rst
+top-10-route,bpu,6_final of top-10 (0 router markers after 8 passes; no marker at the sensor's pins),-33.3,-307.6,-0.3 (FF),0,4706.7,88.4,8.4,bpu_top_3x2.rst
+top-signoff-3,bpu,full signoff run of top-10's base variant (not recorded): SIGNOFF FAIL (21 pass; equiv rtl crossings mended since; setup at the update gate; 50 slew pins); IR 0.70%; port skew 32.8 ps; power 81.81 mW,-33.5,-312.5,+3.6 (FF),0,4706.7,88.4,8.4,bpu_top_3x2.rst
+top-eco-2,bpu,ECO on top-10 with HB cells open to every repair (an HB1xp67 wire buffer at 484 ps of slew); sign-off stopped,-114.0,-453.5,met (FF),0,,,,bpu_top_3x2.rst

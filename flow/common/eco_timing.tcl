@@ -41,7 +41,6 @@ foreach inst [$block getInsts] {
 }
 
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
@@ -55,9 +54,15 @@ global_route -start_incremental
 repair_design -slew_margin 10 -verbose
 # No buffer removal, pin swap or cloning: each of those changes a net of a cell that
 # keeps its master and place, which the unrouting below would not see.
-repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) \
-  -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal -skip_pin_swap -skip_gate_cloning \
-  -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
+  -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+
+# Let hold repair, and only hold repair, use the HB delay cells. Allowed to repair_design
+# too, an HB1xp67 became a wire buffer that drove 25 fF with 484 ps of slew once routed
+# (top-eco-2).
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
 # Resized cells grow in place, so they are unlocked for the legalization; the first run
 # of this stage kept them locked, and six of them overlapped their neighbours.
 foreach inst $locked {
