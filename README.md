@@ -12,100 +12,96 @@ thermal sensor at the centre.
 
 ![Top level, routed](runs/bpu_routed.png)
 
-The design is **not signed off**. The partition `bpu_part` is routed to GDS
-and its full `signoff run` gives SIGNOFF PASS. The top is routed to GDS and
-its full `signoff run` gives SIGNOFF FAIL: 24 checks pass, and setup, hold,
-data slew, port skew, IR drop and one router marker miss (each listed in
-`signoff/pending`).
+The design is **not signed off**. The partition `bpu_part`, reshaped for a
+3:2 die, is routed to GDS and its full `signoff run` gives SIGNOFF PASS. The
+top is routed to GDS on the 3:2 die, and the full `signoff run` of its base
+variant gives SIGNOFF FAIL: setup misses by 33.5 ps at one clock gate's
+enable, and 50 data pins are over the slew limit. Both are listed in
+`signoff/pending`; the timing ECO that is to repair them is part of
+`make signoff`, and its run on this top had not been signed off when these
+figures were taken.
 
 ## Targets and results
 
 Figures come from the runs recorded in `runs/` (RTL frozen at `31c9424`):
-partition run part-4 and its sign-off part-signoff-2 on the flow of commit
-`5d238fc` (`runs/bpu_part_signoff.rst`), and top run top-9 with its sign-off
-top-signoff-1 and the project checks on it, on the flow of commit `7772b87`
-(`runs/bpu_top_signoff.rst`, `runs/bpu_top_checks.rst`); `runs/signoff.csv`
-holds both sign-off runs' figures. The ECO try top-eco-1 and its sign-off
-top-signoff-2 ran the stage of commit `9b45197` without its unlocking of
-resized cells. SRAM-based figures are estimates, because
-the SRAMs have only abstract and typical-only timing views; so are figures
-that rest on the sensor's views.
+partition run part-5 and its sign-off part-signoff-3 on the scripts of commit
+`32f91cf` (`runs/bpu_outline.rst`), and top run top-10 with the full sign-off
+of its base variant (top-signoff-3, not recorded in `runs/signoff.csv`) and
+the project checks on it, on the scripts of commit `617404c` except that its
+prediction and update gates were still RVT (`runs/bpu_top_3x2.rst`,
+`runs/bpu_top_clock_tree.rst`). The sign-off run used the configuration
+before commit `9c46ae1`, which mends its equiv, rtl and crossings items (both
+proofs pass on this layout with it). The runs went stage by stage, not as one
+`make signoff` from a clean checkout. SRAM-based figures are estimates,
+because the SRAMs have only abstract and typical-only timing views; so are
+figures that rest on the sensor's views.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | Prediction latency | at most 6 cycles | 5 cycles | bench, every run |
 | Requests accepted back to back | 100% | 100% | bench `workload` |
 | Updates refused at 3 requests in 4 cycles, 1 update in 10 | 0 | 0 | bench `workload` |
-| Partition sign-off, every check, both modes, SS/TT/FF, extracted | SIGNOFF PASS | PASS: setup +134.0 ps (SS), hold +6.0 ps (FF), clock slew 27.8 ps (TT), skew 50 ps, port skew 38 ps | part-signoff-2 |
-| Partition static IR drop | 0.5% share of 2% | 0.36% | part-signoff-2 |
-| Partition power on the workload, SRAMs at 1.2 mW | | 16.2 mW (SRAMs 12.19 mW) | part-signoff-2 |
-| Top sign-off, every check, both modes, SS/TT/FF, extracted | SIGNOFF PASS | FAIL: 24 checks pass; setup -53.2 ps (SS, 43 endpoints), hold -1.6 ps (FF, 2 endpoints), 17 data pins over 320 ps of slew (SS), port skew 72.7 ps (SS) against 62.5 ps, 1 router marker; drc and lvs pass | top-signoff-1 |
-| Top static IR drop | 1.5% share of 2% | 2.28% VDD, 2.05% VSS (open) | top-signoff-1 |
-| Static IR at the sensor's pins (own check) | at most 1% | 0.80% | `make check-layout` on top-signoff-1 |
-| Top power on the workload | | 79.85 mW | top-signoff-1 |
-| Flat timing, both levels, every partition copy, extracted (own check) | met | setup -53.2 ps (SS, 42 endpoints), hold -1.6 ps (FF, 2 endpoints), all inside the top's own logic; partitions and crossings meet (open) | `make check-flat-timing` on top-signoff-1 |
-| Scan shift (own check) | every chain shifts | PASS: partition 4 chains of 439 flops; top 20 chains, 34 to 1,231 flops, 10,749 flops | `make check-scan` |
-| Utilization, SLVT share (own check) | 54% start (partition); 25% | partition 53.8% start, 55.5% final; top 87.9% start, 88.5% final (cells and macros over the core); SLVT 17.0% partition, 8.4% top, 14.4% of all cells | `make check-layout` on top-signoff-1 |
-| Sensor halo (own check) | no cells, no signals below M5 | PASS: 0 cells, 0 signal shapes on M1 to M4 | `make check-layout` on top-signoff-1 |
-| Clock insertion and skew (own check) | none stated | partition SS 229 to 284 ps, skew 54 ps; top SS 205 to 556 ps over 3,698 clk sinks, skew 351 ps | `make check-layout` |
-| Clock-path slew (own check) | no SDC limit | worst clock-network pin 215.7 ps (SS) in the top, sinks 63.3 ps | `make check-layout` |
-| Idle-to-full standard-cell power (own check) | at most 15% | PASS: 9.6% (idle 2.66 mW, full 27.75 mW at TT) | `make check-idle-power` on top-signoff-1 |
+| Partition sign-off, every check, both modes, SS/TT/FF, extracted | SIGNOFF PASS | PASS (28 checks): setup +163.8 ps (SS), hold +6.2 ps (FF), clock slew 40.5 ps (TT), skew 55 ps, port skew 12 ps | part-signoff-3 |
+| Partition static IR drop | 0.5% share of 2% | 0.37% | part-signoff-3 |
+| Partition power on the workload, SRAMs at 1.2 mW | | 16.2 mW | part-signoff-3 |
+| Top sign-off, every check, both modes, SS/TT/FF, extracted | SIGNOFF PASS | FAIL: setup -33.5 ps (SS, 38 endpoints, all at the update gate's enable), 50 data pins over 320 ps of slew (SS); hold +3.6 ps (FF), port skew 32.8 ps, clock slew 52.8 ps (TT), routing, drc and lvs pass | top-signoff-3 |
+| Top static IR drop | 1.5% share of 2% | 0.70% | top-signoff-3 |
+| Static IR at the sensor's pins (own check) | at most 1% | 0.39% | `make check-layout` on top-10 |
+| Top power on the workload | | 81.81 mW | top-signoff-3 |
+| Flat timing, both levels, every partition copy, extracted (own check) | met | FAIL: setup -33.6 ps (SS, 38 endpoints, the update gate's enable); hold +3.4 ps, partition to top +29.4 ps (FF); partitions and crossings meet | `make check-flat-timing` on top-signoff-3 |
+| Scan shift (own check) | every chain shifts, longest within 10% of the mean | PASS: partition 4 chains of 439 flops; top 20 chains, clk chains 563 or 564 flops, sensor_clk chain 34 | `make check-scan` on top-10 |
+| Die outline (own check) | 3:2 within 0.2%; area at most 86,700 um2 | 360.288 x 240.256 um, 1.4996 (0.03%), 86,561 um2 | `make check-layout` on top-10, top-signoff-3 |
+| Clock-path slew, every pin of both trees, each corner and mode (own check) | 75 ps (SDC) | PASS: top 63.5 ps at SS (a register clock pin), partition 51.0 ps | `make check-layout` on top-10 |
+| Clock insertion and skew by group (own check) | none stated | unit at SS 411 to 514 ps, 103 ps over every clk register and SRAM, partitions' own registers included; top registers 69 ps | `make check-layout` on top-10 |
+| Utilization, SLVT share (own check) | 54% start (partition); 25% | partition 53.8% start, 55.4% final; top 87.7% start, 88.4% final; SLVT 17.0% partition, 8.4% top, 14.4% of all cells | `make check-layout` on top-10 |
+| Sensor halo (own check) | no cells, no signals below M5 | PASS: 0 cells, 0 signal shapes on M1 to M4 | `make check-layout` on top-10 |
+| Idle-to-full standard-cell power (own check) | at most 15% | PASS: 11.6% (idle 3.45 mW, full 29.90 mW at TT) | `make check-idle-power` on top-signoff-3 |
 | No control output unknown after reset (own check, RTL) | none unknown | PASS: 4 outputs known from cycle 2 | `make check-x-reset` |
-| Top routing | 0 markers | 1 marker (M6 spacing at the sensor's pin sensor_data[15]) after 15 iterations | top-9 |
-| Die outline | 3:2 | 362.880 x 237.696 um (86,255 um2), 1.527 (open) | `doc/plan.rst` |
-| Cells | about 103,000 | 111,901 routed (4 x 19,409 + 34,265); 92,984 as placed (4 x 15,864 + 29,528) | part-signoff-2, top-signoff-1 |
+| Top routing | 0 markers | 0 markers after 8 passes | top-10 |
+| Cells | about 103,000 | 112,043 routed (4 x 19,313 + 34,791) | part-signoff-3, top-signoff-3 |
 | SRAMs | 43 | 43 | RTL |
-| RTL line and branch coverage | 90% | sign-off coverage check passes at both levels (99.2% and 99.1% measured earlier) | part-signoff-2, top-signoff-1 |
-| Mutants caught | 85% and 70% | sign-off mutants check passes; survivors in `doc/verification.rst` | part-signoff-2, top-signoff-1 |
+| RTL line and branch coverage | 90% | sign-off coverage check passes at both levels (and in CI) | part-signoff-3, top-signoff-3 |
+| Mutants caught | 85% and 70% | sign-off mutants check passes; survivors in `doc/verification.rst` | part-signoff-3, top-signoff-3 |
 
 ## What is closed and what is open
 
 Closed:
 - The specification (`doc/interface.rst`) and the plan (`doc/plan.rst`), with
-  the review findings DR-1 to DR-15 (`doc/design_review.rst`).
-- The RTL of both levels at full size, frozen at commit `31c9424`, with the
-  die outline that it gives in `doc/plan.rst`.
+  the review findings DR-1 to DR-19 (`doc/design_review.rst`).
+- The RTL of both levels at full size, frozen at commit `31c9424`.
 - The reference model, and a bench that checks every prediction and ready
   output against the model in every cycle.
+- The 3:2 outline: the partition reshaped to 149.472 x 113.940 um at 54%
+  starting utilization, the die 360.288 x 240.256 um within the locked area.
 - The partition: placed, clock tree, routed, GDS, views per corner from the
   routed layout, and SIGNOFF PASS in a full `signoff run` (recorded).
-- The top: placed on the routed partition's views, clock tree, routed, GDS,
-  and a full `signoff run` (recorded, SIGNOFF FAIL with its misses listed).
-  Its crossings, equivalence, gate-level runs, macros, grid, drc and lvs
-  pass.
+- The top's power grid (IR 0.70% against 1.5%), its clock tree built by the
+  flow's own scripts (port skew, clock slew and hold met in sign-off), the
+  sensor's abstract (no router marker), and scan chains of at most 564 flops.
 - The bump plan (`doc/integration.rst`, `signoff/bpu_bumps.toml`) and the
   SRAM and sensor power that sign-off counts (1.2, 2.5 and 0.4 mW).
 - The project's own checks, each seen to fail on its bad input: scan shift,
-  flat timing, idle power and layout targets, run on the sign-off outputs of
-  both levels (`runs/bpu_top_checks.rst`), and X after reset on the RTL
-  (`doc/verification.rst`, section Project checks). Flat timing fails with
-  the top's own setup and hold misses.
-- `make ci` (20 minutes from a clean clone), with early sign-off of both
-  levels and the floorplan and scan target check.
+  flat timing, idle power, layout targets (outline, halo, SLVT, utilization,
+  clock-path slew and skew by group, sensor IR) and X after reset.
+- `make handoff`, which builds every hand-off view from the signed-off
+  databases (tried on the previous routed top; not yet run on top-10).
+- `make ci` with coverage (19 minutes from a clean clone on a busy machine).
 
 Open (each in `signoff/pending` where a check judges it):
-- Top setup -53.2 ps at SS (43 endpoints) and hold -1.6 ps at FF
-  (2 endpoints), in sign-off and in flat timing alike. The worst setup paths
-  end on `clk_regs` registers behind a clock repeater whose wires stay long
-  (`runs/bpu_top_signoff.rst`). A timing ECO on the routed database
-  (`make top-eco`) met hold and brought setup to -0.35 ps in its sign-off
-  run, but left six overlapping cells, three shorts and an lvs failure; the
-  stage now unlocks resized cells before legalizing, a change not yet run,
-  and stays outside `make signoff` until a run passes.
-- 17 data pins over the 320 ps slew limit at SS, and port skew on `clk` of
-  72.7 ps at SS against 62.5 ps.
-- Top static IR drop 2.28% on VDD against the top's 1.5%, worst over the
-  eastern partitions.
-- One router marker: M6 spacing between `sensor_data[15]` and the sensor's
-  pin edge.
-- `make signoff` runs the top's clock tree and global route at 8 threads;
-  the recorded top ran those two stages at 6 (`runs/bpu_top_signoff.rst`),
-  so a rebuild is equivalent, not identical.
-- SRAM clocks hang on the tree builder's macro tree with a buffer at each
-  pin, not on the register tree (reason in `doc/plan.rst`).
-- The die is 1.527 wide for 1 high against the 3:2 outline, because the
-  column was widened by 6 um for the wires beside the chooser SRAM
-  (`signoff/pending`, row `outline_ratio`).
+- Top setup -33.5 ps at SS, 38 endpoints, all at the update gate's enable
+  (`upd_valid` has a 680 ps input budget, and the gate's clock comes before
+  its registers'); flat timing shows the same path. The timing ECO swaps the
+  gate to LVT and repairs the enable logic; its first run on this top used
+  an HB delay cell as a wire buffer and made setup worse (-114 ps), and the
+  mended stage had not been signed off when these figures were taken.
+- 50 data pins over the 320 ps slew limit at SS (worst 390 ps), long nets in
+  the column, for the same ECO.
+- The ECO's repair sees no parasitics on the nets it adds (EST-0027), so its
+  figures for them are estimates until the stage's own sign-off.
+- One `make signoff` from a clean checkout at the pinned thread counts has
+  not been run; the figures above come from stage-by-stage runs, and
+  `runs/signoff.csv` holds part-signoff-3 and top-signoff-1.
+- The hand-off views and release 1.0 wait for that run.
 - A bench at 6 and 10 weight tables: only elaboration is checked there
   (`scripts/elaborate_sizes.py`), because the vectors are generated for 8.
 
