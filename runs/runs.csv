@@ -27,3 +27,5 @@ top-10,bpu,5_1_grt (3:2 die; new grid; own clock trees; scan over 19 clk chains)
 top-10-route,bpu,6_final of top-10 (0 router markers after 8 passes; no marker at the sensor's pins),-33.3,-307.6,-0.3 (FF),0,4706.7,88.4,8.4,bpu_top_3x2.rst
 top-signoff-3,bpu,full signoff run of top-10's base variant (not recorded): SIGNOFF FAIL (21 pass; equiv rtl crossings mended since; setup at the update gate; 50 slew pins); IR 0.70%; port skew 32.8 ps; power 81.81 mW,-33.5,-312.5,+3.6 (FF),0,4706.7,88.4,8.4,bpu_top_3x2.rst
 top-eco-2,bpu,ECO on top-10 with HB cells open to every repair (an HB1xp67 wire buffer at 484 ps of slew); sign-off stopped,-114.0,-453.5,met (FF),0,,,,bpu_top_3x2.rst
+top-eco-3,bpu,ECO on top-10 (update gate to LVT; HB cells for hold only; 72 cells; 0 markers),-11.4,-55.0,met (FF),0,4709.7,,,bpu_top_3x2.rst
+top-signoff-4,bpu,full signoff run of top-eco-3: SIGNOFF OPEN (27 pass; slack and electrical open); IR 0.70%; power 81.81 mW,-19.6,-177.3,+11.2 (FF),0,4709.7,88.4,8.4,bpu_top_3x2.rst

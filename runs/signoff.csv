@@ -9,19 +9,19 @@ bpu,bench_max_latency_cycles,5
 bpu,bench_offered_request_pct,75
 bpu,bench_offered_update_pct,10
 bpu,bench_refused_updates,0
-bpu,cell_area_um2,4595.03
-bpu,core_area_um2,85624
-bpu,die_area_um2,86255.1
+bpu,cell_area_um2,4709.68
+bpu,core_area_um2,85884.4
+bpu,die_area_um2,86561.4
 bpu,excepted_endpoints,120
 bpu,exceptions,32
-bpu,hold_slack_ns,-0.001555
+bpu,hold_slack_ns,0.011216
 bpu,max_delays_ns,1.25
 bpu,period_ns,1.25
-bpu,power_mw,79.8488
-bpu,setup_slack_ns,-0.05316
+bpu,power_mw,81.8128
+bpu,setup_slack_ns,-0.01959
 bpu,synth_cells,30144
 bpu,timed_endpoints,17704
-bpu,wire_length_um,393118
+bpu,wire_length_um,389238
 bpu_part,bench_back_to_back_accept_pct,100
 bpu_part,bench_cycles,3906
 bpu_part,bench_full_end_ns,2643.12

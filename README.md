@@ -14,25 +14,23 @@ thermal sensor at the centre.
 
 The design is **not signed off**. The partition `bpu_part`, reshaped for a
 3:2 die, is routed to GDS and its full `signoff run` gives SIGNOFF PASS. The
-top is routed to GDS on the 3:2 die, and the full `signoff run` of its base
-variant gives SIGNOFF FAIL: setup misses by 33.5 ps at one clock gate's
-enable, and 50 data pins are over the slew limit. Both are listed in
-`signoff/pending`; the timing ECO that is to repair them is part of
-`make signoff`, and its run on this top had not been signed off when these
-figures were taken.
+top is routed to GDS on the 3:2 die with its timing ECO, and its full
+`signoff run` gives SIGNOFF OPEN: 27 checks pass, drc and lvs among them,
+and only setup (-19.6 ps at SS, 19 endpoints) and data slew (6 pins over
+320 ps) miss, both listed in `signoff/pending`.
 
 ## Targets and results
 
 Figures come from the runs recorded in `runs/` (RTL frozen at `31c9424`):
 partition run part-5 and its sign-off part-signoff-3 on the scripts of commit
-`32f91cf` (`runs/bpu_outline.rst`), and top run top-10 with the full sign-off
-of its base variant (top-signoff-3, not recorded in `runs/signoff.csv`) and
-the project checks on it, on the scripts of commit `617404c` except that its
-prediction and update gates were still RVT (`runs/bpu_top_3x2.rst`,
-`runs/bpu_top_clock_tree.rst`). The sign-off run used the configuration
-before commit `9c46ae1`, which mends its equiv, rtl and crossings items (both
-proofs pass on this layout with it). The runs went stage by stage, not as one
-`make signoff` from a clean checkout. SRAM-based figures are estimates,
+`32f91cf` (`runs/bpu_outline.rst`); top run top-10 on the scripts of commit
+`617404c`, except that its prediction and update gates were still RVT, with
+its timing ECO top-eco-3 on the stage of commit `28b1a85` and that ECO's
+sign-off top-signoff-4 on the configuration of commit `9c46ae1`
+(`runs/bpu_top_3x2.rst`, `runs/bpu_top_clock_tree.rst`). `runs/signoff.csv`
+holds part-signoff-3 and top-signoff-4, and the project checks ran on their
+outputs. The runs went stage by stage, not as one `make signoff` from a clean
+checkout. SRAM-based figures are estimates,
 because the SRAMs have only abstract and typical-only timing views; so are
 figures that rest on the sensor's views.
 
@@ -44,24 +42,24 @@ figures that rest on the sensor's views.
 | Partition sign-off, every check, both modes, SS/TT/FF, extracted | SIGNOFF PASS | PASS (28 checks): setup +163.8 ps (SS), hold +6.2 ps (FF), clock slew 40.5 ps (TT), skew 55 ps, port skew 12 ps | part-signoff-3 |
 | Partition static IR drop | 0.5% share of 2% | 0.37% | part-signoff-3 |
 | Partition power on the workload, SRAMs at 1.2 mW | | 16.2 mW | part-signoff-3 |
-| Top sign-off, every check, both modes, SS/TT/FF, extracted | SIGNOFF PASS | FAIL: setup -33.5 ps (SS, 38 endpoints, all at the update gate's enable), 50 data pins over 320 ps of slew (SS); hold +3.6 ps (FF), port skew 32.8 ps, clock slew 52.8 ps (TT), routing, drc and lvs pass | top-signoff-3 |
-| Top static IR drop | 1.5% share of 2% | 0.70% | top-signoff-3 |
-| Static IR at the sensor's pins (own check) | at most 1% | 0.39% | `make check-layout` on top-10 |
-| Top power on the workload | | 81.81 mW | top-signoff-3 |
-| Flat timing, both levels, every partition copy, extracted (own check) | met | FAIL: setup -33.6 ps (SS, 38 endpoints, the update gate's enable); hold +3.4 ps, partition to top +29.4 ps (FF); partitions and crossings meet | `make check-flat-timing` on top-signoff-3 |
-| Scan shift (own check) | every chain shifts, longest within 10% of the mean | PASS: partition 4 chains of 439 flops; top 20 chains, clk chains 563 or 564 flops, sensor_clk chain 34 | `make check-scan` on top-10 |
-| Die outline (own check) | 3:2 within 0.2%; area at most 86,700 um2 | 360.288 x 240.256 um, 1.4996 (0.03%), 86,561 um2 | `make check-layout` on top-10, top-signoff-3 |
-| Clock-path slew, every pin of both trees, each corner and mode (own check) | 75 ps (SDC) | PASS: top 63.5 ps at SS (a register clock pin), partition 51.0 ps | `make check-layout` on top-10 |
-| Clock insertion and skew by group (own check) | none stated | unit at SS 411 to 514 ps, 103 ps over every clk register and SRAM, partitions' own registers included; top registers 69 ps | `make check-layout` on top-10 |
-| Utilization, SLVT share (own check) | 54% start (partition); 25% | partition 53.8% start, 55.4% final; top 87.7% start, 88.4% final; SLVT 17.0% partition, 8.4% top, 14.4% of all cells | `make check-layout` on top-10 |
-| Sensor halo (own check) | no cells, no signals below M5 | PASS: 0 cells, 0 signal shapes on M1 to M4 | `make check-layout` on top-10 |
-| Idle-to-full standard-cell power (own check) | at most 15% | PASS: 11.6% (idle 3.45 mW, full 29.90 mW at TT) | `make check-idle-power` on top-signoff-3 |
+| Top sign-off, every check, both modes, SS/TT/FF, extracted | SIGNOFF PASS | OPEN (27 pass): setup -19.6 ps (SS, 19 endpoints: `req_valid` to the history, `upd_valid` to the update gate), 6 data pins over 320 ps of slew (SS, worst 352 ps); hold +11.2 ps (FF), port skew 38.5 ps, clock slew 52.8 ps (TT); routing, drc, lvs, equiv, rtl, crossings pass | top-signoff-4 |
+| Top static IR drop | 1.5% share of 2% | 0.70% | top-signoff-4 |
+| Static IR at the sensor's pins (own check) | at most 1% | 0.39% | `make check-layout` on top-signoff-4 |
+| Top power on the workload | | 81.81 mW | top-signoff-4 |
+| Flat timing, both levels, every partition copy, extracted (own check) | met | FAIL: setup -19.6 ps (SS, 19 endpoints, the same top paths as sign-off); hold +3.5 ps, partition to top +29.4 ps (FF); partitions and crossings meet | `make check-flat-timing` on top-signoff-4 |
+| Scan shift (own check) | every chain shifts, longest within 10% of the mean | PASS: partition 4 chains of 439 flops; top 20 chains, clk chains 563 or 564 flops, sensor_clk chain 34 | `make check-scan` on part-5, top-eco-3 |
+| Die outline (own check) | 3:2 within 0.2%; area at most 86,700 um2 | 360.288 x 240.256 um, 1.4996 (0.03%), 86,561 um2 | `make check-layout`, top-signoff-4 |
+| Clock-path slew, every pin of both trees, each corner and mode (own check) | 75 ps (SDC) | PASS: top 63.5 ps at SS (a register clock pin), partition 51.0 ps | `make check-layout` on top-signoff-4 |
+| Clock insertion and skew by group (own check) | none stated | unit at SS 411 to 514 ps, 102 ps over every clk register and SRAM, partitions' own registers included; top registers 78 ps | `make check-layout` on top-signoff-4 |
+| Utilization, SLVT share (own check) | 54% start (partition); 25% | partition 53.8% start, 55.4% final; top 87.7% start, 88.4% final; SLVT 17.0% partition, 8.5% top, 14.4% of all cells | `make check-layout` on top-signoff-4 |
+| Sensor halo (own check) | no cells, no signals below M5 | PASS: 0 cells, 0 signal shapes on M1 to M4 | `make check-layout` on top-signoff-4 |
+| Idle-to-full standard-cell power (own check) | at most 15% | PASS: 11.6% (idle 3.46 mW, full 29.91 mW at TT) | `make check-idle-power` on top-signoff-4 |
 | No control output unknown after reset (own check, RTL) | none unknown | PASS: 4 outputs known from cycle 2 | `make check-x-reset` |
-| Top routing | 0 markers | 0 markers after 8 passes | top-10 |
-| Cells | about 103,000 | 112,043 routed (4 x 19,313 + 34,791) | part-signoff-3, top-signoff-3 |
+| Top routing | 0 markers | 0 markers (top-10 after 8 passes, top-eco-3 after 4) | top-10, top-eco-3 |
+| Cells | about 103,000 | 112,069 routed (4 x 19,313 + 34,817) | part-signoff-3, top-signoff-4 |
 | SRAMs | 43 | 43 | RTL |
-| RTL line and branch coverage | 90% | sign-off coverage check passes at both levels (and in CI) | part-signoff-3, top-signoff-3 |
-| Mutants caught | 85% and 70% | sign-off mutants check passes; survivors in `doc/verification.rst` | part-signoff-3, top-signoff-3 |
+| RTL line and branch coverage | 90% | sign-off coverage check passes at both levels (and in CI) | part-signoff-3, top-signoff-4 |
+| Mutants caught | 85% and 70% | sign-off mutants check passes; survivors in `doc/verification.rst` | part-signoff-3, top-signoff-4 |
 
 ## What is closed and what is open
 
@@ -84,23 +82,22 @@ Closed:
   flat timing, idle power, layout targets (outline, halo, SLVT, utilization,
   clock-path slew and skew by group, sensor IR) and X after reset.
 - `make handoff`, which builds every hand-off view from the signed-off
-  databases (tried on the previous routed top; not yet run on top-10).
+  databases (tried on the previous routed top; not run on top-10, whose
+  partition was signed off before a comment in the constraints changed).
 - `make ci` with coverage (19 minutes from a clean clone on a busy machine).
 
 Open (each in `signoff/pending` where a check judges it):
-- Top setup -33.5 ps at SS, 38 endpoints, all at the update gate's enable
-  (`upd_valid` has a 680 ps input budget, and the gate's clock comes before
-  its registers'); flat timing shows the same path. The timing ECO swaps the
-  gate to LVT and repairs the enable logic; its first run on this top used
-  an HB delay cell as a wire buffer and made setup worse (-114 ps), and the
-  mended stage had not been signed off when these figures were taken.
-- 50 data pins over the 320 ps slew limit at SS (worst 390 ps), long nets in
-  the column, for the same ECO.
-- The ECO's repair sees no parasitics on the nets it adds (EST-0027), so its
-  figures for them are estimates until the stage's own sign-off.
+- Top setup -19.6 ps at SS after the timing ECO (19 endpoints, from -33.5 ps
+  and 38 before it): `req_valid` at the north edge to the speculative history
+  at the south edge, and `upd_valid` to the update gate's enable (-16.0 ps),
+  whose clock comes before its registers'. Flat timing shows the same paths.
+- 6 data pins over the 320 ps slew limit at SS (worst 352 ps, from 50 before
+  the ECO), long nets in the column.
+- The ECO's repair sees no parasitics on the nets it adds (EST-0027), so it
+  takes a long repair buffer for better than it routes; its first run on
+  this top used an HB delay cell as a wire buffer and made setup worse.
 - One `make signoff` from a clean checkout at the pinned thread counts has
-  not been run; the figures above come from stage-by-stage runs, and
-  `runs/signoff.csv` holds part-signoff-3 and top-signoff-1.
+  not been run; the figures above come from stage-by-stage runs.
 - The hand-off views and release 1.0 wait for that run.
 - A bench at 6 and 10 weight tables: only elaboration is checked there
   (`scripts/elaborate_sizes.py`), because the vectors are generated for 8.
