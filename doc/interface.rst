@@ -12,8 +12,9 @@ cycle, so that a model built from it predicts every output exactly.
 
 A cycle is numbered by the rising edge of ``clk`` that starts it. A transfer
 is accepted at edge ``n`` when ``valid`` and ``ready`` are both 1 just before
-that edge. All outputs on ``clk`` are register outputs, so they change only
-after a rising edge.
+that edge. All outputs on ``clk`` come from registers, so they change only
+after a rising edge. The two ready outputs are gated by the synchronized
+core reset, which is a register too.
 
 Ports
 -----
@@ -162,11 +163,10 @@ Ports
      - east
      - Scan chain outputs
 
-``scan_en`` and ``test_mode`` must be 0 in functional operation. Scan chains
-0 to 15 run through the partitions: chain ``4k + j`` passes 125 of the top's
-``clk`` flops and then chain ``j`` of partition ``k`` (439 flops), 564 in all.
-Chains 16 to 18 hold the rest of the top's ``clk`` flops (564, 564 and 563),
-and chain 19 the 34 flops of the ``sensor_clk`` domain.
+``scan_en`` and ``test_mode`` must be 0 in functional operation.
+``scan_in[k]`` and ``scan_out[k]`` are the ends of scan chain ``k``. The
+chains and the shift mode are given in ``doc/integration.rst`` (Scan and
+test), and the pins' places and the port timing in the same guide.
 
 Tables and their sizes
 ----------------------
@@ -432,8 +432,8 @@ one idle cycle in four. An entry that has waited 24 cycles therefore leaves
 within another 12, and a full buffer drains even with a request offered in
 every cycle.
 
-The ready outputs are registers. The value of ``req_ready`` in cycle ``c``
-is 1 exactly when all of these hold:
+The ready outputs come from registers. The value of ``req_ready`` in cycle
+``c`` is 1 exactly when all of these hold:
 
 * the core is out of reset and its tables are initialized (see Reset);
 * no repair was accepted at edge ``c``, and no rewind at edge ``c``;

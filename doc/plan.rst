@@ -10,9 +10,10 @@ placed in the corners of the die, and a top level, ``bpu``, that holds the
 shared logic in a column between them. A supply-droop and thermal sensor,
 an analog black box, sits at the exact centre of the die.
 
-The behaviour at the ports is specified in ``doc/interface.rst``. This page
-gives the structure behind it: the pipeline, the memories, the clocks and
-resets, the floorplan, and the budgets that follow from them. Figures marked
+The behaviour at the ports is specified in ``doc/interface.rst``, and the
+unit as built, with its sign-off figures, in ``doc/integration.rst``. This
+page gives the structure behind it: the pipeline, the memories, the clocks
+and resets, the floorplan, and the budgets that follow from them. Figures marked
 *estimate* rest on the SRAMs' abstract and typical-only timing model or on
 the sensor's written views.
 
@@ -269,7 +270,7 @@ buffer drives from their centre. Every other buffer stands halfway between
 its two children, so both branches hang on equal wire, and a segment longer
 than 40 um gets repeaters along it. The partition pairs hang on segments of
 up to 50 um, so that the partitions' own insertion starts early. The tree
-builder builds only ``sensor_clk``'s tree of about 40 registers.
+builder builds only ``sensor_clk``'s tree, of 35 sinks.
 
 After the trees are built, each SRAM clock pin gets a buffer at the pin,
 and every clock driver whose loads see over 55 ps at the slow corner is
@@ -314,12 +315,15 @@ Test
 ----
 
 Every flop is a scan flop, and chains never mix clock domains. Each
-partition has four chains of 439 flops. The top puts a segment of 125 of its
-own ``clk`` flops, the ones nearest the partition's scan pins, in front of
-each of the partitions' 16 chains, and fills three more ``clk`` chains and
-one ``sensor_clk`` chain, 20 in all on the east edge. Every ``clk`` chain
-holds 563 or 564 flops, so a pattern shifts in 564 cycles. No chain ends on the first stage of a synchronizer. Scan ports are
-declared in the RTL of both levels and stitched by the flow.
+partition has four chains. The top puts a segment of its own ``clk`` flops,
+the ones nearest the partition's scan pins, in front of each of the
+partitions' 16 chains, and fills three more ``clk`` chains and one
+``sensor_clk`` chain, 20 in all on the east edge. The segments are sized so
+that the 19 ``clk`` chains differ by one flop at most, since the longest
+chain sets the shift time. No chain ends on the first stage of a
+synchronizer. Scan ports are declared in the RTL of both levels and
+stitched by the flow (``flow/scan/stitch_chains.tcl``). The chains as built
+are listed in ``doc/integration.rst`` (Scan and test).
 
 Sizes
 -----
@@ -451,7 +455,7 @@ Pins
 Every partition pin is on M4. A copy mirrored about its x axis puts a pin at
 the mirrored height, and no placement puts both M4 and M6 pins of the
 mirrored copies on their tracks, so a single layer is used. The 343 pins take
-about one M4 track in six along the 112 um edge.
+about one M4 track in seven along the 114 um edge.
 
 Floorplan
 ---------
@@ -579,4 +583,6 @@ same model on top-9's floorplan and grid gave 2.280% against sign-off's
 2.278%. A detailed placement of the new top, with each cell at its power in
 top-9's sign-off where the names match (77.6 of 79.9 mW), gave 0.64% and
 0.66% at the partitions, 0.47% and 0.43% at the cells, and 0.32% and 0.33%
-at the sensor. All are estimates until sign-off runs on the routed top.
+at the sensor. The routed top's sign-off (top-signoff-4) gives its drops in
+``doc/integration.rst`` (Static IR drop). At the partitions' pins they came
+out as estimated, and in the column and at the sensor higher.

@@ -46,7 +46,7 @@ set_io_pin_constraint -pin_names $prediction -region [format "top:%.3f-%.3f" [ex
 
 # south, west and east
 # The update port's pins go out in equal groups over the whole column, in name order.
-# Left to the pin placer as one group, all 671 crowded into 20 um above their registers,
+# Left to the pin placer as one group, the update pins crowded into 20 um above their registers,
 # and detailed routing kept 72 markers there.
 set update_groups 12
 set update_names [lsort -dictionary [lmap port $update {get_name $port}]]
