@@ -157,7 +157,7 @@ signoff-part: macro-views
 	signoff run signoff/bpu_part.toml -D work=$(SIGNOFF_WORK) --out $(SIGNOFF_OUT)/bpu_part $(RECORD)
 
 # The top's flow variant that sign-off reads: the timing ECO's
-TOP_VARIANT ?= eco
+TOP_VARIANT ?= eco2
 
 signoff-top: macro-views
 	signoff run signoff/bpu.toml -D work=$(SIGNOFF_WORK) -D variant=$(TOP_VARIANT) \

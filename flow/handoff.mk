@@ -2,7 +2,7 @@
 
 # The routed flow's work folder, the top's sign-off variant and sign-off's parasitics
 HANDOFF_WORK ?= build/flow_route
-TOP_VARIANT ?= eco
+TOP_VARIANT ?= eco2
 SIGNOFF_OUT ?= build/signoff
 HANDOFF_TOP_PARASITICS ?= $(SIGNOFF_OUT)/bpu/parasitics
 HANDOFF_PART_PARASITICS ?= $(SIGNOFF_OUT)/bpu_part/parasitics

@@ -141,36 +141,53 @@ top-route-report:
 
 
 # The routed top's picture in runs/, from the flow's final routing image (ImageMagick)
-TOP_VARIANT ?= eco
+TOP_VARIANT ?= eco2
 
 top-routed-picture:
 	convert $(ROUTE_WORK)/reports/asap7/bpu/$(TOP_VARIANT)/final_routing.webp.png -resize 800x \
 		$(ROOT)/runs/bpu_routed.png
 
-# Timing ECO on the routed top, as a flow variant of its own (flow/common/eco_timing.tcl).
-# It reads sign-off's parasitics of the base variant, extracted by the sign-off command
-# alone (--only parasitics), and its result is the variant that make signoff judges.
+# Timing ECO on the routed top in two rounds, each a flow variant of its own
+# (flow/common/eco_timing.tcl): eco from base, then eco2 from eco. Each round reads
+# sign-off's parasitics of the variant before it, extracted by the sign-off command alone
+# (--only parasitics). The second round sees the first round's new nets as routed, which
+# the first could only guess (EST-0027). Sign-off judges eco2.
 SIGNOFF_OUT ?= $(ROOT)/build/signoff
-TOP_ECO = $(ROUTE_WORK)/results/asap7/bpu/eco
+TOP_RESULTS = $(ROUTE_WORK)/results/asap7/bpu
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 10
-ECO_SPEF_DIR ?= $(SIGNOFF_OUT)/bpu_base/parasitics
 
-.PHONY: top-base-parasitics
+.PHONY: top-base-parasitics top-eco-parasitics top-eco1
 
-top-base-parasitics: $(ECO_SPEF_DIR)/FF.spef
+top-base-parasitics: $(SIGNOFF_OUT)/bpu_base/parasitics/FF.spef
+top-eco-parasitics: $(SIGNOFF_OUT)/bpu_eco/parasitics/FF.spef
 
-$(ECO_SPEF_DIR)/FF.spef: $(TOP_ROUTED)/6_final.gds
-	signoff run signoff/bpu.toml --only parasitics -D work=$(ROUTE_WORK) -D variant=base \
-		--out $(SIGNOFF_OUT)/bpu_base
+ECO_PARASITICS = $(SIGNOFF_OUT)/bpu_base/parasitics/FF.spef $(SIGNOFF_OUT)/bpu_eco/parasitics/FF.spef
 
-top-eco: $(TOP_ECO)/6_final.gds
+$(ECO_PARASITICS): $(SIGNOFF_OUT)/bpu_%/parasitics/FF.spef: $(TOP_RESULTS)/%/6_final.gds
+	signoff run signoff/bpu.toml --only parasitics -D work=$(ROUTE_WORK) -D variant=$* \
+		--out $(SIGNOFF_OUT)/bpu_$*
 
-$(TOP_ECO)/6_final.gds: $(TOP_ROUTED)/6_final.gds $(ECO_SPEF_DIR)/FF.spef $(ROOT)/flow/common/eco_timing.tcl
-	mkdir -p $(TOP_ECO)
-	cp -p $(TOP_ROUTED)/1_2_yosys.v $(TOP_ROUTED)/1_synth.sdc $(TOP_ROUTED)/5_route.sdc $(TOP_ROUTED)/6_final.odb \
-		$(TOP_ROUTED)/6_final.sdc $(TOP_ECO)/
-	ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-		$(orfs_top_route) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/common/eco_timing.tcl
-	$(orfs_top_route) FLOW_VARIANT=eco do-6_final.sdc do-6_report
-	$(orfs_top_route) FLOW_VARIANT=eco do-gds
+# Run one round: copy the routed database of the variant before, repair it, and make its
+# final report and GDS.
+define eco_round
+	mkdir -p $(TOP_RESULTS)/$(2)
+	cp -p $(addprefix $(TOP_RESULTS)/$(1)/,1_2_yosys.v 1_synth.sdc 5_route.sdc 6_final.odb 6_final.sdc) \
+		$(TOP_RESULTS)/$(2)/
+	ECO_SPEF_DIR=$(SIGNOFF_OUT)/bpu_$(1)/parasitics ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		$(orfs_top_route) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(ROOT)/flow/common/eco_timing.tcl
+	$(orfs_top_route) FLOW_VARIANT=$(2) do-6_final.sdc do-6_report
+	$(orfs_top_route) FLOW_VARIANT=$(2) do-gds
+endef
+
+top-eco1: $(TOP_RESULTS)/eco/6_final.gds
+top-eco: $(TOP_RESULTS)/eco2/6_final.gds
+
+$(TOP_RESULTS)/eco/6_final.gds: $(TOP_RESULTS)/base/6_final.gds $(SIGNOFF_OUT)/bpu_base/parasitics/FF.spef \
+		$(ROOT)/flow/common/eco_timing.tcl
+	$(call eco_round,base,eco)
+
+$(TOP_RESULTS)/eco2/6_final.gds: $(TOP_RESULTS)/eco/6_final.gds $(SIGNOFF_OUT)/bpu_eco/parasitics/FF.spef \
+		$(ROOT)/flow/common/eco_timing.tcl
+	$(call eco_round,eco,eco2)

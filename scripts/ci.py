@@ -28,7 +28,7 @@ SIGNOFF_STEPS = [
     ("partition views from the routed layout", "make part-views"),
     ("top placement on the routed partition's views", "make top-place PART_VIEWS=$PWD/build/flow_route/bpu_part/views"),
     ("top clock tree, routing and GDS", "make top-final"),
-    ("top timing ECO on the routed database", "make top-eco"),
+    ("top timing ECO on the routed database, two rounds", "make top-eco"),
     ("signoff run bpu_part", "make signoff-part"),
     ("signoff run bpu", "make signoff-top"),
     ("flat timing", "make check-flat-timing"),

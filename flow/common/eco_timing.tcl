@@ -7,14 +7,22 @@
 # and resized cells move; every net that touches a new, resized or moved cell loses its
 # wires and is routed again within an incremental global route.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
 # Sign-off's parasitics, one file a corner
-set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
 read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
+
+# Read the constraints after the parasitics, as sign-off does, so that the port budgets
+# count from the same reference registers. Read before them, from the written 6_final.sdc,
+# the budgets of top-eco-3 counted from a register 8 ps earlier than sign-off's.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
 puts "eco: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -26,17 +34,20 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Swap each clock gate whose enable misses setup to its LVT twin of the same drive. The
-# twins share their footprint, so the routed pins stay where they are.
+# Swap each clock gate whose enable misses setup to the next faster threshold of the same
+# drive (RVT to LVT, LVT to SLVT). The flavours share their footprint, so the routed pins
+# stay where they are.
+set faster {R L L SL}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![regexp {^(ICGx\d+)_ASAP7_75t_R$} $master -> drive]} {
+  if {![regexp {^(ICGx\d+)_ASAP7_75t_(R|L)$} $master -> drive flavour]} {
     continue
   }
   set enable [get_pins [$inst getName]/ENA]
   if {[get_property $enable slack_max] < 0} {
-    $inst swapMaster [[ord::get_db] findMaster ${drive}_ASAP7_75t_L]
-    puts "eco: clock gate [$inst getName] $master to ${drive}_ASAP7_75t_L"
+    set twin ${drive}_ASAP7_75t_[dict get $faster $flavour]
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+    puts "eco: clock gate [$inst getName] $master to $twin"
   }
 }
 
@@ -51,6 +62,65 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Split each long net with a pin over the slew limit by a buffer halfway between its
+# driver and the centre of its loads. repair_design judges a net by its Steiner length,
+# on which these routed nets look fine, and left them alone (6 pins in top-signoff-4,
+# the worst a BUFx10 driving two loads 110 um south).
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set split_nets {}
+foreach line [split $slew_report \n] {
+  if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    puts "eco: slew pin $pin_name not found"
+    continue
+  }
+  set sta_net [get_nets -of_objects $pin]
+  dict set split_nets [get_full_name $sta_net] [sta::sta_to_db_net $sta_net]
+}
+set units [$block getDbUnitsPerMicron]
+dict for {net_name net} $split_nets {
+  set loads {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || $loads eq {}} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set load_x 0.0
+  set load_y 0.0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    set load_x [expr {$load_x + $x / double([llength $loads])}]
+    set load_y [expr {$load_y + $y / double([llength $loads])}]
+  }
+  set distance [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / $units}]
+  if {$distance < 20.0} {
+    puts [format "eco: slew net %s left to repair_design, loads %.1f um from the driver" $net_name $distance]
+    continue
+  }
+  set load_pins {}
+  foreach iterm $loads {
+    set inst_name [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]
+    lappend load_pins [get_pins $inst_name/[[$iterm getMTerm] getName]]
+  }
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $load_pins \
+    -location [list [expr {($driver_x + $load_x) / 2.0 / $units}] [expr {($driver_y + $load_y) / 2.0 / $units}]] \
+    -buffer_name eco_split -net_name eco_split
+  puts [format "eco: slew net %s split halfway, loads %.1f um from the driver" $net_name $distance]
+}
+
 repair_design -slew_margin 10 -verbose
 # No buffer removal, pin swap or cloning: each of those changes a net of a cell that
 # keeps its master and place, which the unrouting below would not see.

@@ -1,0 +1,123 @@
+Gate copies and a two-round ECO on the top (top-eco-4, top-11, top-12)
+=====================================================================
+
+top-signoff-4 left two kinds of setup miss at the slow corner: ``upd_valid``
+to the update gate's enable (-16.0 ps) and ``req_valid`` to the speculative
+history (-19.6 ps), with 6 data pins over the slew limit. These runs went
+stage by stage on top-10's placement and partition part-5, at 4 threads
+beside the release run, with the working tree's scripts of the time.
+
+Why the ECO missed
+------------------
+
+The ECO's session read the written ``6_final.sdc`` before sign-off's
+parasitics, so ``at_mean_arrival`` had fixed each port budget to a register
+chosen on the flow's own estimate. Read from the same database with
+sign-off's SS parasitics, the path from ``req_valid`` to ``history[277]``
+was timed from a reference clock arrival of 468.1 ps against sign-off's
+476.3 ps, which made it 8.2 ps better in the ECO (-11.4 ps) than in
+sign-off (-19.6 ps). The ECO now reads the flow's SDC after the parasitics.
+
+The path's last stages were built by the ECO itself: a ``BUFx16f`` wire
+buffer (``wire11441``) that ``repair_design`` inserted for slew drives 48
+loads over 51 fF, and the ``AOI21x1`` behind it took 118 ps once routed.
+The ECO had no parasitics for that net (EST-0027).
+
+The 6 slew pins sit on long routed nets whose Steiner length looks short
+to ``repair_design``. The worst, ``net6622``, is a ``BUFx10`` at (159.5,
+161.5) driving two ``XNOR2x2`` 110 um south, 352 ps at SS. ``repair_design``
+left all of them in both rounds below.
+
+Two rounds on top-10 (top-eco-4)
+--------------------------------
+
+``make top-eco`` now runs the ECO twice, each round on sign-off's
+extraction (``signoff run --only parasitics``) of the layout before it, and
+a round swaps a failing clock gate to the next faster threshold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup at SS before, in its own session
+     - Changes
+     - Setup after, own estimate
+   * - 1 (``eco``)
+     - -37.0 ps
+     - update gate RVT to LVT; 16 slew buffers, 39 cells resized (31 by
+       threshold), 11 hold buffers; 134 nets rerouted
+     - -13.9 ps, the update gate's enable
+   * - 2 (``eco2``)
+     - -16.2 ps
+     - update gate LVT to SLVT; 8 cells resized, 1 hold buffer; 32 nets
+       rerouted
+     - -3.6 ps, the update gate's enable
+
+Sign-off on ``eco2``, checks parasitics, slack, clocks and electrical only
+(``--out build/signoff/bpu_eco2_dev``, not recorded): setup -6.7 ps at SS,
+one endpoint, the update gate's enable (the history paths met); hold
++12.0 ps at FF; port skew 42.1 ps; clock slew 52.8 ps; the same 5 slew pins
+at SS (worst 351.9 ps at ``_40864_/B``).
+
+The ECO now also splits each net that has a pin over the slew limit, with a
+``BUFx6f`` halfway between its driver and the centre of its loads, where the
+loads are 20 um or more away. Tried on ``eco2`` without routing, it split
+``net6622`` (loads 132.4 um away) and the net of ``place5898/A`` and
+``_30511_/B`` (40.8 um), and left the 36.7 um net of ``place5680/Y``
+before the bound was lowered from 40 to 20 um. On top-11's routed layout,
+before its ECO, it split 20 of 21 nets. A routed and signed-off result of
+the split is not yet in this record.
+
+Copies of the port-fed gates (top-11)
+-------------------------------------
+
+The update gate's enable comes from ``upd_valid`` through logic, and the
+tree below the gate for 1,126 registers is four levels deep, so the gate's
+clock came about 250 ps before its registers'. ``flow/bpu/cts.tcl`` now
+copies each gate whose enable an input port reaches through logic (the
+update and prediction gates) four times, one copy at the centre of each
+quarter of its registers, each copy's tree a level shallower and balanced
+by delay in front of the copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - top-10 (one gate each)
+     - top-11 (four copies each)
+   * - After the tree's repair, SS
+     - -31.9 ps (update gate enable)
+     - +0.1 ps, every endpoint met
+   * - After global routing and its repair, SS
+     - -37.0 ps (update gate enable)
+     - +3.4 ps, every endpoint met; no overflow
+   * - Detailed routing
+     - 0 markers after 8 passes
+     - 0 markers after 8 passes (117 minutes at 4 threads, beside other runs)
+   * - Final report (flow's extraction and SDC)
+     - -33.3 ps
+     - -25.8 ps, a register path whose launch clock passes the root net
+
+Sign-off's equiv, rtl, structure and crossings checks pass on top-11's
+routed netlist (``--out build/signoff/bpu_clone_logic``), so the copies keep
+each register's clock and enable as the synthesized netlist has them.
+
+top-11 also showed a fault of its own: each copy hung on the root by its own
+segment, so the root's ``BUFx16f`` drove 11 loads and 43 fF, and the far
+end of its net saw 95.7 ps of slew in the flow's final report, over the
+SDC's 75 ps clock-path limit. ``cts.tcl`` now reaches the copies of each
+gate over a tree of their own, one buffer to each copy (top-12).
+
+top-12
+------
+
+top-12 is top-11 with the copies on their own trees, run through the clock
+tree and global routing only. After the tree's repair: +2.3 ps at SS, every
+endpoint met, 4,066 hold buffers (top-10: 3,833).
+After global routing and its repair: +0.6 ps at SS, every endpoint met, no
+overflow; the route report, on its own estimate, gives setup -2.0 ps, hold
++2.8 ps at FF, and a worst clock load slew of 79.4 ps on
+``clknet_regs_leaf_128``, whose ten registers lie 35 um apart north and south
+of the sensor. top-10's global route, with the same leaf and registers, gave
+60.5 ps at worst (on an update leaf). The leaf's slew after routing, against
+the 75 ps limit, is not known yet.

@@ -125,7 +125,7 @@ Other targets:
 | `make part-views` | The routed partition's LEF and Liberty views, one corner a session |
 | `make top-final` (after `make top-place` and `make part-views`) | Clock tree, routing and GDS of the top |
 | `make top-routed-picture` | The routed top's picture in `runs/` (needs ImageMagick) |
-| `make top-eco` (after `make top-final`) | Sign-off's parasitics of the routed top (`signoff run --only parasitics`), then the timing ECO on it as flow variant `eco`, which `make signoff-top` judges |
+| `make top-eco` (after `make top-final`) | The timing ECO on the routed top in two rounds, flow variants `eco` and `eco2`, each on sign-off's parasitics of the layout before it (`signoff run --only parasitics`); `make signoff-top` judges `eco2` |
 | `make signoff` | Both levels from a clean checkout to GDS, the timing ECO, `signoff run` of each (recorded in `runs/signoff.csv`), every project check and the hand-off views; takes hours |
 | `make handoff` (after `make signoff-part` and `make signoff-top`) | The hand-off views in `build/handoff` (below) |
 | `make signoff-part`, `make signoff-top` | The full sign-off run of one level on the routed layout |
