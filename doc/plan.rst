@@ -255,26 +255,21 @@ the sensor, 2 um beyond its halo. The root drives these trees:
      - Loads
    * - ``regs``
      - the free-running registers
-   * - ``predict_0`` to ``predict_3``, ``predict_0_srams``
-     - the prediction gate's registers in quarters, each behind its own copy
-       of the gate, and on a short tree of their own from the first copy,
-       the three SRAM gates
-   * - ``update_0`` to ``update_3``
-     - the update gate's registers in quarters, each behind its own copy of
-       the gate
+   * - ``predict``, ``predict_srams``
+     - the prediction gate's registers, and on a short tree of their own
+       from the same gate, the three SRAM gates
+   * - ``update``
+     - the update gate's registers
    * - ``parts_north``, ``parts_south``
      - the clock gates beside ``u_part0`` and ``u_part1``, and beside
        ``u_part2`` and ``u_part3``
 
-The prediction and update gates take their enables from the request and
-update ports through logic, so their clock must come as late as those
-enables need. Each of them is copied four times, one copy at the centre of
-each quarter of its registers, and reached from the root over repeaters. A
-copy's tree is a level shallower than one gate's for all the registers, so
-its clock comes later: with a single update gate, its enable from
-``upd_valid`` missed setup by 16 ps in sign-off (top-signoff-4), and by
-37 ps after global routing (top-10), where the copies met it with 3.4 ps to
-spare (top-11). The SRAMs are
+The prediction and update gates each stand at the centre of their own loads
+and are reached from the root over repeaters, so that their clock comes as
+late as the enables from the request and update ports need. Both are LVT
+``ICGx3`` cells, like the clock buffers. Four copies of each gate, one per quarter of its registers,
+were tried and left out: at global routing they gained 0.6 ps over the
+single LVT gate (``runs/bpu_top_gate_copies.rst``). The SRAMs are
 clocked ahead of the registers that their read paths reach, since those
 paths carry the SRAM's access time and the chooser's sum. A tree splits its
 loads in half across their longer side until at most 16 remain, which a leaf

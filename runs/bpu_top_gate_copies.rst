@@ -1,5 +1,5 @@
 Gate copies and a two-round ECO on the top (top-eco-4, top-11, top-12)
-=====================================================================
+======================================================================
 
 top-signoff-4 left two kinds of setup miss at the slow corner: ``upd_valid``
 to the update gate's enable (-16.0 ps) and ``req_valid`` to the speculative
@@ -68,56 +68,59 @@ before the bound was lowered from 40 to 20 um. On top-11's routed layout,
 before its ECO, it split 20 of 21 nets. A routed and signed-off result of
 the split is not yet in this record.
 
-Copies of the port-fed gates (top-11)
--------------------------------------
+Copies of the port-fed gates (top-11, top-12)
+---------------------------------------------
 
 The update gate's enable comes from ``upd_valid`` through logic, and the
 tree below the gate for 1,126 registers is four levels deep, so the gate's
-clock came about 250 ps before its registers'. ``flow/bpu/cts.tcl`` now
-copies each gate whose enable an input port reaches through logic (the
-update and prediction gates) four times, one copy at the centre of each
-quarter of its registers, each copy's tree a level shallower and balanced
-by delay in front of the copy.
+clock came about 250 ps before its registers'. A version of
+``flow/bpu/cts.tcl`` copied each gate whose enable an input port reaches
+through logic (the update and prediction gates) four times, one copy at the
+centre of each quarter of its registers, each copy's tree a level shallower
+and balanced by delay in front of the copy. The copies were LVT ``ICGx3``
+cells, as the single gates are since commit ``617404c``, so the fair
+comparison is the release run (``runs/release_1_0.rst``), whose single
+gates are LVT, and not top-10, whose gates were RVT.
 
 .. list-table::
    :header-rows: 1
 
-   * - Stage
-     - top-10 (one gate each)
-     - top-11 (four copies each)
-   * - After the tree's repair, SS
-     - -31.9 ps (update gate enable)
-     - +0.1 ps, every endpoint met
-   * - After global routing and its repair, SS
-     - -37.0 ps (update gate enable)
-     - +3.4 ps, every endpoint met; no overflow
-   * - Detailed routing
-     - 0 markers after 8 passes
-     - 0 markers after 8 passes (117 minutes at 4 threads, beside other runs)
-   * - Final report (flow's extraction and SDC)
-     - -33.3 ps
-     - -25.8 ps, a register path whose launch clock passes the root net
+   * - Stage, setup at SS after the flow's repair
+     - top-10 (one RVT gate each)
+     - release 1.0 (one LVT gate each)
+     - top-11 (four copies each, on the root)
+     - top-12 (four copies each, own tree)
+   * - Clock tree
+     - -31.9 ps
+     - +1.6 ps
+     - +0.1 ps
+     - +2.3 ps
+   * - Global routing
+     - -37.0 ps
+     - +0.0 ps
+     - +3.4 ps
+     - +0.6 ps
+   * - Hold buffers at the tree
+     - 3,833
+     - 3,841
+     - 4,109
+     - 4,066
 
-Sign-off's equiv, rtl, structure and crossings checks pass on top-11's
-routed netlist (``--out build/signoff/bpu_clone_logic``), so the copies keep
-each register's clock and enable as the synthesized netlist has them.
+The LVT gate had already closed the enable path, and the copies gained
+0.6 ps at global routing (top-12 against the release run), so they were
+left out of the flow. They also brought faults of their own. top-11 hung
+each copy on the root by its own segment, so the root's ``BUFx16f`` drove
+11 loads and 43 fF, and the far end of its net saw 95.7 ps of slew in the
+flow's final report, over the SDC's 75 ps clock-path limit. top-12 reached
+the copies over a tree of their own, and its route report gave a worst clock
+load slew of 79.4 ps on ``clknet_regs_leaf_128``, whose ten registers lie
+35 um apart north and south of the sensor; top-10's global route, with the
+same leaf and registers, gave 60.5 ps at worst (on an update leaf).
 
-top-11 also showed a fault of its own: each copy hung on the root by its own
-segment, so the root's ``BUFx16f`` drove 11 loads and 43 fF, and the far
-end of its net saw 95.7 ps of slew in the flow's final report, over the
-SDC's 75 ps clock-path limit. ``cts.tcl`` now reaches the copies of each
-gate over a tree of their own, one buffer to each copy (top-12).
-
-top-12
-------
-
-top-12 is top-11 with the copies on their own trees, run through the clock
-tree and global routing only. After the tree's repair: +2.3 ps at SS, every
-endpoint met, 4,066 hold buffers (top-10: 3,833).
-After global routing and its repair: +0.6 ps at SS, every endpoint met, no
-overflow; the route report, on its own estimate, gives setup -2.0 ps, hold
-+2.8 ps at FF, and a worst clock load slew of 79.4 ps on
-``clknet_regs_leaf_128``, whose ten registers lie 35 um apart north and south
-of the sensor. top-10's global route, with the same leaf and registers, gave
-60.5 ps at worst (on an update leaf). The leaf's slew after routing, against
-the 75 ps limit, is not known yet.
+top-11 was routed (0 markers after 8 passes, 117 minutes at 4 threads beside
+other runs; final report -25.8 ps, a register path whose launch clock
+passes the overloaded root net). Sign-off's equiv, rtl, structure and
+crossings checks pass on its routed netlist (``--out
+build/signoff/bpu_clone_logic``), so gate copies keep each register's clock
+and enable as the synthesized netlist has them. top-12 ran through the clock
+tree and global routing only (no overflow).

@@ -30,5 +30,5 @@ top-eco-2,bpu,ECO on top-10 with HB cells open to every repair (an HB1xp67 wire 
 top-eco-3,bpu,ECO on top-10 (update gate to LVT; HB cells for hold only; 72 cells; 0 markers),-11.4,-55.0,met (FF),0,4709.7,,,bpu_top_3x2.rst
 top-signoff-4,bpu,full signoff run of top-eco-3: SIGNOFF OPEN (27 pass; slack and electrical open); IR 0.70%; power 81.81 mW,-19.6,-177.3,+11.2 (FF),0,4709.7,88.4,8.4,bpu_top_3x2.rst
 top-eco-4,bpu,two ECO rounds on top-10 (update gate to LVT then SLVT); sign-off parasitics slack clocks electrical only: 1 setup endpoint; 5 slew pins,-6.7,-6.7,+12.0 (FF),0,,,,bpu_top_gate_copies.rst
-top-11,bpu,6_final on top-10's placement with four copies of the update and prediction gates (0 router markers; root net at 95.7 ps of slew),-25.8,,,0,,,,bpu_top_gate_copies.rst
+top-11,bpu,6_final on top-10's placement with four copies of the update and prediction gates (left out of the flow) (0 router markers; root net at 95.7 ps of slew),-25.8,,,0,,,,bpu_top_gate_copies.rst
 top-12,bpu,5_1_grt of top-11 with the copies on their own trees (worst clock load 79.4 ps on a register leaf),-2.0,-2.0,+2.8 (FF),0,4697.4,,,bpu_top_gate_copies.rst

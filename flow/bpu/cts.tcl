@@ -61,13 +61,26 @@ foreach iterm $loads {
 puts "clk root: [llength $registers] registers, [llength $partition_gates] partition gates, [llength $gates] other gates"
 
 # Build the trees: the free registers, each gate's registers, and the four partition
-# gates in two pairs
+# gates in two pairs. A gate's SRAM gates take a short tree of their own from the gate,
+# so that the SRAMs are clocked before the registers that their read paths reach.
 build_clock_tree $root_net $root_x $root_y $registers regs 16
 foreach gate $gates {
   set gated [[$gate findITerm GCLK] getNet]
   if {![regexp {^u_(\w+?)_clock_gate} [$gate getName] -> group]} {
     set group gate[incr gate_count]
   }
+
+  # Put the gate at the centre of its loads, as an LVT ICGx3 like the clock buffers, and
+  # reach it from the root over repeaters. Beside the root, the update gate's clock came
+  # about 320 ps before its registers', too early for its enable from upd_valid.
+  lassign [centre_of [net_loads $gated]] gate_x gate_y
+  set gate_x [expr {$gate_x / $units}]
+  set gate_y [expr {$gate_y / $units}]
+  replace_cell [$gate getName] ICGx3_ASAP7_75t_L
+  place_inst -name [$gate getName] -location [list $gate_x $gate_y] -status PLACED
+  set clock_pin [$gate findITerm CLK]
+  $clock_pin disconnect
+  tree_segment $root_net $root_x $root_y $clock_pin $gate_x $gate_y ${group}_gate
   set gate_registers {}
   set sram_gates {}
   foreach iterm [net_loads $gated] {
@@ -77,82 +90,11 @@ foreach gate $gates {
       lappend gate_registers $iterm
     }
   }
-
-  # Make the gate an LVT ICGx3 like the clock buffers
-  replace_cell [$gate getName] ICGx3_ASAP7_75t_L
-
-  # Split the registers of a gate whose enable comes from an input port into quarters,
-  # each behind a copy of the gate at its centre. Each copy's tree is a level shallower
-  # and its clock comes later, which leaves the port's enable path more of the cycle:
-  # with one update gate its enable from upd_valid missed setup by 16 ps (top-signoff-4).
-  set parts [list $gate_registers]
-  if {[fed_by_port [$gate findITerm ENA]]} {
-    set loads {}
-    foreach iterm $gate_registers {
-      lassign [$iterm getAvgXY] found load_x load_y
-      lappend loads [list $iterm [expr {$load_x / double($units)}] [expr {$load_y / double($units)}]]
-    }
-    set halves [bisect $loads]
-    set parts {}
-    foreach quarter [concat [bisect [lindex $halves 0]] [bisect [lindex $halves 1]]] {
-      lappend parts [lmap load $quarter {lindex $load 0}]
-    }
-  }
-
-  # Put each gate at the centre of its registers and reach it from the root over
-  # repeaters. Beside the root, the update gate's clock came about 320 ps before its
-  # registers', too early for its enable from upd_valid.
-  set copy 0
-  set copy_clock_pins {}
-  foreach part $parts {
-    if {$copy == 0} {
-      set instance $gate
-      set net $gated
-      set part_group $group
-    } else {
-      set instance [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$copy]
-      foreach pin {ENA SE} {
-        [$instance findITerm $pin] connect [[$gate findITerm $pin] getNet]
-      }
-      set net [odb::dbNet_create $block [$gated getName]_copy$copy]
-      $net setSigType CLOCK
-      [$instance findITerm GCLK] connect $net
-    }
-    if {[llength $parts] > 1} {
-      set part_group ${group}_$copy
-    }
-    lassign [centre_of $part] gate_x gate_y
-    set gate_x [expr {$gate_x / $units}]
-    set gate_y [expr {$gate_y / $units}]
-    place_inst -name [$instance getName] -location [list $gate_x $gate_y] -status PLACED
-    set clock_pin [$instance findITerm CLK]
-    if {$copy == 0} {
-      $clock_pin disconnect
-    }
-    if {[llength $parts] == 1} {
-      tree_segment $root_net $root_x $root_y $clock_pin $gate_x $gate_y ${part_group}_gate
-    } else {
-      lappend copy_clock_pins $clock_pin
-    }
-    build_clock_tree $net $gate_x $gate_y $part $part_group 16
-    set ::tree_gates($part_group) [$instance getName]
-    puts [format "clock gate %s at (%.1f, %.1f) drives %d registers" [$instance getName] $gate_x $gate_y [llength $part]]
-
-    # Give the first gate's SRAM gates a short tree of their own, so that the SRAMs are
-    # clocked before the registers that their read paths reach.
-    if {$copy == 0 && $sram_gates ne {}} {
-      build_clock_tree $net $gate_x $gate_y $sram_gates ${part_group}_srams 2
-      unset ::tree_tops(${part_group}_srams)
-    }
-    incr copy
-  }
-
-  # Reach the copies over a tree of their own, one buffer to each copy. Hung on the root
-  # each, the eight copies' segments loaded it with 43 fF and 96 ps of slew at a far end
-  # once routed (top-11).
-  if {$copy_clock_pins ne {}} {
-    build_clock_tree $root_net $root_x $root_y $copy_clock_pins ${group}_gates 1
-    unset ::tree_tops(${group}_gates)
+  build_clock_tree $gated $gate_x $gate_y $gate_registers $group 16
+  set ::tree_gates($group) [$gate getName]
+  if {$sram_gates ne {}} {
+    build_clock_tree $gated $gate_x $gate_y $sram_gates ${group}_srams 2
+    unset ::tree_tops(${group}_srams)
   }
 }
 

@@ -51,35 +51,6 @@ proc net_loads {net} {
   return $loads
 }
 
-# Return 1 if an input pin (dbITerm) is reached from an input port through logic alone.
-proc fed_by_port {iterm {visited {}}} {
-  set net [$iterm getNet]
-  if {$net eq "NULL" || [dict exists $visited [$net getName]]} {
-    return 0
-  }
-  dict set visited [$net getName] 1
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      return 1
-    }
-  }
-  foreach driver [$net getITerms] {
-    if {![$driver isOutputSignal]} {
-      continue
-    }
-    set inst [$driver getInst]
-    if {[regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal] && [fed_by_port $input $visited]} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-
 # Return the mean position of pins (dbITerms), in database units.
 proc centre_of {iterms} {
   set sum_x 0.0
