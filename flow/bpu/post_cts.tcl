@@ -12,13 +12,15 @@ buffer_clock_ports sensor_clk
 detailed_placement
 estimate_parasitics -placement
 
-# Upsize clock drivers whose loads exceed 55 ps of slew at the slow corner, and put a
-# repeater on any net still over 65 ps, inside the SDC's 75 ps clock-path limit
-upsize_clock_drivers 55.0
-if {[repeat_slow_clock_nets 65.0] > 0} {
+# Upsize clock drivers whose loads exceed 45 ps of slew at the slow corner, and put a
+# repeater on any net still over 50 ps. Routed, a clock net came out up to 1.5 times
+# this estimate (the update tree's top node: at most 54 ps here, 81.0 ps in the release run
+# against the SDC's 75 ps clock-path limit).
+upsize_clock_drivers 45.0
+if {[repeat_slow_clock_nets 50.0] > 0} {
   detailed_placement
   estimate_parasitics -placement
-  upsize_clock_drivers 55.0
+  upsize_clock_drivers 45.0
 }
 
 # Balance the trees at the slow corner. Each register tree's registers, and each
