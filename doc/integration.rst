@@ -11,14 +11,16 @@ on the east edge, and you feed its supply mesh from bumps. The behaviour at
 the ports is specified in ``doc/interface.rst`` and the structure behind it
 in ``doc/plan.rst``.
 
-The unit is not signed off yet. The partition passes sign-off, and the top's
-sign-off is open on two checks: setup at the slow corner misses by 19.6 ps
-at 19 endpoints, all on the request and update inputs (Port timing), and 6
-data pins in the column are over the 320 ps slew limit. Both stand in
-``signoff/pending``.
+The unit is not signed off. The partition passes sign-off, and the top meets
+setup and hold at every corner, but the top's sign-off in release 1.0 gives
+SIGNOFF FAIL. Four data pins are over the 320 ps slew limit at SS (Port
+timing), and the slack check fails only because the commit's
+``signoff/pending`` still held a row for setup at SS, which no longer fails.
+The project's layout check also fails on one clock pin, whose slew is
+81.0 ps at SS against the SDC's clock-path limit of 75 ps (Clocks). The slew
+pins and the clock pin are the open items.
 
-The figures in this guide come from these runs, which ``runs/runs.csv``
-lists:
+The figures in this guide come from these runs:
 
 .. list-table:: Runs behind the figures
    :header-rows: 1
@@ -26,31 +28,22 @@ lists:
    * - Run
      - What it is
      - Record
-   * - part-5
-     - The partition from the frozen RTL through placement, clock tree,
-       routing and GDS (``make part-place part-final part-views``)
-     - ``runs/bpu_outline.rst``
-   * - part-signoff-3
-     - ``make signoff-part`` on part-5: SIGNOFF PASS
-     - ``runs/signoff.csv``, ``runs/bpu_outline.rst``
-   * - top-10, top-eco-3
-     - The top on part-5's views through routing, then the timing ECO on the
-       routed top (flow variant ``eco``)
-     - ``runs/bpu_top_3x2.rst``
+   * - release 1.0
+     - One ``make signoff`` of commit ``30461a7`` from a clean clone: both
+       levels through routing and the top's timing ECO, sign-off of each
+       level (partition SIGNOFF PASS, top SIGNOFF FAIL), the project checks
+       (all pass except the layout check) and the hand-off views
+     - ``runs/release_1_0.rst``
    * - top-signoff-4
-     - ``make signoff-top`` on top-eco-3: SIGNOFF OPEN (27 checks pass,
-       slack and electrical open)
+     - ``make signoff-top`` on an earlier, stage-by-stage build of the top.
+       Only the drop at each partition copy's pins (Static IR drop) still
+       comes from it.
      - ``runs/signoff.csv``, ``runs/bpu_top_3x2.rst``
-   * - project checks
-     - ``make check-flat-timing check-scan check-layout check-idle-power``
-       on the outputs of part-signoff-3 and top-signoff-4
-     - ``runs/bpu_top_3x2.rst``, ``runs/bpu_top_checks.rst``
 
-The runs went stage by stage, not as one ``make signoff`` from a clean
-checkout (Rebuilding). Each table below names its run in its caption, so
-that a release run's figures can replace it. A figure marked *estimate*
-rests on the SRAMs' abstracts and typical-only timing views, or on the
-sensor's views, which were written from its stated figures.
+Every other figure comes from release 1.0, and each table below names its
+run in its caption. A figure marked *estimate* rests on the SRAMs' abstracts
+and typical-only timing views, or on the sensor's views, which were written
+from its stated figures.
 
 Outline and pins
 ----------------
@@ -60,7 +53,7 @@ The die is 360.288 x 240.256 um, 3:2 to 0.03%, and the core is
 its supply mesh, whose pins are on M9, and its abstract obstructs every
 layer that it occupies, so no chip wire crosses it.
 
-.. list-table:: Placed blocks, top-eco-3 (lower left and upper right, um)
+.. list-table:: Placed blocks, release 1.0 (lower left and upper right, um)
    :header-rows: 1
 
    * - Instance
@@ -98,7 +91,7 @@ Signal pins sit on the four edges by interface. The table gives the pins'
 centres on the routed top, as the pin placer left them inside the regions
 that ``flow/bpu/pins.tcl`` sets.
 
-.. list-table:: Signal pins, top-eco-3
+.. list-table:: Signal pins, release 1.0
    :header-rows: 1
 
    * - Edge
@@ -179,7 +172,7 @@ Every port budget counts from the mean clock arrival at the top's registers,
 not from the clock pin (Port timing). That mean is sign-off's reference, and
 it is the insertion delay that you see at the ports.
 
-.. list-table:: Clock figures at the ports, top-signoff-4 (ps)
+.. list-table:: Clock figures at the ports, release 1.0 (ps)
    :header-rows: 1
 
    * - Figure
@@ -188,28 +181,28 @@ it is the insertion delay that you see at the ports.
      - FF
      - Limit
    * - ``clk``, mean arrival at the top's registers
-     - 443.9
-     - 332.5
-     - 269.1
+     - 456.6
+     - 343.8
+     - 279.5
      -
    * - ``sensor_clk``, mean arrival at its registers
-     - 171.0
-     - 125.7
-     - 101.3
+     - 171.5
+     - 126.0
+     - 101.6
      -
    * - ``clk`` port skew over 1,955 port registers
-     - 38.5
-     - 28.2
-     - 24.2
+     - 45.7
+     - 37.5
+     - 32.4
      - 62.5
    * - ``sensor_clk`` port skew over 3 port registers
-     - 11.0
-     - 4.8
-     - 2.6
+     - 11.1
+     - 4.9
+     - 2.8
      - 500
    * - Slew at a register clock pin (judged at TT)
      -
-     - 52.8
+     - 58.2
      -
      - 60
 
@@ -219,7 +212,7 @@ pin of both trees against the SDC's clock-path limit of 75 ps (6% of the
 ``clk`` period), at each corner and in both modes. The slew in shift mode is
 the same as in the functional mode.
 
-.. list-table:: Late clock insertion by sink group, make check-layout on top-signoff-4 (ps, min / mean / max)
+.. list-table:: Late clock insertion by sink group, make check-layout in release 1.0 (ps, min / mean / max)
    :header-rows: 1
 
    * - Sinks
@@ -227,37 +220,52 @@ the same as in the functional mode.
      - TT
      - FF
    * - Top registers (3,691)
-     - 436 / 476 / 514
-     - 327 / 356 / 387
-     - 264 / 287 / 314
+     - 440 / 488 / 535
+     - 327 / 367 / 404
+     - 264 / 298 / 329
    * - Top SRAM clock pins (3)
-     - 411 / 421 / 426
-     - 303 / 310 / 314
-     - 241 / 247 / 250
-   * - ``u_part0``, ``u_part1`` registers (1,756 each)
-     - 443 / 490 / 503
-     - 337 / 369 / 380
-     - 275 / 299 / 309
-   * - ``u_part2``, ``u_part3`` registers (1,756 each)
-     - 451 / 497 / 510
-     - 346 / 379 / 389
-     - 286 / 310 / 320
+     - 407 / 423 / 440
+     - 301 / 313 / 327
+     - 242 / 251 / 262
+   * - ``u_part0`` registers (1,756)
+     - 450 / 497 / 510
+     - 342 / 375 / 385
+     - 280 / 304 / 313
+   * - ``u_part1`` registers (1,756)
+     - 449 / 495 / 508
+     - 341 / 373 / 384
+     - 278 / 302 / 312
+   * - ``u_part2`` registers (1,756)
+     - 453 / 500 / 513
+     - 349 / 381 / 391
+     - 288 / 312 / 321
+   * - ``u_part3`` registers (1,756)
+     - 452 / 498 / 511
+     - 348 / 380 / 390
+     - 287 / 311 / 321
    * - Skew over every ``clk`` register and SRAM of the unit
-     - 102
-     - 87
-     - 79
+     - 128
+     - 103
+     - 88
    * - ``sensor_clk`` sinks (35)
      - 167 / 183 / 187
-     - 126 / 134 / 136
+     - 126 / 134 / 137
      - 102 / 108 / 110
-   * - Worst clock-path slew, either tree (limit 75)
-     - 63.5
-     - 52.8
-     - 50.2
+   * - **Worst clock-path slew, either tree (limit 75)**
+     - **81.0 (over)**
+     - 74.5
+     - 72.7
 
-A partition copy counts as the arrival at its clock pin (241 ps for the
-northern copies and 249 ps for the southern ones at SS) plus the partition's
-tree.
+A partition copy counts as the arrival at its clock pin (247 and 248 ps for
+the northern copies and 250 and 251 ps for the southern ones at SS) plus the
+partition's tree.
+
+The layout check fails on one pin. The input of the clock buffer
+``clkbuf_update_439`` sees 81.0 ps of slew at SS in both modes, 6.0 ps over
+the limit, and 74.5 ps at TT and 72.7 ps at FF, within it. Every other pin of
+both trees is within 75 ps at every corner. Sign-off's clocks and
+electrical checks do not list this pin. Until the buffer's input net is
+repaired, the clock tree is outside the SDC's clock-path limit at SS.
 
 What your clock must provide
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -267,16 +275,17 @@ What your clock must provide
   phase against ``clk``.
 - Balance your tree so that the registers that launch into or capture from
   the unit's ports are clocked together with the unit's registers, which
-  see ``clk`` 443.9 ps after its pin at SS (332.5 ps at TT, 269.1 ps at FF).
+  see ``clk`` 456.6 ps after its pin at SS (343.8 ps at TT, 279.5 ps at FF).
   The unit's Liberty views carry that insertion in their arcs. If you time
   against the budgets instead, treat the unit's ``clk`` pin as a clock sink
   with that insertion.
 - An edge at the pin no slower than sign-off assumed. The SDC drives each
   clock port from a ``BUFx2_ASAP7_75t_R``, which gives 24.0 ps of slew at
-  the pin at SS, 15.9 ps at TT and 12.0 ps at FF (``make check-layout`` on
-  top-signoff-4). Each clock pin loads one BUFx12f input (2.3 fF at SS) and
-  its short wire. A slower edge adds to the insertion delay and takes
-  margin from the 75 ps clock-path limit.
+  the pin at SS, 15.9 ps at TT and 12.0 ps at FF (``make check-layout`` in
+  release 1.0). Each clock pin loads one BUFx12f input (2.3 fF at SS) and
+  its short wire. A slower edge adds to the insertion delay and to the slew
+  inside the tree, which is already over the 75 ps clock-path limit at one
+  buffer input at SS.
 - Jitter within the uncertainty that the SDC reserves on both clocks: 38 ps
   for setup and 10 ps for hold.
 
@@ -385,12 +394,12 @@ input from a ``BUFx2_ASAP7_75t_R`` and loads each output with 5 fF.
 the functional mode and at 1 in shift mode, and the flow cuts their paths
 (``flow/bpu/flow.sdc``). Drive them from static registers (Scan and test).
 
-The table below gives the worst slack of each interface in the latest top
-sign-off. For an output it is the slack at the port. For an input it is the
-worst slack of the endpoints whose worst path starts at one of the
-interface's ports (sign-off's ``sta.tsv`` keeps one path per endpoint).
+The table below gives the worst slack of each interface in the top's
+sign-off in release 1.0. For an output it is the slack at the port. For an
+input it is the worst slack of the endpoints whose worst path starts at one
+of the interface's ports (sign-off's ``sta.tsv`` keeps one path per endpoint).
 
-.. list-table:: Worst slack by interface (ps), top-signoff-4, functional mode unless marked
+.. list-table:: Worst slack by interface (ps), release 1.0, functional mode unless marked
    :header-rows: 1
 
    * - Interface
@@ -401,89 +410,88 @@ interface's ports (sign-off's ``sta.tsv`` keeps one path per endpoint).
      - Hold TT
      - Hold FF
    * - Request in
-     - **-19.6 (miss)**
-     - +143.3
-     - +234.6
-     - +48.1
-     - +26.1
-     - +11.2
-   * - Request ready out
-     - +287.9
-     - +399.5
-     - +463.1
-     - +140.0
-     - +98.1
-     - +73.5
-   * - Prediction out
-     - +400.3
-     - +482.7
-     - +526.9
-     - +70.4
-     - +42.1
-     - +25.4
-   * - Update in
-     - **-16.0 (miss)**
-     - +119.2
-     - +192.6
-     - +40.8
-     - +34.5
      - +18.3
-   * - Update ready out
-     - +199.5
-     - +275.0
-     - +320.8
-     - +223.2
-     - +159.7
-     - +123.2
-   * - Sensor readout out
-     - +271.8
-     - +361.3
-     - +412.0
-     - +163.9
-     - +118.8
+     - +176.3
+     - +259.9
+     - +45.8
+     - +23.7
+     - +9.5
+   * - Request ready out
+     - +291.9
+     - +404.0
+     - +466.6
+     - +132.4
      - +92.4
+     - +68.5
+   * - Prediction out
+     - +414.8
+     - +494.1
+     - +536.1
+     - +55.2
+     - +31.2
+     - +16.7
+   * - Update in
+     - +7.8
+     - +139.7
+     - +211.2
+     - +34.7
+     - +26.2
+     - +12.5
+   * - Update ready out
+     - +217.3
+     - +291.9
+     - +336.7
+     - +213.4
+     - +153.4
+     - +118.9
+   * - Sensor readout out
+     - +272.4
+     - +363.1
+     - +413.9
+     - +162.2
+     - +117.6
+     - +91.0
    * - ``rst_n`` in
-     - +276.4
-     - +386.5
-     - +445.0
-     - +84.7
-     - +45.4
-     - +24.2
+     - +271.8
+     - +381.7
+     - +440.5
+     - +90.6
+     - +49.5
+     - +28.0
    * - ``sensor_rst_n`` in
      - +9,190.8
-     - +9,234.9
-     - +9,257.2
-     - +46.2
-     - +31.8
-     - +22.6
+     - +9,235.0
+     - +9,257.3
+     - +46.1
+     - +31.5
+     - +22.5
    * - ``scan_in`` (shift mode)
-     - +1,457.0
-     - +1,573.3
-     - +1,644.8
-     - +25.1
-     - +30.5
-     - +31.4
+     - +1,441.1
+     - +1,559.6
+     - +1,633.1
+     - +4.1
+     - +10.0
+     - +11.3
    * - ``scan_out`` (shift mode)
-     - +6,555.7
-     - +6,647.3
-     - +6,704.3
-     - +59.5
-     - +32.4
-     - +17.0
+     - +6,564.8
+     - +6,657.4
+     - +6,713.4
+     - +119.3
+     - +67.1
+     - +38.0
 
-These two misses make up the whole of the top's setup failure at SS, 19 of
-8,740 endpoints and -177.3 ps in all. Eighteen end at the speculative history
-at the south edge, reached from ``req_valid`` at the north edge over about
-200 um through one repair buffer with 48 loads. The last is the update
-clock gate's enable from ``upd_valid``. Until they are closed, the unit
-meets setup at SS only if ``req_valid`` arrives by 480.4 ps and
-``upd_valid`` by 664.0 ps. At TT and FF all ports meet. The worst hold of
-the unit is the request input's +11.2 ps at FF. Shift mode meets with at
-least +923.5 ps of setup and +11.2 ps of hold.
+Every port meets its budget at every corner. The top's worst setup slack is
+the update input's +7.8 ps at SS, from ``upd_valid`` to the enable of the
+update clock gate, and the request input follows with +18.3 ps at SS, from
+``req_valid`` to the speculative history. The worst hold of the unit is
++4.1 ps at SS, from ``scan_in[5]`` to a scan input in the merge stage, and
+the worst hold on a functional input is the request input's +9.5 ps at FF.
+Shift mode meets with at least +920.4 ps of setup and +4.1 ps of hold.
 
-Sign-off's electrical check also fails on 6 data pins in the column whose
-slew is over 320 ps at SS, the worst 351.8 ps at ``_40864_/B``, and on 2
-pins at TT and at FF. None of them is a port pin.
+Sign-off's electrical check fails on 4 data pins whose slew is over 320 ps
+at SS in both modes, the worst 326.9 ps at ``_31936_/Y`` and then 322.8 ps
+at ``place5680/Y``. No pin is over the limit at TT or FF, and none of the 4
+is a port pin.
 
 Partition budgets
 -----------------
@@ -496,7 +504,7 @@ partition's views record a mean clock insertion of 240.4 ps at SS
 (``bpu_part_clock.mk`` beside its views), which the top's clock tree
 balances against.
 
-.. list-table:: Partition budgets (ps) and slack in its own sign-off, part-signoff-3
+.. list-table:: Partition budgets (ps) and slack in its own sign-off, release 1.0
    :header-rows: 1
 
    * - Ports
@@ -545,7 +553,7 @@ its wires in its placement and orientation, and times the whole unit
 at SS and FF in both modes. It groups the paths inside each copy, from the
 top into a copy, and from a copy to the top.
 
-.. list-table:: Flat timing per partition copy (ps), functional mode, on part-signoff-3 and top-signoff-4 (build/eco_flat.log)
+.. list-table:: Flat timing per partition copy (ps), functional mode, make check-flat-timing in release 1.0
    :header-rows: 1
 
    * - Paths
@@ -564,34 +572,34 @@ top into a copy, and from a copy to the top.
      - +7.7
      - +7.7
    * - Top into the copy, setup SS
-     - at least +228.4
-     - at least +228.4
-     - +161.4
-     - +171.9
+     - at least +205.6
+     - at least +205.6
+     - +140.4
+     - +150.7
    * - Top into the copy, hold FF
-     - at least +26.2
-     - at least +26.2
-     - +25.0
-     - +23.2
+     - +45.8
+     - +42.2
+     - +27.3
+     - +39.8
    * - Copy to the top, setup SS
-     - +197.2
-     - +246.7
-     - +180.8
-     - +249.4
+     - +192.4
+     - +242.3
+     - +193.6
+     - +252.8
    * - Copy to the top, hold FF
-     - +29.4
-     - +36.2
-     - at least +58.0
-     - at least +58.0
+     - +34.3
+     - +31.0
+     - at least +54.7
+     - at least +54.7
 
 The reports keep the 20 worst paths of each group, and a copy with none of
 them has at least the slack of the twentieth. The inside hold ends at SRAM
 write-data pins. All paths of all four copies meet in both modes, so the
 partition's budgets hold in all four contexts. The flat run as a whole
-fails only on the top's setup misses above (-19.6 ps, 19 endpoints),
-and its worst hold is +3.5 ps at FF in shift mode, at ``scan_out[19]``,
-where flat timing takes its port budgets from another reference register
-than sign-off.
+passes. Its worst setup is +7.4 ps at SS, on the same path from
+``upd_valid`` as in sign-off, and its worst hold is +3.5 ps at FF in shift
+mode, at the output ``pred_meta[54]``, where flat timing takes its port
+budgets from another reference register than sign-off.
 
 Bump plan
 ---------
@@ -790,7 +798,7 @@ the middle of its pin straps, so the two drops add at a partition's cells.
 Both runs are at TT with the workload's power and a 0.70 V supply, and both
 are estimates, because the SRAMs and the sensor count at their stated power.
 
-.. list-table:: Static IR drop (% of 0.70 V), part-signoff-3 and top-signoff-4 (estimate)
+.. list-table:: Static IR drop (% of 0.70 V), release 1.0 except where marked (estimate)
    :header-rows: 1
 
    * - Where
@@ -802,12 +810,12 @@ are estimates, because the SRAMs and the sensor count at their stated power.
      - 0.5
      - 0.372
      - 0.318
-     - part-signoff-3
+     - partition sign-off
    * - Top, worst node (column cells near the chooser SRAM)
      - 1.5
+     - 0.700
      - 0.702
-     - 0.701
-     - top-signoff-4
+     - top sign-off
    * - Top, at ``u_part0``'s pins
      -
      - 0.597
@@ -830,20 +838,21 @@ are estimates, because the SRAMs and the sensor count at their stated power.
      - top-signoff-4 voltage map
    * - Both levels, worst partition cell (at most)
      - 2.0
+     - 1.072
      - 1.020
-     - 0.981
-     - sum of the rows above
+     - sum of the first two rows
    * - Sensor pins
      - 1.0
      - 0.377
-     - 0.390
-     - ``make check-layout`` on top-signoff-4
+     - 0.391
+     - ``make check-layout``
 
-The rows per partition were read from sign-off's voltage maps
+The rows per partition copy were read from the voltage maps of top-signoff-4
 (``build/signoff/bpu/ir/VDD.voltage.csv`` and ``VSS.voltage.csv``) at the
-points where the top draws each copy's current. The sum adds the worst drop
-inside the partition to the worst drop at any copy's pins, so it bounds the
-drop at any partition cell. ``doc/plan.rst`` (Power grid) gives the grid
+points where the top draws each copy's current, and they have not been read
+again for release 1.0. The sum therefore adds the worst drop inside the
+partition to the top's worst node in release 1.0, which bounds the drop at
+any partition cell from above. ``doc/plan.rst`` (Power grid) gives the grid
 and how its sections share the drop.
 
 Power
@@ -855,19 +864,19 @@ an update every tenth cycle, then an idle and a back-to-back window) and
 the extracted parasitics. The activity comes from a simulation without cell
 delays, so glitch power is left out.
 
-.. list-table:: Power on the workload at TT (mW), top-signoff-4 and part-signoff-3 (estimate)
+.. list-table:: Power on the workload at TT (mW), release 1.0 (estimate)
    :header-rows: 1
 
    * - Part
      - Power
    * - Unit
-     - 81.81
+     - 81.82
    * - Four partitions, 16.20 each (10 SRAMs at 12.19 of it)
      - 64.81
    * - Top SRAMs (2 x 1.2 and 2.5) and the sensor (0.4), with the nets
        that their outputs drive
      - 5.42
-   * - Top standard cells, the rest (clock tree 3.98 of it)
+   * - Top standard cells, the rest (clock tree 3.99 of it)
      - 11.59
    * - Energy of the 4,883 ns workload
      - 399.5 nJ
@@ -896,7 +905,7 @@ workload, takes the activity of the full window (2,143.125 to 2,643.125 ns)
 and of the idle window (4,268.125 to 4,568.125 ns), and computes power at TT
 with the extracted parasitics of both levels.
 
-.. list-table:: Idle against full load (mW at TT), make check-idle-power on top-signoff-4 (build/eco_idle.log)
+.. list-table:: Idle against full load (mW at TT), make check-idle-power in release 1.0
    :header-rows: 1
 
    * - Part
@@ -904,28 +913,28 @@ with the extracted parasitics of both levels.
      - Idle
      - Idle / full
    * - Clock tree
-     - 9.460
-     - 1.825
-     - 19.3%
+     - 9.470
+     - 1.834
+     - 19.4%
    * - Flip-flops
-     - 11.777
+     - 11.781
      - 1.406
      - 11.9%
    * - Logic
-     - 8.674
+     - 8.660
      - 0.225
      - 2.6%
    * - Top standard cells
-     - 13.307
-     - 3.270
+     - 13.309
+     - 3.279
      - 24.6%
    * - Each partition's standard cells
-     - 4.124 to 4.190
+     - 4.124 to 4.188
      - 0.046 to 0.047
      - 1.1%
    * - **Standard cells (limit 15%)**
-     - **29.906**
-     - **3.455**
+     - **29.905**
+     - **3.463**
      - **11.6%**
    * - SRAMs and sensor, left out (estimate)
      - 81.880
@@ -945,7 +954,7 @@ partition has four chains of 439 flops, and the top puts a segment of its own
 ``clk`` flops, the ones nearest the partition's scan pins, in front of each.
 No chain mixes the clocks.
 
-.. list-table:: Scan chains, make check-scan on top-eco-3 (build/eco_scan.log)
+.. list-table:: Scan chains, make check-scan in release 1.0
    :header-rows: 1
 
    * - Chains
@@ -1009,9 +1018,9 @@ separate capture mode (``test_mode`` at 1 with ``scan_en`` at 0).
 ``make check-scan`` (``scripts/scan_shift.py``) reads the routed netlists,
 traces each chain from its ports, and simulates the shift of random data
 through all 20 chains in Verilator, with the resets released for half of the
-1,528 cycles and asserted for the other half. On top-eco-3 all 20 chains
-matched for 964 cycles or more, and the partition's four chains passed
-on part-5. The simulation has no delays, so the timing of the shift comes
+1,528 cycles and asserted for the other half. In release 1.0 all 20 chains
+matched for 964 cycles or more, and the partition's four chains matched for
+839 cycles or more. The simulation has no delays, so the timing of the shift comes
 from sign-off's shift mode.
 
 The sensor
@@ -1021,7 +1030,7 @@ The sensor
 thermal sensor, a 10 x 16 um black box at the die centre. Its signal pins are
 on its west edge on M6 and its supply pins on M7, fed by M8 straps of its own
 from the M9 mesh. A 3 um halo around it holds no cell and no signal below M5
-(``make check-layout`` on top-signoff-4: 0 instances and 0 signal shapes on
+(``make check-layout`` in release 1.0: 0 instances and 0 signal shapes on
 M1 to M4 in the halo). It samples on the rising edge of ``sensor_clk``.
 
 You set it up and read it through the core. A configuration packet on the
@@ -1039,7 +1048,7 @@ Every signal between the domains crosses in ``u_sensor_bridge`` and
 scheme. The SDC bounds each crossing between registers to one ``clk``
 period (1,250 ps) with ``set_max_delay`` and drops its hold check.
 
-.. list-table:: Crossings between clk and sensor_clk, top-signoff-4
+.. list-table:: Crossings between clk and sensor_clk, release 1.0
    :header-rows: 1
 
    * - Scheme
@@ -1069,7 +1078,7 @@ period (1,250 ps) with ``set_max_delay`` and drops its hold check.
      - 1
 
 Sign-off's crossing check finds these 31 and no other. The worst bounded path
-is the core reset into its ``sensor_clk`` synchronizer, +923.5 ps at SS. The
+is the core reset into its ``sensor_clk`` synchronizer, +920.4 ps at SS. The
 bench runs its configuration test, with back-to-back trim writes, at two
 phases of ``sensor_clk`` against ``clk`` and the combined reset at a third
 (``doc/verification.rst``, Bench runs).
@@ -1081,18 +1090,18 @@ The sample is captured on the falling edge of ``sensor_clk``, 5 ns after the
 rising edge that launches it, and ``trim`` and ``enable`` are launched on the
 falling edge too, so each side has about half a period.
 
-.. list-table:: Slack at the sensor (ps), top-signoff-4 (estimate)
+.. list-table:: Slack at the sensor (ps), release 1.0 (estimate)
    :header-rows: 1
 
    * - Path
      - Setup SS
      - Hold FF
    * - Sensor ``data`` to ``held_data``
-     - +3,558.6
+     - +3,559.2
      -
    * - ``sensor_trim``, ``sensor_enable`` to the sensor's ``trim``, ``enable``
-     - +4,403.9
-     - +5,041.6
+     - +4,411.3
+     - +5,041.8
 
 Views
 ~~~~~
@@ -1172,10 +1181,14 @@ holds the SRAMs and the sensor as empty cells, whose layout comes from their
 owners. Timing figures that rest on the SRAMs' typical-only models, and all
 figures of the sensor's views, are estimates.
 
-``make handoff`` has not been run on top-eco-3 and part-5. A comment in the
-partition's constraints changed after part-signoff-3 read them, so the
-hand-off's comparison with sign-off's inputs would fail on these databases.
-The views wait for one clean ``make signoff``.
+In release 1.0, ``make handoff`` ran as the last step of ``make signoff``
+and wrote 68 files to ``build/handoff``. Every SDC read back alike, and the
+824 signal ports of the top and the 343 of the partition agree between the
+netlist, the LEF and the three Liberty views. The manifest names the commit
+as ``30461a7-dirty``, because the sign-off steps rewrite ``runs/signoff.csv``
+in the build's own checkout. The hand-off found each level's sign-off record
+as expected, SIGNOFF PASS for the partition and SIGNOFF FAIL for the top, so
+these are the views of a unit that is not signed off.
 
 Rebuilding
 ----------
@@ -1184,9 +1197,10 @@ You need the machine's ``signoff`` command, ORFS in ``$FLOW_HOME`` with
 OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and Python 3
 (``README.md``). ``make signoff`` (``scripts/ci.py signoff``) rebuilds both
 levels and judges them. Start it from a clean checkout, because each step is
-a make target that reuses the databases it finds. It takes hours, runs the
-flow on ``THREADS`` threads (4 by default), and goes on after a failed step,
-ending with a count of the passed and failed steps.
+a make target that reuses the databases it finds. It takes hours (4 h 35 min
+for release 1.0, with other runs on the machine), runs the flow on
+``THREADS`` threads (4 by default), and goes on after a failed step, ending
+with a count of the passed and failed steps.
 
 .. list-table:: Steps of make signoff
    :header-rows: 1

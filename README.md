@@ -12,54 +12,52 @@ thermal sensor at the centre.
 
 ![Top level, routed](runs/bpu_routed.png)
 
-The design is **not signed off**. The partition `bpu_part`, reshaped for a
-3:2 die, is routed to GDS and its full `signoff run` gives SIGNOFF PASS. The
-top is routed to GDS on the 3:2 die with its timing ECO, and its full
-`signoff run` gives SIGNOFF OPEN: 27 checks pass, drc and lvs among them,
-and only setup (-19.6 ps at SS, 19 endpoints) and data slew (6 pins over
-320 ps) miss, both listed in `signoff/pending`.
+The design is **not signed off**. Release 1.0 is commit `30461a7`, built by
+one `make signoff` from a clean clone (`runs/release_1_0.rst`). There the
+partition `bpu_part` gives SIGNOFF PASS. The top `bpu` meets setup and hold
+at every corner and passes drc and lvs, but its sign-off gives SIGNOFF FAIL:
+a pending row for setup had nothing left to match, and 4 data pins stay over
+the 320 ps slew limit at SS. The project's clock-path slew check also fails
+on one clock pin (81.0 ps against 75 ps). Both misses stand in
+`signoff/pending`, and the flow changes made for them after the release have
+not yet run end to end.
 
 ## Targets and results
 
-Figures come from the runs recorded in `runs/` (RTL frozen at `31c9424`):
-partition run part-5 and its sign-off part-signoff-3 on the scripts of commit
-`32f91cf` (`runs/bpu_outline.rst`); top run top-10 on the scripts of commit
-`617404c`, except that its prediction and update gates were still RVT, with
-its timing ECO top-eco-3 on the stage of commit `28b1a85` and that ECO's
-sign-off top-signoff-4 on the configuration of commit `9c46ae1`
-(`runs/bpu_top_3x2.rst`, `runs/bpu_top_clock_tree.rst`). `runs/signoff.csv`
-holds part-signoff-3 and top-signoff-4, and the project checks ran on their
-outputs. The runs went stage by stage, not as one `make signoff` from a clean
-checkout. SRAM-based figures are estimates,
-because the SRAMs have only abstract and typical-only timing views; so are
-figures that rest on the sensor's views.
+Figures come from the release 1.0 run of commit `30461a7` (RTL frozen at
+`31c9424`): `make signoff` from a clean clone, which ran both levels to GDS,
+the timing ECO, `signoff run` of each level (recorded in
+`runs/signoff.csv`), every project check and `make handoff`
+(`runs/release_1_0.rst`). SRAM-based figures are estimates, because the
+SRAMs have only abstract and typical-only timing views; so are figures that
+rest on the sensor's views.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | Prediction latency | at most 6 cycles | 5 cycles | bench, every run |
 | Requests accepted back to back | 100% | 100% | bench `workload` |
 | Updates refused at 3 requests in 4 cycles, 1 update in 10 | 0 | 0 | bench `workload` |
-| Partition sign-off, every check, both modes, SS/TT/FF, extracted | SIGNOFF PASS | PASS (28 checks): setup +163.8 ps (SS), hold +6.2 ps (FF), clock slew 40.5 ps (TT), skew 55 ps, port skew 12 ps | part-signoff-3 |
-| Partition static IR drop | 0.5% share of 2% | 0.37% | part-signoff-3 |
-| Partition power on the workload, SRAMs at 1.2 mW | | 16.2 mW | part-signoff-3 |
-| Top sign-off, every check, both modes, SS/TT/FF, extracted | SIGNOFF PASS | OPEN (27 pass): setup -19.6 ps (SS, 19 endpoints: `req_valid` to the history, `upd_valid` to the update gate), 6 data pins over 320 ps of slew (SS, worst 352 ps); hold +11.2 ps (FF), port skew 38.5 ps, clock slew 52.8 ps (TT); routing, drc, lvs, equiv, rtl, crossings pass | top-signoff-4 |
-| Top static IR drop | 1.5% share of 2% | 0.70% | top-signoff-4 |
-| Static IR at the sensor's pins (own check) | at most 1% | 0.39% | `make check-layout` on top-signoff-4 |
-| Top power on the workload | | 81.81 mW | top-signoff-4 |
-| Flat timing, both levels, every partition copy, extracted (own check) | met | FAIL: setup -19.6 ps (SS, 19 endpoints, the same top paths as sign-off); hold +3.5 ps, partition to top +29.4 ps (FF); partitions and crossings meet | `make check-flat-timing` on top-signoff-4 |
-| Scan shift (own check) | every chain shifts, longest within 10% of the mean | PASS: partition 4 chains of 439 flops; top 20 chains, clk chains 563 or 564 flops, sensor_clk chain 34 | `make check-scan` on part-5, top-eco-3 |
-| Die outline (own check) | 3:2 within 0.2%; area at most 86,700 um2 | 360.288 x 240.256 um, 1.4996 (0.03%), 86,561 um2 | `make check-layout`, top-signoff-4 |
-| Clock-path slew, every pin of both trees, each corner and mode (own check) | 75 ps (SDC) | PASS: top 63.5 ps at SS (a register clock pin), partition 51.0 ps | `make check-layout` on top-signoff-4 |
-| Clock insertion and skew by group (own check) | none stated | unit at SS 411 to 514 ps, 102 ps over every clk register and SRAM, partitions' own registers included; top registers 78 ps | `make check-layout` on top-signoff-4 |
-| Utilization, SLVT share (own check) | 54% start (partition); 25% | partition 53.8% start, 55.4% final; top 87.7% start, 88.4% final; SLVT 17.0% partition, 8.5% top, 14.4% of all cells | `make check-layout` on top-signoff-4 |
-| Sensor halo (own check) | no cells, no signals below M5 | PASS: 0 cells, 0 signal shapes on M1 to M4 | `make check-layout` on top-signoff-4 |
-| Idle-to-full standard-cell power (own check) | at most 15% | PASS: 11.6% (idle 3.46 mW, full 29.91 mW at TT) | `make check-idle-power` on top-signoff-4 |
-| No control output unknown after reset (own check, RTL) | none unknown | PASS: 4 outputs known from cycle 2 | `make check-x-reset` |
-| Top routing | 0 markers | 0 markers (top-10 after 8 passes, top-eco-3 after 4) | top-10, top-eco-3 |
-| Cells | about 103,000 | 112,069 routed (4 x 19,313 + 34,817) | part-signoff-3, top-signoff-4 |
+| Partition sign-off, every check, both modes, SS/TT/FF, extracted | SIGNOFF PASS | PASS (28 checks; 29 with `--release`): setup +163.8 ps (SS), hold +6.2 ps (FF), clock slew 40.5 ps (TT), skew 54.5 ps, port skew 11.6 ps | release 1.0 |
+| Partition static IR drop | 0.5% share of 2% | 0.37% | release 1.0 |
+| Partition power on the workload, SRAMs at 1.2 mW | | 16.2 mW | release 1.0 |
+| Top sign-off, every check, both modes, SS/TT/FF, extracted | SIGNOFF PASS | FAIL (27 pass, drc and lvs among them): setup +7.8 ps (SS), hold +4.1 ps (SS) and +9.5 ps (FF), port skew 45.7 ps, clock slew 58.2 ps (TT); 4 data pins over 320 ps of slew (SS, worst 326.9 ps); the setup pending row matched nothing | release 1.0 |
+| Top static IR drop | 1.5% share of 2% | 0.70% | release 1.0 |
+| Static IR at the sensor's pins (own check) | at most 1% | 0.39% | `make check-layout`, release 1.0 |
+| Top power on the workload | | 81.82 mW | release 1.0 |
+| Flat timing, both levels, every partition copy, extracted (own check) | met | PASS: setup +7.4 ps, hold +3.5 ps | `make check-flat-timing`, release 1.0 |
+| Scan shift (own check) | every chain shifts, longest within 10% of the mean | PASS: partition 4 chains of 439 flops; top 20 chains, clk chains 563 or 564 flops, sensor_clk chain 34 | `make check-scan`, release 1.0 |
+| Die outline (own check) | 3:2 within 0.2%; area at most 86,700 um2 | 360.288 x 240.256 um, 1.4996 (0.03%), 86,561 um2 | `make check-layout`, release 1.0 |
+| Clock-path slew, every pin of both trees, each corner and mode (own check) | 75 ps (SDC) | FAIL: top 81.0 ps at SS at `clkbuf_update_439/A` (74.5 ps TT, 72.7 ps FF), partition 51.0 ps | `make check-layout`, release 1.0 |
+| Clock insertion and skew by group (own check) | none stated | unit at SS 407 to 535 ps, 128 ps over every clk register and SRAM, partitions' own registers included; top registers 94 ps | `make check-layout`, release 1.0 |
+| Utilization, SLVT share (own check) | 54% start (partition); 25% | partition 53.8% start, 55.4% final; top 87.7% start, 88.4% final; SLVT 17.0% partition, 8.5% top, 14.4% of all cells | `make check-layout`, release 1.0 |
+| Sensor halo (own check) | no cells, no signals below M5 | PASS: 0 cells, 0 signal shapes on M1 to M4 | `make check-layout`, release 1.0 |
+| Idle-to-full standard-cell power (own check) | at most 15% | PASS: 11.6% (idle 3.46 mW, full 29.91 mW at TT) | `make check-idle-power`, release 1.0 |
+| No control output unknown after reset (own check, RTL) | none unknown | PASS: 4 outputs known from cycle 2 | `make check-x-reset`, release 1.0 |
+| Top routing | 0 markers | 0 markers (sign-off routing check passes) | release 1.0 |
+| Cells | about 103,000 | 112,026 routed (4 x 19,313 + 34,774) | release 1.0 |
 | SRAMs | 43 | 43 | RTL |
-| RTL line and branch coverage | 90% | sign-off coverage check passes at both levels (and in CI) | part-signoff-3, top-signoff-4 |
-| Mutants caught | 85% and 70% | sign-off mutants check passes; survivors in `doc/verification.rst` | part-signoff-3, top-signoff-4 |
+| RTL line and branch coverage | 90% | sign-off coverage check passes at both levels (and in CI) | release 1.0 |
+| Mutants caught | 85% and 70% | sign-off mutants check passes; survivors in `doc/verification.rst` | release 1.0 |
 
 ## What is closed and what is open
 
@@ -72,35 +70,48 @@ Closed:
 - The 3:2 outline: the partition reshaped to 149.472 x 113.940 um at 54%
   starting utilization, the die 360.288 x 240.256 um within the locked area.
 - The partition: placed, clock tree, routed, GDS, views per corner from the
-  routed layout, and SIGNOFF PASS in a full `signoff run` (recorded).
+  routed layout, and SIGNOFF PASS in the release run and with `--release`.
+- The top's setup and hold at every corner and in both modes, in sign-off and
+  in flat timing over every partition copy (release 1.0).
 - The top's power grid (IR 0.70% against 1.5%), its clock tree built by the
-  flow's own scripts (port skew, clock slew and hold met in sign-off), the
-  sensor's abstract (no router marker), and scan chains of at most 564 flops.
-- The bump plan (`doc/integration.rst`, `signoff/bpu_bumps.toml`) and the
-  SRAM and sensor power that sign-off counts (1.2, 2.5 and 0.4 mW).
+  flow's own scripts, the sensor's abstract (no router marker), and scan
+  chains of at most 564 flops.
+- The bump plan and the user guide for integration (`doc/integration.rst`,
+  `signoff/bpu_bumps.toml`), and the SRAM and sensor power that sign-off
+  counts (1.2, 2.5 and 0.4 mW).
 - The project's own checks, each seen to fail on its bad input: scan shift,
   flat timing, idle power, layout targets (outline, halo, SLVT, utilization,
   clock-path slew and skew by group, sensor IR) and X after reset.
-- `make handoff`, which builds every hand-off view from the signed-off
-  databases (tried on the previous routed top; not run on top-10, whose
-  partition was signed off before a comment in the constraints changed).
+- `make signoff` from a clean checkout at the pinned thread counts, with
+  `make handoff` at its end (release 1.0, 4 h 35 min).
 - `make ci` with coverage (19 minutes from a clean clone on a busy machine).
 
-Open (each in `signoff/pending` where a check judges it):
-- Top setup -19.6 ps at SS after the timing ECO (19 endpoints, from -33.5 ps
-  and 38 before it): `req_valid` at the north edge to the speculative history
-  at the south edge, and `upd_valid` to the update gate's enable (-16.0 ps),
-  whose clock comes before its registers'. Flat timing shows the same paths.
-- 6 data pins over the 320 ps slew limit at SS (worst 352 ps, from 50 before
-  the ECO), long nets in the column.
-- The ECO's repair sees no parasitics on the nets it adds (EST-0027), so it
-  takes a long repair buffer for better than it routes; its first run on
-  this top used an HB delay cell as a wire buffer and made setup worse.
-- One `make signoff` from a clean checkout at the pinned thread counts has
-  not been run; the figures above come from stage-by-stage runs.
-- The hand-off views and release 1.0 wait for that run.
+Open (each in `signoff/pending`):
+- 4 data pins over the 320 ps slew limit at SS in the release run (worst
+  326.9 ps at `_31936_/Y`), on long routed nets in the column that
+  `repair_design` judges by their Steiner length. The timing ECO now splits
+  such nets halfway and runs in two rounds, each on sign-off's extraction of
+  the layout before it (`runs/bpu_top_gate_copies.rst`); neither has run end to end.
+- The clock-path slew at `clkbuf_update_439/A`, 81.0 ps at SS against the
+  SDC's 75 ps (project check), where the placement estimate had put the
+  update tree's top node at 54 ps at most. The top's trees are now built to
+  45 to 50 ps on that estimate; not yet run.
+- The top's `signoff run --release` fails on the open items (`runs/release_1_0.rst`).
+- The ECO's repair sees no parasitics on the nets it adds (EST-0027); the
+  second round sees them routed and extracted.
 - A bench at 6 and 10 weight tables: only elaboration is checked there
   (`scripts/elaborate_sizes.py`), because the vectors are generated for 8.
+
+## Release 1.0
+
+Version 1.0 is commit `30461a7`, tagged `v1.0`. Its figures come from one
+`make signoff` from a clean clone of that commit, then `signoff run
+--release` on each level (`runs/release_1_0.rst`). The hand-off views are
+those that run's `make handoff` wrote. The design is not signed off. `git
+checkout v1.0 && make signoff` rebuilds it at the pinned thread counts
+(`THREADS=4`, `ROUTE_THREADS=8`); main has moved on since in the flow (the
+two-round ECO and the clock-tree slew targets above), and its `make signoff`
+has not been run end to end.
 
 ## Building and testing
 
