@@ -1,5 +1,5 @@
-Gate copies and a two-round ECO on the top (top-eco-4, top-11, top-12)
-======================================================================
+Gate copies and a two-round ECO on the top (top-eco-4, top-11, top-12, rel-eco-2)
+=================================================================================
 
 top-signoff-4 left two kinds of setup miss at the slow corner: ``upd_valid``
 to the update gate's enable (-16.0 ps) and ``req_valid`` to the speculative
@@ -124,3 +124,24 @@ crossings checks pass on its routed netlist (``--out
 build/signoff/bpu_clone_logic``), so gate copies keep each register's clock
 and enable as the synthesized netlist has them. top-12 ran through the clock
 tree and global routing only (no overflow).
+
+The new round on the release database (rel-eco-2)
+-------------------------------------------------
+
+The release run (``runs/release_1_0.rst``) built its ECO with the one-round
+script of ``30461a7``. One round of the current script (constraints after
+the parasitics, threshold swap of a failing gate, slew split) was then run
+on the release's ``eco`` database with the release's sign-off parasitics, as
+flow variant ``rel_eco2`` at 8 threads. In its own session it started at
++8.4 ps (sign-off: +7.8 ps), split 3 nets (131.3, 36.8 and 33.1 um from
+driver to loads) and changed 6 cells; 7 nets were routed again.
+
+Sign-off on ``rel_eco2``, checks parasitics, slack, clocks, electrical,
+placement and routing only (``--out build/signoff/bpu_rel_eco2``, not
+recorded): setup +7.5 ps, hold +9.5 ps, slack, clocks, placement and routing
+pass, and no data pin is over the slew limit at any corner (electrical
+fails only on the pending row that then matched nothing). parasitics failed:
+two split nets had been named like two split buffers (``eco_split11421``
+and ``eco_split11422`` each named a net and an instance), and the SPEF's
+name map then gave those nets no parasitics. The ECO now names the nets
+``eco_split_net``. drc, lvs and the project's checks were not run on it.

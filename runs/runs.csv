@@ -32,3 +32,5 @@ top-signoff-4,bpu,full signoff run of top-eco-3: SIGNOFF OPEN (27 pass; slack an
 top-eco-4,bpu,two ECO rounds on top-10 (update gate to LVT then SLVT); sign-off parasitics slack clocks electrical only: 1 setup endpoint; 5 slew pins,-6.7,-6.7,+12.0 (FF),0,,,,bpu_top_gate_copies.rst
 top-11,bpu,6_final on top-10's placement with four copies of the update and prediction gates (left out of the flow) (0 router markers; root net at 95.7 ps of slew),-25.8,,,0,,,,bpu_top_gate_copies.rst
 top-12,bpu,5_1_grt of top-11 with the copies on their own trees (worst clock load 79.4 ps on a register leaf),-2.0,-2.0,+2.8 (FF),0,4697.4,,,bpu_top_gate_copies.rst
+release-1.0,bpu,make signoff of 30461a7 from a clean clone: partition SIGNOFF PASS; top SIGNOFF FAIL (stale setup row; 4 slew pins); flat timing met,+7.8,,+4.1 (SS),0,4704.1,88.4,8.5,release_1_0.rst
+rel-eco-2,bpu,one round of the current ECO on the release's eco database; sign-off parasitics slack clocks electrical placement routing only: no slew pin over; 2 split nets without parasitics (name clash),+7.5,,+9.5,0,4704.8,,,bpu_top_gate_copies.rst

@@ -117,7 +117,7 @@ dict for {net_name net} $split_nets {
   }
   insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $load_pins \
     -location [list [expr {($driver_x + $load_x) / 2.0 / $units}] [expr {($driver_y + $load_y) / 2.0 / $units}]] \
-    -buffer_name eco_split -net_name eco_split
+    -buffer_name eco_split -net_name eco_split_net
   puts [format "eco: slew net %s split halfway, loads %.1f um from the driver" $net_name $distance]
 }
 

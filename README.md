@@ -18,9 +18,8 @@ partition `bpu_part` gives SIGNOFF PASS. The top `bpu` meets setup and hold
 at every corner and passes drc and lvs, but its sign-off gives SIGNOFF FAIL:
 a pending row for setup had nothing left to match, and 4 data pins stay over
 the 320 ps slew limit at SS. The project's clock-path slew check also fails
-on one clock pin (81.0 ps against 75 ps). Both misses stand in
-`signoff/pending`, and the flow changes made for them after the release have
-not yet run end to end.
+on one clock pin (81.0 ps against 75 ps). The flow changes made for both
+after the release have not yet run end to end.
 
 ## Targets and results
 
@@ -86,14 +85,19 @@ Closed:
   `make handoff` at its end (release 1.0, 4 h 35 min).
 - `make ci` with coverage (19 minutes from a clean clone on a busy machine).
 
-Open (each in `signoff/pending`):
+Open:
 - 4 data pins over the 320 ps slew limit at SS in the release run (worst
-  326.9 ps at `_31936_/Y`), on long routed nets in the column that
-  `repair_design` judges by their Steiner length. The timing ECO now splits
-  such nets halfway and runs in two rounds, each on sign-off's extraction of
-  the layout before it (`runs/bpu_top_gate_copies.rst`); neither has run end to end.
+  326.9 ps at `_31936_/Y`), on long routed nets that `repair_design` judges
+  by their Steiner length. The timing ECO now splits such nets halfway and
+  runs in two rounds, each on sign-off's extraction of the layout before it.
+  One round of it on the release's database left no pin over the limit, with
+  setup +7.5 ps and hold +9.5 ps in sign-off's slack check (rel-eco-2,
+  `runs/bpu_top_gate_copies.rst`); two split nets then lacked parasitics
+  because they shared their names with the split buffers, which the ECO no
+  longer does. The pending row is removed on that evidence; `make signoff`
+  has not run with the new ECO end to end.
 - The clock-path slew at `clkbuf_update_439/A`, 81.0 ps at SS against the
-  SDC's 75 ps (project check), where the placement estimate had put the
+  SDC's 75 ps (project check, row `clock_slew_bpu` in `signoff/pending`), where the placement estimate had put the
   update tree's top node at 54 ps at most. The top's trees are now built to
   45 to 50 ps on that estimate; not yet run.
 - The top's `signoff run --release` fails on the open items (`runs/release_1_0.rst`).
