@@ -23,20 +23,24 @@ STEPS = [
 # make signoff: every level from a clean checkout to GDS, the sign-off command at
 # both levels, then the project's own checks of what the command does not measure
 SIGNOFF_STEPS = [
-    ("partition placement", "make part-place"),
-    ("partition clock tree, routing and GDS", "make part-final"),
-    ("partition views from the routed layout", "make part-views"),
-    ("top placement on the routed partition's views", "make top-place PART_VIEWS=$PWD/build/flow_route/bpu_part/views"),
-    ("top clock tree, routing and GDS", "make top-final"),
-    ("top timing ECO on the routed database, two rounds", "make top-eco"),
-    ("signoff run bpu_part", "make signoff-part"),
-    ("signoff run bpu", "make signoff-top"),
-    ("flat timing", "make check-flat-timing"),
-    ("scan shift", "make check-scan"),
-    ("unknown outputs after reset", "make check-x-reset"),
-    ("layout targets", "make check-layout"),
-    ("idle power ratio", "make check-idle-power"),
-    ("hand-off views", "make handoff"),
+    ("partition placement", "make part-place", False),
+    ("partition clock tree, routing and GDS", "make part-final", False),
+    ("partition views from the routed layout", "make part-views", False),
+    # needs only the routed partition; runs beside the top's stages
+    ("signoff run bpu_part", "make signoff-part", True),
+    ("top placement on the routed partition's views",
+     "make top-place PART_VIEWS=$PWD/build/flow_route/bpu_part/views", False),
+    ("top clock tree, routing and GDS", "make top-final", False),
+    ("top timing ECO on the routed database, two rounds", "make top-eco", False),
+    # read the flow's netlists and the RTL, not sign-off's outputs
+    ("scan shift", "make check-scan", True),
+    ("unknown outputs after reset", "make check-x-reset", True),
+    ("signoff run bpu", "make signoff-top", False),
+    # the checks below read sign-off's netlists and parasitics
+    ("flat timing", "make check-flat-timing", True),
+    ("layout targets", "make check-layout", False),
+    ("idle power ratio", "make check-idle-power", False),
+    ("hand-off views", "make handoff", False),
 ]
 
 
