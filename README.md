@@ -150,34 +150,10 @@ Other targets:
 ## Hand-off views
 
 `make handoff` collects every view that chip integration needs in
-`build/handoff/`, from the routed databases and sign-off's outputs. It
-rebuilds nothing: run `make signoff-part` and `make signoff-top` first, with
-the same `TOP_VARIANT`. It stops on a missing input, and fails when a layout,
-view or constraint file differs from the one that sign-off read, when the
-parasitics leave a loaded net out, or when an SDC does not read back alike. A
-failed run leaves its views and `PROBLEMS.txt` but no manifest. You can point
-it at another build with `HANDOFF_WORK`, `HANDOFF_TOP_PARASITICS`,
-`HANDOFF_PART_PARASITICS` and `HANDOFF_OUT`. `make handoff-selftest` checks
-that two bad SDC files are caught.
-
-| File | Contents |
-|---|---|
-| `gds/bpu.gds`, `gds/bpu_part.gds` | The top with its four partitions (the file the top's sign-off judged), and the partition |
-| `lef/bpu.lef`, `lef/bpu_part.lef` | Abstracts with signal and supply pins, obstructed over every occupied layer |
-| `lib/bpu_*.lib`, `lib/bpu_part_*.lib` | Timing models at SS, TT and FF (`slow`, `typical`, `fast`) |
-| `verilog/bpu.v`, `verilog/bpu_part.v` | Netlists after scan insertion and the last layout stage |
-| `spef/*_{SS,TT,FF}.spef` | Sign-off's extracted parasitics |
-| `sdc/*_{func,shift}.sdc` | Constraints of each mode, in ps and fF, with no file sourced |
-| `lef/`, `lib/`, `verilog/droop_thermal_sensor*` | The sensor's views as the design uses them |
-| `README.txt`, `manifest.txt` | Notes, and every file's size and sha256 with the commit that built it |
-
-The top's timing models are written one corner per session from the routed
-top with its extracted parasitics, without a driving cell, as the
-partition's are. The SDC files are written by `write_sdc` from the routed
-design at SS, so each port budget is referenced to one register's clock pin.
-The GDS holds the SRAMs and the sensor as empty cells. Figures that rest on
-the SRAMs' typical-only models, and all of the sensor's views, which were
-written from its stated figures, are estimates.
+`build/handoff/` from the routed databases and sign-off's outputs, and
+rebuilds nothing. What it reads, what makes it fail, each file it writes and
+which figures are estimates are in `doc/integration.rst` (section Hand-off
+views).
 
 ## Layout of the repository
 
