@@ -3,6 +3,7 @@
 
 import subprocess
 import sys
+import threading
 import time
 from pathlib import Path
 
@@ -44,8 +45,8 @@ SIGNOFF_STEPS = [
 ]
 
 
-def finish(name, result, start, passed, failed):
-    seconds = time.time() - start
+def finish(name, result, start, passed, failed, end=None):
+    seconds = (end or time.time()) - start
     verdict = "passed" if result == 0 else f"failed (exit {result})"
     print(f"== {name}: {verdict} in {seconds:.0f} s", flush=True)
     (passed if result == 0 else failed).append(name)
@@ -65,18 +66,23 @@ def main():
             log_path.parent.mkdir(parents=True, exist_ok=True)
             log = open(log_path, "w")
             process = subprocess.Popen(command, shell=True, stdout=log, stderr=subprocess.STDOUT)
-            beside.append((name, process, start, log, log_path))
+            # note when the step ends, so that its time is its own, not the wait for it
+            ended = {}
+            watcher = threading.Thread(target=lambda p=process, e=ended: e.setdefault("at", (p.wait(), time.time())[1]))
+            watcher.start()
+            beside.append((name, process, start, log, log_path, watcher, ended))
             print(f"== {name}: running beside the next steps, output in {log_path}", flush=True)
             continue
         result = subprocess.run(command, shell=True)
         finish(name, result.returncode, start, passed, failed)
 
-    for name, process, start, log, log_path in beside:
+    for name, process, start, log, log_path, watcher, ended in beside:
         result = process.wait()
+        watcher.join()
         log.close()
         print(f"== {name}: output", flush=True)
         print(log_path.read_text(), flush=True)
-        finish(name, result, start, passed, failed)
+        finish(name, result, start, passed, failed, ended["at"])
     for name in failed:
         print(f"failed: {name}")
     print(f"{len(passed)} passed, {len(failed)} failed")
