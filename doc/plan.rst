@@ -281,7 +281,10 @@ builder builds only ``sensor_clk``'s tree, of 35 sinks.
 
 After the trees are built, each SRAM clock pin gets a buffer at the pin,
 every clock driver whose loads see over 45 ps at the slow corner is
-upsized, and a net still over 50 ps gets a repeater halfway to its loads. The trees are then balanced at the slow corner, first the leaves
+upsized, and a net still over 60 ps gets a repeater halfway to its loads.
+Every inner net of the trees (one that reaches only clock buffers and gates)
+is routed at double width and spacing, which halves its wire resistance.
+The trees are then balanced at the slow corner, first the leaves
 of each register tree (delay buffers in front of a leaf whose registers
 come more than 20 ps before the tree's 95th percentile) and then the trees
 (delay buffers in front of a tree more than 10 ps before the latest, and
@@ -298,10 +301,14 @@ clocked 45 ps after the flops and hold repair at their inputs ran out of
 buffers (``runs/bpu_part_clock_tree.rst``).
 
 Both levels' SDC limit the slew on clock paths to 75 ps at every corner,
-6% of the period. The top's trees are built to 45 to 50 ps at the slow
-corner on the placement estimate, because routed clock nets came out up to
-1.5 times slower than it (81.0 ps at the update tree's top node in the
-release run, at most 54 ps estimated). The partition's tree is built to
+6% of the period. The top's trees are built to 45 ps at the slow corner on
+the placement estimate, with repeaters only over 60 ps, and their inner nets
+are wide, because at the default width routed clock nets came out up to 1.5
+times slower than the estimate (81.0 ps at the update tree's top node in
+release 1.0, at most 54 ps estimated). A repeater limit of 50 ps instead put
+one repeater on the update tree beside its driver, a stage of pure delay
+below the update gate that took the gate's enable 38 ps worse
+(``runs/bpu_top_clock_ndr.rst``). The partition's tree is built to
 55 ps. Both keep clock pins under the 60 ps that sign-off allows at the typical corner:
 the kit has one RC corner, so a wire-bound net is nearly as slow at the
 typical corner as at the slow one (1.09 times on top-9's worst register clock

@@ -13,11 +13,15 @@ detailed_placement
 estimate_parasitics -placement
 
 # Upsize clock drivers whose loads exceed 45 ps of slew at the slow corner, and put a
-# repeater on any net still over 50 ps. Routed, a clock net came out up to 1.5 times
-# this estimate (the update tree's top node: at most 54 ps here, 81.0 ps in the release run
-# against the SDC's 75 ps clock-path limit).
+# repeater on any net still over 60 ps. Routed, a clock net came out up to 1.5 times
+# this estimate at the default wire width (the update tree's top node: at most 54 ps here,
+# 81.0 ps in release 1.0), which the inner nets' wide rule below answers. A repeater
+# limit of 50 ps put a repeater on the update tree's clknet_update_437 at 50.2 ps, which
+# legalization left beside its driver: a stage of pure delay under the update gate, which
+# moved the gate's clock 24 ps earlier and its enable from +7.6 to -30.7 ps
+# (routed, in sign-off's extraction).
 upsize_clock_drivers 45.0
-if {[repeat_slow_clock_nets 50.0] > 0} {
+if {[repeat_slow_clock_nets 60.0] > 0} {
   detailed_placement
   estimate_parasitics -placement
   upsize_clock_drivers 45.0
@@ -123,7 +127,36 @@ foreach group $groups {
   }
   puts [format "clock tree %s: %d delay buffers, mean arrival %.1f ps against %.1f ps" \
     $group $added [tree_arrival $group] $latest]
+  if {[info exists ::tree_gates($group)]} {
+    puts [format "clock tree %s: gate enable slack %.1f ps before timing repair" $group [get_property [get_pins $::tree_gates($group)/ENA] slack_max]]
+  }
 }
+# Route the trees' inner nets, which run up to 140 um between buffers, at double width
+# and spacing, against their wire resistance. Leaf nets, which reach the registers,
+# keep the default rule.
+create_ndr -name clock_2w2s -spacing {*2} -width {*2}
+set ndr [$block findNonDefaultRule clock_2w2s]
+set wide 0
+foreach inst [clock_drivers] {
+  set net [output_net $inst]
+  if {$net eq "NULL" || [$net getNonDefaultRule] ne "NULL"} {
+    continue
+  }
+  set inner 1
+  foreach iterm [net_loads $net] {
+    set load [$iterm getInst]
+    if {![string match *clkbuf* [$load getName]] && ![string match ICG* [[$load getMaster] getName]]} {
+      set inner 0
+      break
+    }
+  }
+  if {$inner} {
+    $net setNonDefaultRule $ndr
+    incr wide
+  }
+}
+puts "clock nets at double width and spacing: $wide"
+
 detailed_placement
 estimate_parasitics -placement
 

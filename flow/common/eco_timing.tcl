@@ -75,9 +75,10 @@ foreach line [split $slew_report \n] {
   if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} {
     continue
   }
-  set pin [get_pins -quiet $pin_name]
+  # The report prints names unescaped; brackets are literal in them, not a pattern
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
   if {$pin eq ""} {
-    puts "eco: slew pin $pin_name not found"
+    puts "eco: slew pin $pin_name is a port or not found, left to repair_design"
     continue
   }
   set sta_net [get_nets -of_objects $pin]
@@ -176,9 +177,46 @@ dict for {name entry} $before {
 }
 puts "eco: $changed new, resized or moved cells, $removed removed (the fillers among them), $unrouted nets unrouted"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+# The router can stop with DRT-1231 (a pin without an access point) on a net that the
+# repair did not touch: the release candidate's first round stopped so on a scan enable
+# pin beside new cells. The nets of the pins it names lose their wires too, and the
+# route runs again, at most three times.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt \
+      -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  } message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+  if {$attempt >= 3 || $pins eq {}} {
+    error "eco: detailed route failed in attempt $attempt: $message"
+  }
+  set unrouted 0
+  foreach {line pin_name} $pins {
+    # The router prints the database's name, brackets escaped as the database keeps them
+    set slash [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\[ [ \\] ]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: DRT-1231 names $pin_name, whose instance is not in the block"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  puts "eco: detailed route stopped with DRT-1231 on [expr {[llength $pins] / 2}] pins; $unrouted nets unrouted, routing again"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
