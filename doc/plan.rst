@@ -283,7 +283,10 @@ After the trees are built, each SRAM clock pin gets a buffer at the pin,
 every clock driver whose loads see over 45 ps at the slow corner is
 upsized, and a net still over 60 ps gets a repeater halfway to its loads.
 Every inner net of the trees (one that reaches only clock buffers and gates)
-is routed at double width and spacing, which halves its wire resistance.
+that spans more than 30 um is routed at double width and spacing on M4 to
+M7, the clock layers, which halves its wire resistance; pins keep the
+default width, since the rule on all 846 inner nets and every layer left
+22,987 router violations after the first pass.
 The trees are then balanced at the slow corner, first the leaves
 of each register tree (delay buffers in front of a leaf whose registers
 come more than 20 ps before the tree's 95th percentile) and then the trees
@@ -302,8 +305,8 @@ buffers (``runs/bpu_part_clock_tree.rst``).
 
 Both levels' SDC limit the slew on clock paths to 75 ps at every corner,
 6% of the period. The top's trees are built to 45 ps at the slow corner on
-the placement estimate, with repeaters only over 60 ps, and their inner nets
-are wide, because at the default width routed clock nets came out up to 1.5
+the placement estimate, with repeaters only over 60 ps, and their long inner
+nets are wide, because at the default width routed clock nets came out up to 1.5
 times slower than the estimate (81.0 ps at the update tree's top node in
 release 1.0, at most 54 ps estimated). A repeater limit of 50 ps instead put
 one repeater on the update tree beside its driver, a stage of pure delay

@@ -177,6 +177,13 @@ define eco_round
 	ECO_SPEF_DIR=$(SIGNOFF_OUT)/bpu_$(1)/parasitics ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 		$(orfs_top_route) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(ROOT)/flow/common/eco_timing.tcl
+	rm -f $(TOP_RESULTS)/$(2)/eco_no_access.txt
+	for attempt in 1 2 3; do \
+		rm -f $(TOP_RESULTS)/$(2)/eco_route_again; \
+		$(orfs_top_route) FLOW_VARIANT=$(2) RUN_LOG_NAME_STEM=eco_route_$$attempt \
+			run RUN_SCRIPT=$(ROOT)/flow/common/eco_route.tcl && break; \
+		test -e $(TOP_RESULTS)/$(2)/eco_route_again -a $$attempt -lt 3 || exit 1; \
+	done
 	$(orfs_top_route) FLOW_VARIANT=$(2) do-6_final.sdc do-6_report
 	$(orfs_top_route) FLOW_VARIANT=$(2) do-gds
 endef
@@ -185,9 +192,9 @@ top-eco1: $(TOP_RESULTS)/eco/6_final.gds
 top-eco: $(TOP_RESULTS)/eco2/6_final.gds
 
 $(TOP_RESULTS)/eco/6_final.gds: $(TOP_RESULTS)/base/6_final.gds $(SIGNOFF_OUT)/bpu_base/parasitics/FF.spef \
-		$(ROOT)/flow/common/eco_timing.tcl
+		$(ROOT)/flow/common/eco_timing.tcl $(ROOT)/flow/common/eco_route.tcl
 	$(call eco_round,base,eco)
 
 $(TOP_RESULTS)/eco2/6_final.gds: $(TOP_RESULTS)/eco/6_final.gds $(SIGNOFF_OUT)/bpu_eco/parasitics/FF.spef \
-		$(ROOT)/flow/common/eco_timing.tcl
+		$(ROOT)/flow/common/eco_timing.tcl $(ROOT)/flow/common/eco_route.tcl
 	$(call eco_round,eco,eco2)

@@ -34,3 +34,10 @@ top-11,bpu,6_final on top-10's placement with four copies of the update and pred
 top-12,bpu,5_1_grt of top-11 with the copies on their own trees (worst clock load 79.4 ps on a register leaf),-2.0,-2.0,+2.8 (FF),0,4697.4,,,bpu_top_gate_copies.rst
 release-1.0,bpu,make signoff of 30461a7 from a clean clone: partition SIGNOFF PASS; top SIGNOFF FAIL (stale setup row; 4 slew pins); flat timing met,+7.8,,+4.1 (SS),0,4704.1,88.4,8.5,release_1_0.rst
 rel-eco-2,bpu,one round of the current ECO on the release's eco database; sign-off parasitics slack clocks electrical placement routing only: no slew pin over; 2 split nets without parasitics (name clash),+7.5,,+9.5,0,4704.8,,,bpu_top_gate_copies.rst
+run-ea7551d,bpu,make signoff of ea7551d from a clean clone: partition SIGNOFF PASS; top to 6_final then the ECO stopped (DRT-1231); figures at 5_1_grt,-32.7,-32.7,+14.0 (FF),0,4719.2,,,bpu_top_clock_ndr.rst
+dev-45-50,bpu,6_final of the release placement at 6 threads read with sign-off's parasitics; update gate enable -30.7 ps (release 1.0 +7.6),-33.3,,+1.4,0,,,,bpu_top_clock_ndr.rst
+grt-rep60,bpu,5_1_grt with the repeater limit at 60 ps (update tree top node 81.4 ps),-12.4,-16.2,+18.4 (FF),0,4706.0,,,bpu_top_clock_ndr.rst
+grt-gate-latest,bpu,4_1_cts only: gated trees delayed to the latest tree's mean (enable worse before repair; stopped),,,,,,,,bpu_top_clock_ndr.rst
+grt-ndr,bpu,5_1_grt with all 846 inner clock nets at double width and spacing; detailed route stopped after its first pass with 22987 violations,-0.0,-0.0,+20.0 (FF),0,4696.8,,,bpu_top_clock_ndr.rst
+grt-ndr-long,bpu,5_1_grt with the 55 inner clock nets over 30 um at double width and spacing on M4 to M7 (update gate enable +0.7 ps),-5.5,-5.5,+14.1 (FF),0,4699.9,,,bpu_top_clock_ndr.rst
+eco1-ea7551d,bpu,one ECO round on run-ea7551d's 6_final (routed in a second session after DRT-1231); sign-off parasitics slack electrical clocks routing placement only: update gate enable only,-30.3,-30.3,+12.6 (FF),0,4725.3,,,bpu_top_clock_ndr.rst

@@ -131,10 +131,15 @@ foreach group $groups {
     puts [format "clock tree %s: gate enable slack %.1f ps before timing repair" $group [get_property [get_pins $::tree_gates($group)/ENA] slack_max]]
   }
 }
-# Route the trees' inner nets, which run up to 140 um between buffers, at double width
-# and spacing, against their wire resistance. Leaf nets, which reach the registers,
-# keep the default rule.
-create_ndr -name clock_2w2s -spacing {*2} -width {*2}
+# Route the trees' long inner nets at double width and spacing on M4 to M7, the clock
+# layers, against their wire resistance: nets that reach only clock buffers and gates over
+# more than 30 um (half perimeter of their pins). Given to all 846 inner nets, the delay
+# chains among them, the rule left 22,987 router violations after the first pass (1,959
+# without it), mostly at pins on M2; leaf nets, which reach the registers, keep the
+# default rule too.
+set clock_layers {M4 M5 M6 M7}
+create_ndr -name clock_2w2s -spacing [concat {*}[lmap layer $clock_layers {list $layer *2}]] \
+  -width [concat {*}[lmap layer $clock_layers {list $layer *2}]]
 set ndr [$block findNonDefaultRule clock_2w2s]
 set wide 0
 foreach inst [clock_drivers] {
@@ -143,19 +148,29 @@ foreach inst [clock_drivers] {
     continue
   }
   set inner 1
-  foreach iterm [net_loads $net] {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
     set load [$iterm getInst]
     if {![string match *clkbuf* [$load getName]] && ![string match ICG* [[$load getMaster] getName]]} {
       set inner 0
       break
     }
   }
-  if {$inner} {
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($units)}]
+  if {$inner && $span > 30.0} {
     $net setNonDefaultRule $ndr
     incr wide
   }
 }
-puts "clock nets at double width and spacing: $wide"
+puts "clock nets at double width and spacing on [join $clock_layers {, }]: $wide"
 
 detailed_placement
 estimate_parasitics -placement

@@ -1,8 +1,9 @@
 # Timing ECO on the routed database
 
 # Repair slew, setup and hold on the final routed database with sign-off's extracted
-# parasitics, route the changed nets again and refill. The result is written as
-# 6_1_fill of the ECO's flow variant, whose final report and GDS the flow then makes.
+# parasitics, and route the changed nets again globally. The result is written as
+# 6_1_eco_grt.odb of the ECO's flow variant; flow/common/eco_route.tcl routes it in
+# detail and refills it as 6_1_fill, whose final report and GDS the flow then makes.
 # Placed cells stay LOCKED through the repair and its legalization, so that only new
 # and resized cells move; every net that touches a new, resized or moved cell loses its
 # wires and is routed again within an incremental global route.
@@ -177,48 +178,5 @@ dict for {name entry} $before {
 }
 puts "eco: $changed new, resized or moved cells, $removed removed (the fillers among them), $unrouted nets unrouted"
 global_route -end_incremental
-
-# The router can stop with DRT-1231 (a pin without an access point) on a net that the
-# repair did not touch: the release candidate's first round stopped so on a scan enable
-# pin beside new cells. The nets of the pins it names lose their wires too, and the
-# route runs again, at most three times.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt \
-      -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-  } message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-  if {$attempt >= 3 || $pins eq {}} {
-    error "eco: detailed route failed in attempt $attempt: $message"
-  }
-  set unrouted 0
-  foreach {line pin_name} $pins {
-    # The router prints the database's name, brackets escaped as the database keeps them
-    set slash [string last / $pin_name]
-    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\[ [ \\] ]} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "eco: DRT-1231 names $pin_name, whose instance is not in the block"
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr unrouted
-    }
-  }
-  puts "eco: detailed route stopped with DRT-1231 on [expr {[llength $pins] / 2}] pins; $unrouted nets unrouted, routing again"
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_db $::env(RESULTS_DIR)/6_1_eco_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,0 +1,212 @@
+Top: the update gate's enable, wide inner clock nets, and the ECO's router restart
+==================================================================================
+
+This record covers one ``make signoff`` of commit ``ea7551d`` from a clean
+clone, the cause of the update gate's setup miss that it carried, the trials
+made on its placed database, and two faults in the timing ECO that the run
+found. Figures are from the runs named in each section; ``runs/runs.csv``
+has one row for each.
+
+The clean run of ea7551d (run-ea7551d)
+--------------------------------------
+
+``make signoff`` of ``ea7551d`` (the two-round ECO and the 45/50 ps clock
+targets of ``ff99723``) ran from a clean clone with ``THREADS=4`` and
+``ROUTE_THREADS=8``, from 2026-12-26T00:19:58Z to 03:06:41Z, and failed.
+
+.. list-table:: Steps (``scripts/ci.py``)
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time (s)
+   * - partition placement
+     - passed
+     - 528
+   * - partition clock tree, routing and GDS
+     - passed
+     - 1,821
+   * - partition views from the routed layout
+     - passed
+     - 71
+   * - ``signoff run`` bpu_part (beside the top's steps)
+     - SIGNOFF PASS, 28 checks, the same figures as release 1.0
+     - about 455 by its own log; the step printed 7,583, the time until it
+       was collected (since fixed in ``scripts/ci.py``)
+   * - top placement
+     - passed
+     - 981
+   * - top clock tree, routing and GDS
+     - passed
+     - 5,185
+   * - top timing ECO, two rounds
+     - failed: round 1's detailed route stopped with ``[ERROR DRT-1231] Pin
+       u_update_port.port_history\[480\]$_DFF_P_/SE does not have access
+       point``
+     - 1,140
+   * - ``signoff run`` bpu, flat timing, scan shift (top), layout targets,
+       idle power, hand-off
+     - failed: no ``eco2`` database
+     - 0 to 200
+   * - unknown outputs after reset
+     - passed
+     -
+
+The top's global route gave setup -32.7 ps at SS (one endpoint), hold
++14.0 ps FF and +28.2 ps SS, no overflow, and a worst clock load slew of
+64.1 ps (``clknet_update_leaf_425``).
+
+The update gate's enable
+------------------------
+
+The one endpoint was the update clock gate's enable
+(``u_update_clock_gate.u_cell/ENA``), fed from ``upd_valid`` through five
+cells. A run at 6 routing threads from release 1.0's placement, which
+run-ea7551d reproduced to the figure at global route (run dev-45-50), routed it and was read with sign-off's parasitics (``signoff run --only
+parasitics``), beside release 1.0's routed database read the same way:
+
+.. list-table:: ``upd_valid`` to the update gate's enable, SS, sign-off's extraction
+   :header-rows: 1
+
+   * - 
+     - release 1.0 (55/65 ps)
+     - dev-45-50 (45/50 ps)
+   * - delay buffers in front of the gate
+     - 3
+     - 2
+   * - gate clock pin, capture edge
+     - 1,448.4 ps
+     - 1,424.3 ps
+   * - enable arrival
+     - 1,354.8 ps
+     - 1,370.3 ps
+   * - slack
+     - +7.6 ps
+     - -30.7 ps
+
+Cause: with a repeater limit of 50 ps, ``repeat_slow_clock_nets`` put a
+repeater on ``clknet_update_437`` (50.2 ps estimated), which legalization
+placed 0.9 um from its driver, so it added a stage of delay and no drive.
+Below it sit a quarter of the update tree's leaves, which became the tree's
+latest; the leaf balancing then padded the other leaves up to them (269
+delay buffers up to 415.9 ps, against 191 up to 398.8 ps in release 1.0),
+the tree below the gate grew by 21 ps, and the tree balancing put one delay
+buffer fewer in front of the gate. The gate's clock came 24 ps earlier, and
+the enable, timed against it, lost as much. The ECO's first round on that
+database swapped the gate to SLVT and left -19.1 ps (repair_timing could not
+repair the rest, RSZ-0062).
+
+The 45/50 ps targets did what they were for on the clock path: the routed
+clock-path slew at ``clkbuf_update_439/A`` was 64.2 ps at SS (81.0 ps in
+release 1.0), and the worst clock pin 67.8 ps.
+
+Trials at global route, same placement
+--------------------------------------
+
+.. list-table:: Global route, SS unless named
+   :header-rows: 1
+
+   * - Run
+     - Change against ea7551d
+     - Setup
+     - Hold FF / SS
+     - Update gate enable
+     - ``clkbuf_update_439/A`` slew
+     - Worst clock load slew
+   * - run-ea7551d
+     - none
+     - -32.7 ps
+     - +14.0 / +28.2 ps
+     - -32.7 ps
+     - 55.8 ps
+     - 64.1 ps
+   * - grt-rep60
+     - repeater limit 60 ps
+     - -12.4 ps
+     - +18.4 / +33.7 ps
+     - -12.4 ps
+     - 81.4 ps
+     - 81.4 ps
+   * - grt-gate-latest
+     - repeater limit 60 ps; a gated tree's delay in front of its gate
+       until its mean reaches the latest tree's
+     - stopped at the tree stage: the enable before timing repair was
+       -129.0 ps against -126.4 ps, since the later gated trees also move
+       the port budgets' reference (the mean of all registers, +15.3 ps)
+     -
+     -
+     -
+     -
+   * - grt-ndr
+     - repeater limit 60 ps; the 846 inner nets of the trees (those that
+       reach only clock buffers and gates) at double width and spacing
+     - -0.0 ps
+     - +20.0 / +22.6 ps
+     - +4.4 ps
+     - 40.1 ps
+     - 65.7 ps (``clknet_regs_leaf_128``, a leaf net)
+
+All four had no overflow. run-ea7551d's columns were read on dev-45-50's
+global route, which is the same to the figure up to there (6 and 8 threads). grt-rep60 shows that the top node's slew is the
+wire's, not the driver's: the same BUFx16f drove the same four loads at
+55.8 ps in one global route and 81.4 ps in the other. At double width the
+wire's resistance halves, and the node came out at 40.1 ps. The global
+route's wire length was 460,476 um on grt-ndr against 459,486 um on
+run-ea7551d and 453,841 um on grt-rep60. grt-ndr's rule was then routed (below).
+
+grt-ndr was then routed in detail at 6 threads beside other runs. Its first
+pass took 70 minutes and left 22,987 violations, against 1,959 on the same
+placement without the rule: eolKeepOut (4,307 on M2), Recheck, Short (1,308
+on M2), Rect Only and Metal Spacing, mostly at the pins of the 846 nets on
+M2 to M5. Of those nets 725 span less than 10 um (the delay chains of the
+balancing), and only 58 more than 30 um. The run was stopped there.
+
+The rule is therefore given only to the inner nets that span more than
+30 um, and only on M4 to M7, the layers that the flow gives clock nets, so
+that pins keep the default width (run grt-ndr-long, 55 nets). Its global
+route: setup -5.5 ps at SS (one endpoint), hold +14.1 ps FF and +26.5 ps SS,
+the update gate's enable +0.7 ps, ``clkbuf_update_439/A`` 38.9 ps, worst
+clock load slew 56.5 ps (``clknet_regs_leaf_128``, a leaf net), no overflow,
+458,125 um of wire. This is the rule in ``flow/bpu/post_cts.tcl`` now. It
+has not been routed in detail. In release 1.0 the update gate's enable went
+from +0.04 ps at global route to +7.6 ps in sign-off's extraction; whether it
+does so again here is for the next run to show.
+The ECO's detailed route restart
+--------------------------------
+
+The DRT-1231 stop (a pin without an access point, on a scan enable net that
+the repair had not touched) is a known behaviour of an ECO's detailed route
+on a routed block. ``flow/common/eco_timing.tcl`` now catches it, reads the
+pins that the router names from its own log (``utl::teeStringBegin``),
+removes their nets' wires and routes again, at most three times. Its first
+version looked the instance up with the brackets unescaped and stopped
+(the database keeps ``\[480\]``); the lookup now tries the name as printed
+first. A retry of the route in
+the same session, the first fix, went past the pin but ended after 15
+iterations with 1,389 violations, 674 of them shorts, some against the supply
+rails far from any change: the session that had stopped was not fit to route
+again. The ECO is now two sessions: ``eco_timing.tcl`` repairs and routes
+globally and writes ``6_1_eco_grt.odb``; ``eco_route.tcl`` routes it in
+detail. When the router stops with DRT-1231, ``eco_route.tcl`` lists the
+pins, and the Makefile starts it again (three times at most), removing those
+pins' nets' wires first.
+
+On run-ea7551d's base database (round 1, variant ``eco``, 8 threads) the
+first routing session stopped on the same pin, and the second routed clean:
+2,454, 108, 72 and 0 violations, 31 minutes. ``signoff run --only
+parasitics,slack,electrical,clocks,routing,placement`` on it (run
+eco1-ea7551d):
+
+* electrical, routing, placement and parasitics pass: no pin over the slew
+  limit after one round (4 in release 1.0, 33 before the round);
+* slack fails on one endpoint only, the update gate's enable, -30.3 ps at SS
+  in func (the ECO had swapped the gate to SLVT and read -19.1 ps);
+* hold +16.7 ps at SS and +12.6 ps at FF in both modes (+4.1 and +9.5 ps
+  in release 1.0); setup at TT +103.0 ps and at FF +176.4 ps.
+* clocks passes (16 of 16 items).
+
+The second round (``eco2``) was not run on this database.
+
+The same round also looked up each slew pin by a name with brackets, which
+``get_pins`` read as a pattern (``bimodal_write_data[12]$_DFFE_PP_/SI`` was
+not found, STA-0363). The names are escaped now.

@@ -18,8 +18,16 @@ partition `bpu_part` gives SIGNOFF PASS. The top `bpu` meets setup and hold
 at every corner and passes drc and lvs, but its sign-off gives SIGNOFF FAIL:
 a pending row for setup had nothing left to match, and 4 data pins stay over
 the 320 ps slew limit at SS. The project's clock-path slew check also fails
-on one clock pin (81.0 ps against 75 ps). The flow changes made for both
-after the release have not yet run end to end.
+on one clock pin (81.0 ps against 75 ps).
+
+A later `make signoff` from a clean clone of `ea7551d` failed in the top's
+timing ECO: its detailed route stopped on a pin without an access point
+(DRT-1231), so sign-off of the top and the checks after it had nothing to
+read; its partition again gave SIGNOFF PASS. The same run showed that the
+clock-tree limits of that commit cost the update gate's enable 38 ps
+(`runs/bpu_top_clock_ndr.rst`). Main now routes the trees' long inner nets wide
+and routes the ECO again in a new session after DRT-1231. Neither has been
+through a full `make signoff`; the figures below are release 1.0's.
 
 ## Targets and results
 
@@ -86,20 +94,27 @@ Closed:
 - `make ci` with coverage (19 minutes from a clean clone on a busy machine).
 
 Open:
-- 4 data pins over the 320 ps slew limit at SS in the release run (worst
+- One `make signoff` from a clean clone of main, with the wide inner clock
+  nets and the ECO's new routing session, has not been run. It is the next
+  step and the only way to show both levels at SIGNOFF PASS.
+- The update gate's enable (`upd_valid` to `u_update_clock_gate.u_cell/ENA`)
+  is the top's tightest setup path: +7.6 ps in release 1.0, -30.7 ps routed
+  with `ea7551d`'s clock limits, +0.7 ps at global route with main's
+  (`runs/bpu_top_clock_ndr.rst`). Main's trees have not been routed in
+  detail.
+- 4 data pins over the 320 ps slew limit at SS in release 1.0 (worst
   326.9 ps at `_31936_/Y`), on long routed nets that `repair_design` judges
-  by their Steiner length. The timing ECO now splits such nets halfway and
-  runs in two rounds, each on sign-off's extraction of the layout before it.
-  One round of it on the release's database left no pin over the limit, with
-  setup +7.5 ps and hold +9.5 ps in sign-off's slack check (rel-eco-2,
-  `runs/bpu_top_gate_copies.rst`); two split nets then lacked parasitics
-  because they shared their names with the split buffers, which the ECO no
-  longer does. The pending row is removed on that evidence; `make signoff`
-  has not run with the new ECO end to end.
+  by their Steiner length. The timing ECO splits such nets halfway and runs
+  in two rounds, each on sign-off's extraction of the layout before it. One
+  round of it on release 1.0's database left no pin over the limit
+  (rel-eco-2, `runs/bpu_top_gate_copies.rst`). The pending row was removed
+  on that evidence; the two rounds have not yet run to the end on one
+  database. One round on `ea7551d`'s routed top left no pin over the limit
+  in sign-off's electrical check (eco1-ea7551d, `runs/bpu_top_clock_ndr.rst`).
 - The clock-path slew at `clkbuf_update_439/A`, 81.0 ps at SS against the
-  SDC's 75 ps (project check, row `clock_slew_bpu` in `signoff/pending`), where the placement estimate had put the
-  update tree's top node at 54 ps at most. The top's trees are now built to
-  45 to 50 ps on that estimate; not yet run.
+  SDC's 75 ps in release 1.0 (project check, row `clock_slew_bpu` in
+  `signoff/pending`). With `ea7551d`'s limits it was 64.2 ps routed; with
+  main's wide inner nets 38.9 ps at global route, not yet routed.
 - The top's `signoff run --release` fails on the open items (`runs/release_1_0.rst`).
 - The ECO's repair sees no parasitics on the nets it adds (EST-0027); the
   second round sees them routed and extracted.
@@ -114,8 +129,8 @@ Version 1.0 is commit `30461a7`, tagged `v1.0`. Its figures come from one
 those that run's `make handoff` wrote. The design is not signed off. `git
 checkout v1.0 && make signoff` rebuilds it at the pinned thread counts
 (`THREADS=4`, `ROUTE_THREADS=8`); main has moved on since in the flow (the
-two-round ECO and the clock-tree slew targets above), and its `make signoff`
-has not been run end to end.
+two-round ECO, its routing session, and the wide inner clock nets above), and
+its `make signoff` has not been run end to end.
 
 ## Building and testing
 
