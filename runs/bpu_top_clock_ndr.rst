@@ -62,7 +62,8 @@ The update gate's enable
 The one endpoint was the update clock gate's enable
 (``u_update_clock_gate.u_cell/ENA``), fed from ``upd_valid`` through five
 cells. A run at 6 routing threads from release 1.0's placement, which
-run-ea7551d reproduced to the figure at global route (run dev-45-50), routed it and was read with sign-off's parasitics (``signoff run --only
+run-ea7551d reproduced to the figure at global route (run dev-45-50), routed
+it; it was read with sign-off's parasitics (``signoff run --only
 parasitics``), beside release 1.0's routed database read the same way:
 
 .. list-table:: ``upd_valid`` to the update gate's enable, SS, sign-off's extraction
@@ -87,14 +88,15 @@ parasitics``), beside release 1.0's routed database read the same way:
 Cause: with a repeater limit of 50 ps, ``repeat_slow_clock_nets`` put a
 repeater on ``clknet_update_437`` (50.2 ps estimated), which legalization
 placed 0.9 um from its driver, so it added a stage of delay and no drive.
-Below it sit a quarter of the update tree's leaves, which became the tree's
-latest; the leaf balancing then padded the other leaves up to them (269
+The leaves below it became the update tree's latest; the leaf balancing then padded the other leaves up to them (269
 delay buffers up to 415.9 ps, against 191 up to 398.8 ps in release 1.0),
 the tree below the gate grew by 21 ps, and the tree balancing put one delay
 buffer fewer in front of the gate. The gate's clock came 24 ps earlier, and
 the enable, timed against it, lost as much. The ECO's first round on that
-database swapped the gate to SLVT and left -19.1 ps (repair_timing could not
-repair the rest, RSZ-0062).
+database swapped the gate to SLVT and read -19.1 ps in its own timing
+before routing (repair_timing could not repair the rest, RSZ-0062); that
+round was stopped before its detailed route. On run-ea7551d's own routed
+database the same round gave -30.3 ps in sign-off (eco1-ea7551d, below).
 
 The 45/50 ps targets did what they were for on the clock path: the routed
 clock-path slew at ``clkbuf_update_439/A`` was 64.2 ps at SS (81.0 ps in
@@ -146,13 +148,14 @@ Trials at global route, same placement
      - 40.1 ps
      - 65.7 ps (``clknet_regs_leaf_128``, a leaf net)
 
-All four had no overflow. run-ea7551d's columns were read on dev-45-50's
-global route, which is the same to the figure up to there (6 and 8 threads). grt-rep60 shows that the top node's slew is the
+The three global routes had no overflow. run-ea7551d's columns were read on dev-45-50's
+global route, which is the same to the figure up to there (6 and 8
+threads). grt-rep60 shows that the top node's slew is the
 wire's, not the driver's: the same BUFx16f drove the same four loads at
 55.8 ps in one global route and 81.4 ps in the other. At double width the
 wire's resistance halves, and the node came out at 40.1 ps. The global
 route's wire length was 460,476 um on grt-ndr against 459,486 um on
-run-ea7551d and 453,841 um on grt-rep60. grt-ndr's rule was then routed (below).
+run-ea7551d and 453,841 um on grt-rep60.
 
 grt-ndr was then routed in detail at 6 threads beside other runs. Its first
 pass took 70 minutes and left 22,987 violations, against 1,959 on the same
@@ -171,18 +174,17 @@ clock load slew 56.5 ps (``clknet_regs_leaf_128``, a leaf net), no overflow,
 has not been routed in detail. In release 1.0 the update gate's enable went
 from +0.04 ps at global route to +7.6 ps in sign-off's extraction; whether it
 does so again here is for the next run to show.
+
 The ECO's detailed route restart
 --------------------------------
 
 The DRT-1231 stop (a pin without an access point, on a scan enable net that
 the repair had not touched) is a known behaviour of an ECO's detailed route
-on a routed block. ``flow/common/eco_timing.tcl`` now catches it, reads the
+on a routed block. The first fix caught it in ``eco_timing.tcl``, read the
 pins that the router names from its own log (``utl::teeStringBegin``),
-removes their nets' wires and routes again, at most three times. Its first
-version looked the instance up with the brackets unescaped and stopped
-(the database keeps ``\[480\]``); the lookup now tries the name as printed
-first. A retry of the route in
-the same session, the first fix, went past the pin but ended after 15
+removed their nets' wires and routed again in the same session. Its first
+version looked the instance up with the brackets unescaped and stopped (the
+database keeps ``\[480\]``); the lookup tries the name as printed now. Retried in the same session, the route went past the pin but ended after 15
 iterations with 1,389 violations, 674 of them shorts, some against the supply
 rails far from any change: the session that had stopped was not fit to route
 again. The ECO is now two sessions: ``eco_timing.tcl`` repairs and routes
@@ -200,7 +202,10 @@ eco1-ea7551d):
 * electrical, routing, placement and parasitics pass: no pin over the slew
   limit after one round (4 in release 1.0, 33 before the round);
 * slack fails on one endpoint only, the update gate's enable, -30.3 ps at SS
-  in func (the ECO had swapped the gate to SLVT and read -19.1 ps);
+  in func. The ECO had swapped the gate to SLVT and read -19.1 ps in its
+  own timing (33 slew pins and -33.3 ps before the round, as on
+  dev-45-50); sign-off reads the swapped gate 11 ps worse, which is not
+  explained here;
 * hold +16.7 ps at SS and +12.6 ps at FF in both modes (+4.1 and +9.5 ps
   in release 1.0); setup at TT +103.0 ps and at FF +176.4 ps.
 * clocks passes (16 of 16 items).
