@@ -162,7 +162,8 @@ pass took 70 minutes and left 22,987 violations, against 1,959 on the same
 placement without the rule: eolKeepOut (4,307 on M2), Recheck, Short (1,308
 on M2), Rect Only and Metal Spacing, mostly at the pins of the 846 nets on
 M2 to M5. Of those nets 725 span less than 10 um (the delay chains of the
-balancing), and only 58 more than 30 um. The run was stopped there.
+balancing), and only 58 more than 30 um. The second pass had not ended
+about 50 minutes later, when the run was stopped.
 
 The rule is therefore given only to the inner nets that span more than
 30 um, and only on M4 to M7, the layers that the flow gives clock nets, so
