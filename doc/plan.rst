@@ -283,10 +283,12 @@ After the trees are built, each SRAM clock pin gets a buffer at the pin,
 every clock driver whose loads see over 45 ps at the slow corner is
 upsized, and a net still over 60 ps gets a repeater halfway to its loads.
 Every inner net of the trees (one that reaches only clock buffers and gates)
-that spans more than 30 um is routed at double width and spacing on M4 to
-M7, the clock layers, which halves its wire resistance; pins keep the
-default width, since the rule on all 846 inner nets and every layer left
-22,987 router violations after the first pass.
+that spans more than 30 um is routed at double width and spacing on M6 and
+M7, the upper clock layers, which halves its wire resistance there; pins keep
+the default width, since the rule on all 846 inner nets and every layer left
+22,987 router violations after the first pass, and on M4 and M5 the rule left
+108 rectangle violations (the technology LEF's RECTONLY rule) that the router did not
+clear.
 The trees are then balanced at the slow corner, first the leaves
 of each register tree (delay buffers in front of a leaf whose registers
 come more than 20 ps before the tree's 95th percentile) and then the trees

@@ -1,11 +1,12 @@
 Top: the update gate's enable, wide inner clock nets, and the ECO's router restart
 ==================================================================================
 
-This record covers one ``make signoff`` of commit ``ea7551d`` from a clean
-clone, the cause of the update gate's setup miss that it carried, the trials
-made on its placed database, and two faults in the timing ECO that the run
-found. Figures are from the runs named in each section; ``runs/runs.csv``
-has one row for each.
+This record covers two ``make signoff`` runs from a clean clone, of commits
+``ea7551d`` and ``7af3c35``, the cause of the update gate's setup miss that
+the first carried, the wide clock rule that the second could not route in
+detail, the trials made on their placed databases, and two faults in the
+timing ECO that the first run found. Figures are from the runs named in each
+section; ``runs/runs.csv`` has one row for each.
 
 The clean run of ea7551d (run-ea7551d)
 --------------------------------------
@@ -216,3 +217,145 @@ The second round (``eco2``) was not run on this database.
 The same round also looked up each slew pin by a name with brackets, which
 ``get_pins`` read as a pattern (``bimodal_write_data[12]$_DFFE_PP_/SI`` was
 not found, STA-0363). The names are escaped now.
+
+The clean run of 7af3c35, stopped in the top's detailed route (run-7af3c35)
+--------------------------------------------------------------------------
+
+``make signoff`` of ``7af3c35`` (the wide rule on 55 inner nets on M4 to
+M7, the ECO's routing session) started from a clean clone at
+2026-12-26T06:10:23Z with ``THREADS=4`` and ``ROUTE_THREADS=8``.
+
+.. list-table:: Steps (``scripts/ci.py``)
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time (s)
+   * - partition placement
+     - passed
+     - 650
+   * - partition clock tree, routing and GDS
+     - passed
+     - 2,212
+   * - partition views from the routed layout
+     - passed
+     - 75
+   * - ``signoff run`` bpu_part (beside the top's steps)
+     - SIGNOFF PASS, 28 checks; setup +163.8 ps, hold +6.2 ps, the figures
+       of release 1.0
+     -
+   * - top placement
+     - passed
+     - 1,256
+   * - top clock tree, routing and GDS
+     - stopped by hand at 09:31Z in detailed routing, after its fourth
+       iteration
+     - 7,889
+
+The steps took longer than in run-ea7551d because a development route
+(dev6, below) ran beside them. The top's global route gave the figures of
+grt-ndr-long to the digit (setup -5.5 ps, hold +14.1 ps FF and +26.5 ps SS,
+update gate enable +0.7 ps), and its detailed route gave the violation
+counts of dev6 after each iteration (15,242, 3,061, 2,547, 373 and 214),
+so it was stopped: it would have ended as dev6 did.
+
+The wide rule in detailed routing (dev6)
+----------------------------------------
+
+dev6 routed grt-ndr-long's database (the same tree and rule, 6 threads)
+in detail, ahead of run-7af3c35. The router's counts did not fall to zero:
+
+.. list-table:: Violations after each iteration, against run-ea7551d's route without the rule
+   :header-rows: 1
+
+   * - Iteration
+     - dev6
+     - of them rectangle-only (M4 / M5 / M6)
+     - run-ea7551d
+   * - 0
+     - 15,242
+     - 333 / 146 / 3
+     - 12,872
+   * - 1
+     - 3,061
+     - 256 / 98 / 3
+     - 2,442
+   * - 2
+     - 2,547
+     - 201 / 130 / 3
+     - 1,959
+   * - 3
+     - 373
+     - 164 / 81 / 0
+     - 67
+   * - 5
+     - 175
+     - 108 / 60 / 0
+     - 6
+   * - 10
+     - 111
+     - 66 / 42 / 0
+     - 0 (at iteration 9)
+
+From the fourth iteration on, all that was left were RECTONLY violations
+(the technology LEF's rule that each shape on M2 to M7 be a rectangle) on
+M4 and M5, and three or four metal spacing violations on M4. It fell by
+about 5% an iteration, so the 15 iterations allowed would have left about
+90. The three on M6 were gone after the second iteration. dev6 was stopped
+after its tenth iteration, before it wrote its marker report, so where the
+markers stood was not read.
+
+Fix: the rule on M6 and M7 only (``flow/bpu/post_cts.tcl``). A rule of
+double width on M6 and M7 with double spacing alone on M4 and M5 (which
+makes no odd shape) was tried beside it at global route (grt-ndr-space).
+
+Trials at global route on run-7af3c35's placement
+-------------------------------------------------
+
+All start from the same placed top as grt-ndr-long (dev6's database
+up to placement, which gave grt-ndr-long's figures). The enables below come
+from a probe that reads the constraints before the global route's
+parasitics, so their port budgets count from another reference register
+than the flow's report (-3.9 ps against +4.3 ps for the update enable of
+grt-ndr-upper); they compare the runs with each other, not with a limit.
+
+.. list-table:: Global route, SS unless named
+   :header-rows: 1
+
+   * - Run
+     - Change against 7af3c35
+     - Setup
+     - Hold FF / SS
+     - Update / prediction enable (probe)
+     - Worst clock load slew
+     - Wire
+   * - grt-ndr-long
+     - none (the rule on M4 to M7)
+     - -5.5 ps
+     - +14.1 / +26.5 ps
+     - flow's report: +0.7 ps
+     - 56.5 ps
+     - 458,125 um
+   * - grt-ndr-upper
+     - the rule on M6 and M7 only
+     - -2.4 ps
+     - +14.6 / +31.5 ps
+     - -3.9 / -2.4 ps (flow's report: +4.3 ps update)
+     - 56.5 ps
+     - 459,451 um
+   * - grt-ndr-space
+     - double width on M6 and M7, double spacing on M4 to M7
+     - -48.9 ps (``u_history.shift_select[2]`` to
+       ``u_dispatch.part_update_weight_index[230]``)
+     - +18.2 / +30.4 ps
+     - not read
+     - 
+     - 459,473 um
+
+None overflowed. grt-ndr-space lost 49 ps on paths into the update
+registers and was dropped.
+
+grt-ndr-upper was then routed in detail (route-ndr-upper, 8 threads): 12,882,
+2,307, 1,861, 91, 3, 3 and 0 violations after iterations 0 to 6, none of
+them rectangle-only, against 12,872, 2,442, 1,959, 67 and 0 at iteration 9
+without the rule (run-ea7551d).

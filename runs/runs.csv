@@ -41,3 +41,8 @@ grt-gate-latest,bpu,4_1_cts only: gated trees delayed to the latest tree's mean 
 grt-ndr,bpu,5_1_grt with all 846 inner clock nets at double width and spacing; detailed route stopped after its first pass with 22987 violations,-0.0,-0.0,+20.0 (FF),0,4696.8,,,bpu_top_clock_ndr.rst
 grt-ndr-long,bpu,5_1_grt with the 55 inner clock nets over 30 um at double width and spacing on M4 to M7 (update gate enable +0.7 ps),-5.5,-5.5,+14.1 (FF),0,4699.9,,,bpu_top_clock_ndr.rst
 eco1-ea7551d,bpu,one ECO round on run-ea7551d's 6_final (routed in a second session after DRT-1231); sign-off parasitics slack electrical clocks routing placement only: update gate enable only,-30.3,-30.3,+12.6 (FF),0,4725.3,,,bpu_top_clock_ndr.rst
+run-7af3c35,bpu,make signoff of 7af3c35 from a clean clone: partition SIGNOFF PASS; top stopped in detailed routing after iteration 4 with dev6's counts; figures at 5_1_grt,-5.5,-5.5,+14.1 (FF),0,4699.9,,,bpu_top_clock_ndr.rst
+dev6-route,bpu,detailed route of grt-ndr-long stopped after iteration 10 with 111 violations (108 RECTONLY on M4 and M5),,,,,,,,bpu_top_clock_ndr.rst
+grt-ndr-upper,bpu,5_1_grt with the wide rule on M6 and M7 only,-2.4,-2.4,+14.6 (FF),0,4713.8,,,bpu_top_clock_ndr.rst
+grt-ndr-space,bpu,5_1_grt with double width on M6 and M7 and double spacing on M4 to M7,-48.9,-216.8,+18.2 (FF),0,4712.3,,,bpu_top_clock_ndr.rst
+route-ndr-upper,bpu,5_route of grt-ndr-upper: 0 violations after iteration 6,,,,0,,,,bpu_top_clock_ndr.rst

@@ -131,13 +131,15 @@ foreach group $groups {
     puts [format "clock tree %s: gate enable slack %.1f ps before timing repair" $group [get_property [get_pins $::tree_gates($group)/ENA] slack_max]]
   }
 }
-# Route the trees' long inner nets at double width and spacing on M4 to M7, the clock
-# layers, against their wire resistance: nets that reach only clock buffers and gates over
-# more than 30 um (half perimeter of their pins). Given to all 846 inner nets, the delay
-# chains among them, the rule left 22,987 router violations after the first pass (1,959
-# without it), mostly at pins on M2; leaf nets, which reach the registers, keep the
-# default rule too.
-set clock_layers {M4 M5 M6 M7}
+# Route the trees' long inner nets at double width and spacing on M6 and M7, the upper
+# clock layers, against their wire resistance: nets that reach only clock buffers and
+# gates over more than 30 um (half perimeter of their pins). Given to all 846 inner nets,
+# the delay chains among them, the rule left 22,987 router violations after the first
+# pass (1,959 without it), mostly at pins on M2; leaf nets, which reach the registers,
+# keep the default rule too. On M4 and M5 as well, the 55 long nets left 108 rectangle
+# violations (LEF58_RECTONLY) on those two layers that ten more router iterations did not
+# clear (dev6 in runs/bpu_top_clock_ndr.rst); on M6 and M7 the router cleared its 3.
+set clock_layers {M6 M7}
 create_ndr -name clock_2w2s -spacing [concat {*}[lmap layer $clock_layers {list $layer *2}]] \
   -width [concat {*}[lmap layer $clock_layers {list $layer *2}]]
 set ndr [$block findNonDefaultRule clock_2w2s]
