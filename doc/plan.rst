@@ -275,7 +275,13 @@ paths carry the SRAM's access time and the chooser's sum. A tree splits its
 loads in half across their longer side until at most 16 remain, which a leaf
 buffer drives from their centre. Every other buffer stands halfway between
 its two children, so both branches hang on equal wire, and a segment longer
-than 40 um gets repeaters along it. The partition pairs hang on segments of
+than 40 um gets repeaters along it; in the two gated trees the segments run to
+60 um. With 40 um segments the latest quarter of the update gate's leaves hung
+behind two repeaters on one branch of over 80 um, about 35 ps after the median
+leaf, and the leaf balancing below delayed the rest of the tree towards them,
+which the gate's enable paid for: at global routing, 60 um segments took the
+update enable 17 ps and the prediction enable 33 ps further from their limit
+(``runs/bpu_top_clock_ndr.rst``). The partition pairs hang on segments of
 up to 50 um, so that the partitions' own insertion starts early. The tree
 builder builds only ``sensor_clk``'s tree, of 35 sinks.
 

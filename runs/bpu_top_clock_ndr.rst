@@ -312,7 +312,7 @@ makes no odd shape) was tried beside it at global route (grt-ndr-space).
 Trials at global route on run-7af3c35's placement
 -------------------------------------------------
 
-All start from the same placed top as grt-ndr-long (dev6's database
+All four start from the same placed top as grt-ndr-long (dev6's database
 up to placement, which gave grt-ndr-long's figures). The enables below come
 from a probe that reads the constraints before the global route's
 parasitics, so their port budgets count from another reference register
@@ -351,6 +351,13 @@ grt-ndr-upper); they compare the runs with each other, not with a limit.
      - not read
      - 
      - 459,473 um
+   * - grt-seg60
+     - the rule on M6 and M7; the gated trees' segments to 60 um
+     - -0.0 ps
+     - +14.4 / +15.5 ps
+     - +12.8 / +30.9 ps
+     - 65.1 ps (``clknet_regs_leaf_128``, which no change touched)
+     - 456,898 um
 
 None overflowed. grt-ndr-space lost 49 ps on paths into the update
 registers and was dropped.
@@ -359,3 +366,32 @@ grt-ndr-upper was then routed in detail (route-ndr-upper, 8 threads): 12,882,
 2,307, 1,861, 91, 3, 3 and 0 violations after iterations 0 to 6, none of
 them rectangle-only, against 12,872, 2,442, 1,959, 67 and 0 at iteration 9
 without the rule (run-ea7551d).
+
+The gated trees' segments
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A probe read the clock arrival of each leaf of the update tree on
+grt-ndr-upper, less the delay buffers that the leaf balancing had put in
+front of it. The leaves' own arrivals were split in two: the median leaf
+came at 443.6 ps and the 75th percentile at 478.6 ps, up to 518.3 ps. The
+top node ``clkbuf_update_438`` has four branches of 32 leaves each. The
+late quarter hung behind two repeaters (``clkbuf_update_441`` and ``_442``),
+which ``tree_segment`` puts on a segment of over 80 um at 40 um a repeater;
+two other branches had one repeater each, and the fourth none. The leaf balancing delays every leaf more than
+20 ps before the tree's 95th percentile (490.6 ps) towards it, 193 delay
+buffers in all, so the tree below the gate took on the late branch's two
+repeaters, and the gate's clock came that much earlier.
+
+Lowering the balancing's target would not have served: at the median the
+tree's mean would fall by 30 ps but the late quarter would stand up to 75 ps
+after it, past the bar that sign-off's clocks check sets for the port
+registers' arrival. The segments of the two gated trees now run to 60 um
+(``flow/bpu/cts.tcl``); their long ones are wide on M6 and M7. In grt-seg60
+the leaf balancing put 155 delay buffers under the update gate (193 before)
+and 152 under the prediction gate (238), each gate got one more delay buffer
+in front of it, and before timing repair the update enable was -95.6 ps
+(-126.4 ps).
+
+grt-seg60 was being routed in detail (6 threads) when this record was
+written: 13,375 violations after the first iteration (12,882 in
+route-ndr-upper). It has not been routed to the end.

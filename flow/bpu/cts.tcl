@@ -90,7 +90,12 @@ foreach gate $gates {
       lappend gate_registers $iterm
     }
   }
-  build_clock_tree $gated $gate_x $gate_y $gate_registers $group 16
+  # Its tree's segments run to 60 um before a repeater, not 40: the latest quarter of the
+  # update gate's leaves hung behind two segment repeaters on a branch of over 80 um,
+  # about 35 ps after the median leaf, and the leaf balancing delayed the rest towards
+  # them, which took that time from the gate's enable (runs/bpu_top_clock_ndr.rst). Long
+  # segments are wide on M6 and M7 (post_cts.tcl).
+  build_clock_tree $gated $gate_x $gate_y $gate_registers $group 16 60.0
   set ::tree_gates($group) [$gate getName]
   if {$sram_gates ne {}} {
     build_clock_tree $gated $gate_x $gate_y $sram_gates ${group}_srams 2
