@@ -395,3 +395,49 @@ in front of it, and before timing repair the update enable was -95.6 ps
 grt-seg60 was being routed in detail (6 threads) when this record was
 written: 13,375 violations after the first iteration (12,882 in
 route-ndr-upper). It has not been routed to the end.
+
+The ECO keeps the wires of a cell that only changes its threshold
+-----------------------------------------------------------------
+
+Why sign-off read eco1-ea7551d's update enable 11 ps worse than the ECO's
+own timing was looked into with a probe that times the path on a database
+with sign-off's parasitics (the SPEF of ``signoff run --only parasitics``),
+on run-ea7551d's routed top and on eco1-ea7551d:
+
+.. list-table:: ``upd_valid`` to the update gate's enable, SS, sign-off's extraction, probe
+   :header-rows: 1
+
+   * - 
+     - run-ea7551d
+     - eco1-ea7551d
+   * - gate
+     - ICGx3, LVT
+     - ICGx3, SLVT
+   * - enable net load on ``_54535_`` (INVx3, SLVT in both)
+     - 12.8 fF
+     - 15.1 fF
+   * - ``_54535_`` delay, then wire to ENA
+     - 19.6 ps, 11.6 ps
+     - 21.0 ps, 15.6 ps
+   * - gate setup time
+     - 46.8 ps
+     - 42.2 ps
+   * - slack
+     - -30.7 ps
+     - -28.8 ps (sign-off's slack check: -30.3 ps)
+
+The cells in front of the gate were SLVT already; the ECO changed only the
+gate. Swapping it gained 4.6 ps of setup time, but ``eco_timing.tcl``
+unrouted every net of a cell whose master changed, and the enable net came
+back from the ECO's route 2.3 fF heavier, which cost 5.4 ps. The rest of the
+gap to the ECO's own figure was not traced.
+
+In the kit's three cell LEFs, the LVT, RVT and SLVT macro of each of the 212
+cells differ only in their implant layers (compared line by line), so a cell
+swapped to another threshold in place keeps every pin shape where its wires
+end. ``eco_timing.tcl`` now keeps those wires and unroutes only the nets of
+new, resized and moved cells. A probe on route-ndr-upper's routed database
+ran the new loop after swapping the update gate to SLVT and resizing
+``clkbuf_update_438``: the loop counted one swap and one resize, kept the
+enable net's wire and unrouted the two nets of the resized buffer. The
+change has not yet run in a whole ECO round.

@@ -148,14 +148,29 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Unroute every net of a new, resized or moved cell
+# Unroute every net of a new, resized or moved cell. A cell that only changed its
+# threshold flavour in place keeps its nets' wires: the flavours' LEF macros differ in
+# their implant layers alone, so every pin shape stays where the wires end. When the
+# update gate went to SLVT in eco1-ea7551d, its enable net was unrouted and came back
+# 2.3 fF heavier, which cost the enable 5.4 ps against the 4.6 ps of setup time that the
+# swap gained (both read with sign-off's parasitics).
 set changed 0
+set swapped 0
 set unrouted 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq \
-      [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
+  set master [[$inst getMaster] getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] old_master old_location
+    if {$old_location eq [$inst getLocation]} {
+      if {$old_master eq $master} {
+        continue
+      }
+      if {[regsub {_ASAP7_75t_[A-Z]+$} $old_master {}] eq [regsub {_ASAP7_75t_[A-Z]+$} $master {}]} {
+        incr swapped
+        continue
+      }
+    }
   }
   incr changed
   foreach iterm [$inst getITerms] {
@@ -176,7 +191,7 @@ dict for {name entry} $before {
     incr removed
   }
 }
-puts "eco: $changed new, resized or moved cells, $removed removed (the fillers among them), $unrouted nets unrouted"
+puts "eco: $changed new, resized or moved cells, $swapped swapped to another threshold in place (wires kept), $removed removed (the fillers among them), $unrouted nets unrouted"
 global_route -end_incremental
 orfs_write_db $::env(RESULTS_DIR)/6_1_eco_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
