@@ -20,14 +20,22 @@ a pending row for setup had nothing left to match, and 4 data pins stay over
 the 320 ps slew limit at SS. The project's clock-path slew check also fails
 on one clock pin (81.0 ps against 75 ps).
 
-A later `make signoff` from a clean clone of `ea7551d` failed in the top's
-timing ECO: its detailed route stopped on a pin without an access point
-(DRT-1231), so sign-off of the top and the checks after it had nothing to
-read; its partition again gave SIGNOFF PASS. The same run showed that the
-clock-tree limits of that commit cost the update gate's enable 38 ps
-(`runs/bpu_top_clock_ndr.rst`). Main now routes the trees' long inner nets wide
-and routes the ECO again in a new session after DRT-1231. Neither has been
-through a full `make signoff`; the figures below are release 1.0's.
+Two later `make signoff` runs from a clean clone did not reach the top's
+sign-off; in both the partition again gave SIGNOFF PASS
+(`runs/bpu_top_clock_ndr.rst`). The run of `ea7551d` failed in the top's
+timing ECO, whose detailed route stopped on a pin without an access point
+(DRT-1231); it also showed that that commit's clock-tree limits cost the
+update gate's enable 38 ps. The run of `7af3c35` was stopped in the top's
+detailed route: its wide rule for the long inner clock nets, on M4 to M7,
+left rectangle violations on M4 and M5 that the router did not clear.
+
+Main now puts that rule on M6 and M7 only, with which the same top routed
+clean in detail (route-ndr-upper); restarts the ECO's detailed route in a
+new session after DRT-1231; lets the gated trees' segments run to 60 um,
+which gave the gates' enables more time at global route but has not been
+routed in detail; and keeps the wires of cells that the ECO only swaps to
+another threshold, which has not run in a whole ECO round. None of this has
+been through a full `make signoff`; the figures below are release 1.0's.
 
 ## Targets and results
 
@@ -94,14 +102,15 @@ Closed:
 - `make ci` with coverage (19 minutes from a clean clone on a busy machine).
 
 Open:
-- One `make signoff` from a clean clone of main, with the wide inner clock
-  nets and the ECO's new routing session, has not been run. It is the next
-  step and the only way to show both levels at SIGNOFF PASS.
+- One `make signoff` from a clean clone of main has not been run. It is the
+  next step and the only way to show both levels at SIGNOFF PASS.
 - The update gate's enable (`upd_valid` to `u_update_clock_gate.u_cell/ENA`)
   is the top's tightest setup path: +7.6 ps in release 1.0, -30.7 ps routed
-  with `ea7551d`'s clock limits, +0.7 ps at global route with main's
-  (`runs/bpu_top_clock_ndr.rst`). Main's trees have not been routed in
-  detail.
+  with `ea7551d`'s clock limits, +0.7 ps at global route with `7af3c35`'s,
+  and +4.3 ps with the wide rule on M6 and M7 only. The gated trees' 60 um
+  segments gained about 17 ps more for it at global route (grt-seg60, read
+  by a probe, `runs/bpu_top_clock_ndr.rst`); that tree has not been routed
+  to the end and through the ECO.
 - 4 data pins over the 320 ps slew limit at SS in release 1.0 (worst
   326.9 ps at `_31936_/Y`), on long routed nets that `repair_design` judges
   by their Steiner length. The timing ECO splits such nets halfway and runs
@@ -114,7 +123,8 @@ Open:
 - The clock-path slew at `clkbuf_update_439/A`, 81.0 ps at SS against the
   SDC's 75 ps in release 1.0 (project check, row `clock_slew_bpu` in
   `signoff/pending`). With `ea7551d`'s limits it was 64.2 ps routed; with
-  main's wide inner nets 38.9 ps at global route, not yet routed.
+  `7af3c35`'s wide inner nets 38.9 ps at global route. It has not been read
+  on a routed layout of main.
 - The top's `signoff run --release` fails on the open items (`runs/release_1_0.rst`).
 - The ECO's repair sees no parasitics on the nets it adds (EST-0027); the
   second round sees them routed and extracted.
