@@ -393,8 +393,8 @@ in front of it, and before timing repair the update enable was -95.6 ps
 (-126.4 ps).
 
 grt-seg60 was being routed in detail (6 threads) when this record was
-written: 13,375 violations after the first iteration (12,882 in
-route-ndr-upper). It has not been routed to the end.
+written: 13,375 and 2,178 violations after iterations 0 and 1 (12,882 and
+2,307 in route-ndr-upper). It has not been routed to the end.
 
 The ECO keeps the wires of a cell that only changes its threshold
 -----------------------------------------------------------------
@@ -441,3 +441,17 @@ ran the new loop after swapping the update gate to SLVT and resizing
 ``clkbuf_update_438``: the loop counted one swap and one resize, kept the
 enable net's wire and unrouted the two nets of the resized buffer. The
 change has not yet run in a whole ECO round.
+
+One ECO round on route-ndr-upper (eco1-ndr-upper)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+route-ndr-upper went on to its final layout and the first ECO round (8
+threads), with the ECO above. Before the repair, on sign-off's parasitics,
+the ECO read setup -42.0 ps at SS (``u_dispatch.part_update_weight_index[221]``;
+81 endpoints) and hold -2.7 ps (worst corner). It split 15 long nets over the slew limit,
+resized 53 cells (41 of them to another threshold) and put in 10 hold
+buffers, and read setup +10.2 ps and hold +10.0 ps after. It kept the wires
+of 38 cells swapped in place and unrouted 97 nets. Its detailed route
+passed pin access without DRT-1231 and had 1,723 violations after the first
+iteration when this record was written; the round had not ended, and its
+layout has not been read by sign-off.

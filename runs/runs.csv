@@ -47,3 +47,4 @@ grt-ndr-upper,bpu,5_1_grt with the wide rule on M6 and M7 only,-2.4,-2.4,+14.6 (
 grt-ndr-space,bpu,5_1_grt with double width on M6 and M7 and double spacing on M4 to M7,-48.9,-216.8,+18.2 (FF),0,4712.3,,,bpu_top_clock_ndr.rst
 route-ndr-upper,bpu,5_route of grt-ndr-upper: 0 violations after iteration 6,,,,0,,,,bpu_top_clock_ndr.rst
 grt-seg60,bpu,5_1_grt with the wide rule on M6 and M7 and the gated trees' segments to 60 um (update enable +16.7 ps and prediction enable +33.3 ps against grt-ndr-upper by probe); detailed route in its second iteration when stopped,-0.0,-0.0,+14.4 (FF),0,4695.2,,,bpu_top_clock_ndr.rst
+eco1-ndr-upper,bpu,one ECO round on route-ndr-upper's final layout: the ECO's own figures after repair (setup +10.2 ps and hold +10.0 ps); its detailed route at 1723 violations after iteration 0 when stopped,,,,,,,,bpu_top_clock_ndr.rst
