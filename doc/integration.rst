@@ -1198,8 +1198,10 @@ OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and Python 3
 (``README.md``). ``make signoff`` (``scripts/ci.py signoff``) rebuilds both
 levels and judges them. Start it from a clean checkout, because each step is
 a make target that reuses the databases it finds. It takes hours (4 h 35 min
-for release 1.0, with other runs on the machine), runs the flow on
-``THREADS`` threads (4 by default), and goes on after a failed step, ending
+for release 1.0, with other runs on the machine), runs synthesis and
+placement on ``THREADS`` threads (4 by default) and the clock tree, routing
+and ECO stages on ``ROUTE_THREADS`` (14 by default; their databases do not
+depend on the count, ``runs/bpu_top_run_time.rst``), and goes on after a failed step, ending
 with a count of the passed and failed steps.
 
 .. list-table:: Steps of make signoff

@@ -5,7 +5,12 @@ FLOW_HOME ?= /opt/orfs/flow
 DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
 ROUTE_WORK := $(ROOT)/build/flow_route
-ROUTE_THREADS ?= 8
+# The clock tree, routing and ECO stages run alone in make signoff, so they take 14 of
+# the machine's 15 cores. Their results do not depend on the count: the partition's
+# 6_final.odb came out byte for byte the same at 7 and at 8 threads, and the top's
+# 4_cts.odb and 5_1_grt.odb at 3 and 8, its 5_2_route.odb at 6 and 8
+# (runs/bpu_top_run_time.rst).
+ROUTE_THREADS ?= 14
 PLACED = $(ROOT)/build/flow/results/asap7/bpu_part/base
 ROUTED = $(ROUTE_WORK)/results/asap7/bpu_part/base
 
@@ -169,23 +174,35 @@ $(ECO_PARASITICS): $(SIGNOFF_OUT)/bpu_%/parasitics/FF.spef: $(TOP_RESULTS)/%/6_f
 		--out $(SIGNOFF_OUT)/bpu_$*
 
 # Run one round: copy the routed database of the variant before, repair it, and make its
-# final report and GDS.
+# final report and GDS. With ECO_ONLY_IF_MISSED=1 (the second round) a layout that meets
+# the round's targets is left as it is, and the round copies the layout, final report and
+# GDS of the variant before.
+TOP_REPORTS = $(ROUTE_WORK)/reports/asap7/bpu
+TOP_FINAL_FILES = 6_1_fill.odb 6_1_fill.sdc 6_1_merged.gds 6_final.def 6_final.gds 6_final.odb \
+	6_final.sdc 6_final.spef 6_final.v
+
 define eco_round
 	mkdir -p $(TOP_RESULTS)/$(2)
+	rm -f $(TOP_RESULTS)/$(2)/eco_nothing_to_repair
 	cp -p $(addprefix $(TOP_RESULTS)/$(1)/,1_2_yosys.v 1_synth.sdc 5_route.sdc 6_final.odb 6_final.sdc) \
 		$(TOP_RESULTS)/$(2)/
 	ECO_SPEF_DIR=$(SIGNOFF_OUT)/bpu_$(1)/parasitics ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ONLY_IF_MISSED=$(3) \
 		$(orfs_top_route) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(ROOT)/flow/common/eco_timing.tcl
-	rm -f $(TOP_RESULTS)/$(2)/eco_no_access.txt
-	for attempt in 1 2 3; do \
-		rm -f $(TOP_RESULTS)/$(2)/eco_route_again; \
-		$(orfs_top_route) FLOW_VARIANT=$(2) RUN_LOG_NAME_STEM=eco_route_$$attempt \
-			run RUN_SCRIPT=$(ROOT)/flow/common/eco_route.tcl && break; \
-		test -e $(TOP_RESULTS)/$(2)/eco_route_again -a $$attempt -lt 3 || exit 1; \
-	done
-	$(orfs_top_route) FLOW_VARIANT=$(2) do-6_final.sdc do-6_report
-	$(orfs_top_route) FLOW_VARIANT=$(2) do-gds
+	if test -e $(TOP_RESULTS)/$(2)/eco_nothing_to_repair; then \
+		cp -p $(addprefix $(TOP_RESULTS)/$(1)/,$(TOP_FINAL_FILES)) $(TOP_RESULTS)/$(2)/ && \
+		rm -rf $(TOP_REPORTS)/$(2) && cp -rp $(TOP_REPORTS)/$(1) $(TOP_REPORTS)/$(2); \
+	else \
+		rm -f $(TOP_RESULTS)/$(2)/eco_no_access.txt; \
+		for attempt in 1 2 3; do \
+			rm -f $(TOP_RESULTS)/$(2)/eco_route_again; \
+			$(orfs_top_route) FLOW_VARIANT=$(2) RUN_LOG_NAME_STEM=eco_route_$$attempt \
+				run RUN_SCRIPT=$(ROOT)/flow/common/eco_route.tcl && break; \
+			test -e $(TOP_RESULTS)/$(2)/eco_route_again -a $$attempt -lt 3 || exit 1; \
+		done; \
+		$(orfs_top_route) FLOW_VARIANT=$(2) do-6_final.sdc do-6_report && \
+		$(orfs_top_route) FLOW_VARIANT=$(2) do-gds; \
+	fi
 endef
 
 top-eco1: $(TOP_RESULTS)/eco/6_final.gds
@@ -193,8 +210,8 @@ top-eco: $(TOP_RESULTS)/eco2/6_final.gds
 
 $(TOP_RESULTS)/eco/6_final.gds: $(TOP_RESULTS)/base/6_final.gds $(SIGNOFF_OUT)/bpu_base/parasitics/FF.spef \
 		$(ROOT)/flow/common/eco_timing.tcl $(ROOT)/flow/common/eco_route.tcl
-	$(call eco_round,base,eco)
+	$(call eco_round,base,eco,0)
 
 $(TOP_RESULTS)/eco2/6_final.gds: $(TOP_RESULTS)/eco/6_final.gds $(SIGNOFF_OUT)/bpu_eco/parasitics/FF.spef \
 		$(ROOT)/flow/common/eco_timing.tcl $(ROOT)/flow/common/eco_route.tcl
-	$(call eco_round,eco,eco2)
+	$(call eco_round,eco,eco2,1)

@@ -37,10 +37,11 @@ SIGNOFF_STEPS = [
     ("scan shift", "make check-scan", True),
     ("unknown outputs after reset", "make check-x-reset", True),
     ("signoff run bpu", "make signoff-top", False),
-    # the checks below read sign-off's netlists and parasitics
+    # the checks below read sign-off's netlists and parasitics, and none reads
+    # another's output, so they run side by side
     ("flat timing", "make check-flat-timing", True),
-    ("layout targets", "make check-layout", False),
-    ("idle power ratio", "make check-idle-power", False),
+    ("layout targets", "make check-layout", True),
+    ("idle power ratio", "make check-idle-power", True),
     ("hand-off views", "make handoff", False),
 ]
 

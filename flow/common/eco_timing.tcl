@@ -29,6 +29,26 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -violators
 
+# A later round repairs only a layout that misses the ECO's own targets: the margins on
+# setup and hold, and no pin over a slew or capacitance limit, all read with sign-off's
+# parasitics. Otherwise it leaves the layout as it is and marks the variant, and the
+# Makefile copies the layout before it (a round's detailed route takes about as long as
+# the first route of the whole top). Fanout is not counted: neither the SDC nor the kit's
+# Liberty sets a fanout limit, and sta::max_fanout_violation_count crashed on this
+# database (signal 11 in CheckFanouts::check).
+if {[env_var_equals ECO_ONLY_IF_MISSED 1]} {
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts [format "eco: before repair setup %.1f ps, hold %.1f ps, %d slew or capacitance violations" \
+    $setup $hold $electrical]
+  if {$setup >= $::env(ECO_SETUP_MARGIN) && $hold >= $::env(ECO_HOLD_MARGIN) && $electrical == 0} {
+    puts "eco: the layout meets the round's targets; nothing repaired"
+    close [open $::env(RESULTS_DIR)/eco_nothing_to_repair w]
+    exit 0
+  }
+}
+
 # What each cell is and where it stands before the repair
 set before {}
 foreach inst [$block getInsts] {
@@ -83,10 +103,11 @@ foreach line [split $slew_report \n] {
     continue
   }
   set sta_net [get_nets -of_objects $pin]
-  dict set split_nets [get_full_name $sta_net] [sta::sta_to_db_net $sta_net]
+  dict set split_nets [get_full_name $sta_net] [list $sta_net [sta::sta_to_db_net $sta_net]]
 }
 set units [$block getDbUnitsPerMicron]
-dict for {net_name net} $split_nets {
+dict for {net_name nets} $split_nets {
+  lassign $nets sta_net net
   set loads {}
   set driver ""
   foreach iterm [$net getITerms] {
@@ -112,10 +133,17 @@ dict for {net_name net} $split_nets {
     puts [format "eco: slew net %s left to repair_design, loads %.1f um from the driver" $net_name $distance]
     continue
   }
+  # The loads as timing pins, taken from the net itself: the database keeps instance
+  # names with their brackets escaped, and escaping them again for a lookup by name found
+  # nothing for a register's scan input (eco2 of grt-seg60), so that net was not split.
   set load_pins {}
-  foreach iterm $loads {
-    set inst_name [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]
-    lappend load_pins [get_pins $inst_name/[[$iterm getMTerm] getName]]
+  foreach pin [get_pins -of_objects $sta_net] {
+    if {[get_property $pin direction] eq "input"} {
+      lappend load_pins $pin
+    }
+  }
+  if {[llength $load_pins] != [llength $loads]} {
+    error "eco: slew net $net_name has [llength $loads] loads in the database and [llength $load_pins] in timing"
   }
   insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $load_pins \
     -location [list [expr {($driver_x + $load_x) / 2.0 / $units}] [expr {($driver_y + $load_y) / 2.0 / $units}]] \
