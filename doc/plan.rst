@@ -213,7 +213,11 @@ routed top to 10 ps with sign-off's parasitics. The ECO runs in two rounds,
 each on sign-off's extraction of the layout before it, because a round
 cannot see the wires of the buffers that it adds. On top-10 the first round
 left -16.2 ps where it had estimated -13.9 ps, and the second took that to
--3.6 ps in its own estimate. The margin covers a weakness
+-3.6 ps in its own estimate. The second round repairs only a layout that
+misses the round's targets (the 10 ps margins, and no pin over a slew or
+capacitance limit); otherwise it copies the first round's layout, since a
+round's detailed route takes up every net again and costs about as much as
+the top's first detailed route (``runs/bpu_top_run_time.rst``). The margin covers a weakness
 of the flow's sessions: they load the slow and fast libraries together, and
 OpenSTA then finds no match for some fast arcs of the RVT XOR, XNOR and
 half-adder cells (STA-1111), so a hold path through those cells may read
@@ -273,7 +277,11 @@ single LVT gate (``runs/bpu_top_gate_copies.rst``). The SRAMs are
 clocked ahead of the registers that their read paths reach, since those
 paths carry the SRAM's access time and the chooser's sum. A tree splits its
 loads in half across their longer side until at most 16 remain, which a leaf
-buffer drives from their centre. Every other buffer stands halfway between
+buffer drives from their centre. A register leaf whose loads span more than
+45 um (width plus height) is split again at the widest gap between them and
+both parts hang on the node above: routed, a leaf of two groups 35 um apart
+gave its registers 66.85 ps of clock slew at TT against sign-off's 60
+(``runs/bpu_top_run_time.rst``). Every other buffer stands halfway between
 its two children, so both branches hang on equal wire, and a segment longer
 than 40 um gets repeaters along it; in the two gated trees the segments run to
 60 um. With 40 um segments the latest quarter of the update gate's leaves hung
@@ -289,8 +297,11 @@ After the trees are built, each SRAM clock pin gets a buffer at the pin,
 every clock driver whose loads see over 45 ps at the slow corner is
 upsized, and a net still over 60 ps gets a repeater halfway to its loads.
 Every inner net of the trees (one that reaches only clock buffers and gates)
-that spans more than 30 um is routed at double width and spacing on M6 and
-M7, the upper clock layers, which halves its wire resistance there; pins keep
+that spans more than 30 um is routed at three times the minimum width and
+double spacing on M6 and M7, the upper clock layers, which cuts its wire
+resistance there to a third (twice the width, tried first, breaks the kit's
+rules M6.W.3 and M7.W.3, which forbid a width that is an even multiple of
+the minimum); pins keep
 the default width, since the rule on all 846 inner nets and every layer left
 22,987 router violations after the first pass, and on M4 and M5 the rule left
 108 rectangle violations (the technology LEF's RECTONLY rule) that the router did not

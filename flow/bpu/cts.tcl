@@ -63,7 +63,13 @@ puts "clk root: [llength $registers] registers, [llength $partition_gates] parti
 # Build the trees: the free registers, each gate's registers, and the four partition
 # gates in two pairs. A gate's SRAM gates take a short tree of their own from the gate,
 # so that the SRAMs are clocked before the registers that their read paths reach.
-build_clock_tree $root_net $root_x $root_y $registers regs 16
+# A register leaf whose loads span more than 45 um (width plus height) is split in two
+# leaves under the same node. The five leaves over that span were the five slowest
+# register clock pins; routed, clknet_regs_leaf_128 (10 loads in two groups 35 um apart,
+# its driver between them) took a 130 um detour on M2 to M4 and gave 66.85 ps at TT in
+# sign-off against 60 (runs/bpu_top_run_time.rst). Every other leaf spans at most 38 um.
+set leaf_span 45.0
+build_clock_tree $root_net $root_x $root_y $registers regs 16 40.0 $leaf_span
 foreach gate $gates {
   set gated [[$gate findITerm GCLK] getNet]
   if {![regexp {^u_(\w+?)_clock_gate} [$gate getName] -> group]} {
@@ -95,7 +101,7 @@ foreach gate $gates {
   # about 35 ps after the median leaf, and the leaf balancing delayed the rest towards
   # them, which took that time from the gate's enable (runs/bpu_top_clock_ndr.rst). Long
   # segments are wide on M6 and M7 (post_cts.tcl).
-  build_clock_tree $gated $gate_x $gate_y $gate_registers $group 16 60.0
+  build_clock_tree $gated $gate_x $gate_y $gate_registers $group 16 60.0 $leaf_span
   set ::tree_gates($group) [$gate getName]
   if {$sram_gates ne {}} {
     build_clock_tree $gated $gate_x $gate_y $sram_gates ${group}_srams 2

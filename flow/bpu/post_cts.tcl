@@ -131,7 +131,7 @@ foreach group $groups {
     puts [format "clock tree %s: gate enable slack %.1f ps before timing repair" $group [get_property [get_pins $::tree_gates($group)/ENA] slack_max]]
   }
 }
-# Route the trees' long inner nets at double width and spacing on M6 and M7, the upper
+# Route the trees' long inner nets at triple width and double spacing on M6 and M7, the upper
 # clock layers, against their wire resistance: nets that reach only clock buffers and
 # gates over more than 30 um (half perimeter of their pins). Given to all 846 inner nets,
 # the delay chains among them, the rule left 22,987 router violations after the first
@@ -139,10 +139,14 @@ foreach group $groups {
 # keep the default rule too. On M4 and M5 as well, the 55 long nets left 108 rectangle
 # violations (LEF58_RECTONLY) on those two layers that ten more router iterations did not
 # clear (dev6 in runs/bpu_top_clock_ndr.rst); on M6 and M7 the router cleared its 3.
+# The width is three times the minimum, not two: the kit's rules M6.W.3 and M7.W.3 forbid
+# a wire as wide as an even multiple of the minimum (64 nm on M6 and M7), and sign-off's
+# drc found 8 such wire ends on M6 in 185 of the die's 925 windows of eco1-seg60
+# (runs/bpu_top_run_time.rst). The spacing stays double.
 set clock_layers {M6 M7}
-create_ndr -name clock_2w2s -spacing [concat {*}[lmap layer $clock_layers {list $layer *2}]] \
-  -width [concat {*}[lmap layer $clock_layers {list $layer *2}]]
-set ndr [$block findNonDefaultRule clock_2w2s]
+create_ndr -name clock_3w2s -spacing [concat {*}[lmap layer $clock_layers {list $layer *2}]] \
+  -width [concat {*}[lmap layer $clock_layers {list $layer *3}]]
+set ndr [$block findNonDefaultRule clock_3w2s]
 set wide 0
 foreach inst [clock_drivers] {
   set net [output_net $inst]
@@ -172,7 +176,7 @@ foreach inst [clock_drivers] {
     incr wide
   }
 }
-puts "clock nets at double width and spacing on [join $clock_layers {, }]: $wide"
+puts "clock nets at triple width and double spacing on [join $clock_layers {, }]: $wide"
 
 detailed_placement
 estimate_parasitics -placement

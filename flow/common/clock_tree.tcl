@@ -213,8 +213,11 @@ proc buffer_clock_ports {ports} {
 # A tree is built by recursive bisection of its loads: each half is split again across
 # its longer side until at most leaf_size loads remain, which get a leaf buffer at their
 # centre. A node buffer stands at the centre of its children, and a segment longer than
-# ::tree_segment um gets repeaters along it.
+# ::tree_segment um gets repeaters along it. Where ::tree_leaf_span is set, a leaf whose
+# loads span more than that (width plus height, um) is bisected again, and both halves
+# hang on the node above as leaves of the same depth.
 set ::tree_segment 40.0
+set ::tree_leaf_span {}
 set ::tree_count 0
 
 proc tree_buffer {name master x y} {
@@ -256,9 +259,25 @@ proc tree_segment {net x y child_iterm child_x child_y group} {
   return $first
 }
 
-# Build the subtree of loads, a list of {iterm x y} in um, and return {input x y}.
+# Width plus height of the box around loads, a list of {iterm x y} in um.
+proc load_span {loads} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Build the subtree of loads, a list of {iterm x y} in um, and return its inputs, a list
+# of {input x y}: one node's, or a leaf's, or two or more leaves' where a leaf was split
+# for its span.
 proc tree_node {loads group leaf_size} {
   set count [llength $loads]
+  if {$count <= $leaf_size && $count > 1 && $::tree_leaf_span ne {} \
+      && [load_span $loads] > $::tree_leaf_span} {
+    puts [format "clock tree %s: %d loads over %.1f um split into two leaves" $group $count \
+      [load_span $loads]]
+    return [concat {*}[lmap part [split_at_gap $loads] {tree_node $part $group $leaf_size}]]
+  }
   if {$count <= $leaf_size} {
     set sum_x 0.0
     set sum_y 0.0
@@ -275,7 +294,7 @@ proc tree_node {loads group leaf_size} {
       $iterm disconnect
       $iterm connect $net
     }
-    return [list [$leaf findITerm A] $x $y]
+    return [list [list [$leaf findITerm A] $x $y]]
   }
 
   # Split in four while over four leaves' worth, else in two, which keeps the tree
@@ -284,7 +303,7 @@ proc tree_node {loads group leaf_size} {
   if {$count > 4 * $leaf_size} {
     set parts [concat [bisect [lindex $parts 0]] [bisect [lindex $parts 1]]]
   }
-  set children [lmap part $parts {tree_node $part $group $leaf_size}]
+  set children [concat {*}[lmap part $parts {tree_node $part $group $leaf_size}]]
 
   # Place the node at its children's centre
   set x [expr {[tcl::mathop::+ {*}[lmap child $children {lindex $child 1}]] / [llength $children]}]
@@ -294,7 +313,28 @@ proc tree_node {loads group leaf_size} {
   foreach child $children {
     tree_segment $net $x $y {*}$child $group
   }
-  return [list [$node findITerm A] $x $y]
+  return [list [list [$node findITerm A] $x $y]]
+}
+
+# Split loads in two at the widest gap between neighbours along their longer side, so
+# that a leaf of two groups apart becomes the two groups (halves by count would cut one).
+proc split_at_gap {loads} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width > $height ? 1 : 2}]
+  set sorted [lsort -real -index $index $loads]
+  set cut 1
+  set widest -1.0
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set gap [expr {[lindex $sorted $i $index] - [lindex $sorted [expr {$i - 1}] $index]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  return [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
 }
 
 # Split loads in two halves across their longer side.
@@ -310,15 +350,20 @@ proc bisect {loads} {
 
 # Build a tree from the net of a driver at (x, y) to the given load pins (dbITerms). The
 # tree's first buffer is recorded in ::tree_tops for later balancing.
-proc build_clock_tree {net x y iterms group leaf_size {segment 40.0}} {
+proc build_clock_tree {net x y iterms group leaf_size {segment 40.0} {leaf_span {}}} {
   set ::tree_segment $segment
+  set ::tree_leaf_span $leaf_span
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   set loads {}
   foreach iterm $iterms {
     lassign [$iterm getAvgXY] found load_x load_y
     lappend loads [list $iterm [expr {$load_x / double($units)}] [expr {$load_y / double($units)}]]
   }
-  lassign [tree_node $loads $group $leaf_size] top_iterm top_x top_y
+  set tops [tree_node $loads $group $leaf_size]
+  if {[llength $tops] != 1} {
+    utl::error FLW 987 "clock tree $group: [llength $tops] leaves at its top, where one node was expected"
+  }
+  lassign [lindex $tops 0] top_iterm top_x top_y
   set first [tree_segment $net $x $y $top_iterm $top_x $top_y $group]
   set ::tree_tops($group) [[$first getInst] getName]
   puts [format "clock tree %s: %d loads, top node at (%.1f, %.1f), first buffer %s" $group \
