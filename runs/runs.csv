@@ -48,3 +48,9 @@ grt-ndr-space,bpu,5_1_grt with double width on M6 and M7 and double spacing on M
 route-ndr-upper,bpu,5_route of grt-ndr-upper: 0 violations after iteration 6,,,,0,,,,bpu_top_clock_ndr.rst
 grt-seg60,bpu,5_1_grt with the wide rule on M6 and M7 and the gated trees' segments to 60 um (update enable +16.7 ps and prediction enable +33.3 ps against grt-ndr-upper by probe); detailed route in its second iteration when stopped,-0.0,-0.0,+14.4 (FF),0,4695.2,,,bpu_top_clock_ndr.rst
 eco1-ndr-upper,bpu,one ECO round on route-ndr-upper's final layout: the ECO's own figures after repair (setup +10.2 ps and hold +10.0 ps); its detailed route at 1723 violations after iteration 0 when stopped,,,,,,,,bpu_top_clock_ndr.rst
+run-f1a3c51,bpu,make signoff of f1a3c51 from a clean clone at 4 and 8 threads: partition SIGNOFF PASS; top routed in detail clean after iteration 7 (5_2_route.odb identical to dev9-route's); stopped in fill because two ECO rounds would have run past the session; figures at 5_1_grt,-0.0,-0.0,+14.4 (FF),0,4695.2,,,bpu_top_run_time.rst
+dev9-route,bpu,5_route of grt-seg60 at 6 threads: 0 violations after iteration 7,,,,0,,,,bpu_top_run_time.rst
+eco1-seg60,bpu,one ECO round on dev9-route's final layout and a full signoff run: slack passes; drc (M6.W.3 at the double-width clock wires) clocks (66.85 ps at TT on 3 register clock pins) and electrical (3 data pins over 320 ps) fail,+10.3,,+9.7 (worst corner),0,4700.2,,,bpu_top_run_time.rst
+eco2-seg60,bpu,second ECO round's repair on eco1-seg60 (before: setup +10.3 ps and hold +11.1 ps and 3 slew pins); its split of the scan input's net did nothing (STA-0363); stopped in its detailed route,,,,,,,,bpu_top_run_time.rst
+grt-leafspan,bpu,5_1_grt with register leaves over 45 um split at their widest gap,-1.7,-1.7,+15.3 (FF),0,4696.8,,,bpu_top_run_time.rst
+grt-leafspan-3w,bpu,5_1_grt with the split leaves and the wide clock rule at three times the minimum width (update enable +14.8 ps and prediction enable +12.6 ps by probe),-1.0,-1.0,+15.1 (FF),0,4696.2,,,bpu_top_run_time.rst

@@ -20,22 +20,35 @@ a pending row for setup had nothing left to match, and 4 data pins stay over
 the 320 ps slew limit at SS. The project's clock-path slew check also fails
 on one clock pin (81.0 ps against 75 ps).
 
-Two later `make signoff` runs from a clean clone did not reach the top's
-sign-off; in both the partition again gave SIGNOFF PASS
-(`runs/bpu_top_clock_ndr.rst`). The run of `ea7551d` failed in the top's
-timing ECO, whose detailed route stopped on a pin without an access point
-(DRT-1231); it also showed that that commit's clock-tree limits cost the
-update gate's enable 38 ps. The run of `7af3c35` was stopped in the top's
-detailed route: its wide rule for the long inner clock nets, on M4 to M7,
-left rectangle violations on M4 and M5 that the router did not clear.
+Three later `make signoff` runs from a clean clone did not reach the top's
+sign-off; in each the partition again gave SIGNOFF PASS
+(`runs/bpu_top_clock_ndr.rst`, `runs/bpu_top_run_time.rst`). The run of
+`ea7551d` failed in the top's timing ECO (DRT-1231). The run of `7af3c35`
+was stopped in the top's detailed route, whose wide clock rule on M4 and M5
+left violations that the router did not clear. The run of `f1a3c51` routed
+the top clean, byte for byte as a development run of the same database had,
+and was stopped after its detailed route, because two ECO rounds at 8
+threads would have run past the working session.
 
-Main now puts that rule on M6 and M7 only, with which the same top routed
-clean in detail (route-ndr-upper); restarts the ECO's detailed route in a
-new session after DRT-1231; lets the gated trees' segments run to 60 um,
-which gave the gates' enables more time at global route but has not been
-routed in detail; and keeps the wires of cells that the ECO only swaps to
-another threshold, which has not run in a whole ECO round. None of this has
-been through a full `make signoff`; the figures below are release 1.0's.
+That development run went through one ECO round and a full `signoff run`
+of the top (eco1-seg60, `runs/bpu_top_run_time.rst`). Setup (+10.3 ps) and
+hold (+9.7 ps) were met at every corner and mode, and routing, lvs and
+equivalence passed, but three checks failed: drc (rule M6.W.3: the clock
+rule's double-width wires, 64 nm, are an even multiple of the minimum width,
+which the kit forbids), clocks (66.85 ps of clock-pin slew at TT against 60
+on three registers of one leaf whose loads lay in two groups 35 um apart),
+and electrical (three data pins over 320 ps, which the second round is for;
+its split of one of those nets did nothing, because of a name lookup).
+
+Main now gives the long inner clock nets three times the minimum width,
+splits a register leaf whose loads span more than 45 um at their widest gap,
+finds the ECO's split loads from the timing net, runs the clock tree,
+routing and ECO stages at 14 threads (their databases do not depend on the
+count), runs the second ECO round only where the first leaves a miss, and
+runs the last checks side by side. The tree and width changes were judged
+at global route only (setup -1.0 ps, hold +15.1 ps, no overflow); none of
+this has been through a full `make signoff`. The figures below are release
+1.0's.
 
 ## Targets and results
 
@@ -103,28 +116,34 @@ Closed:
 
 Open:
 - One `make signoff` from a clean clone of main has not been run. It is the
-  next step and the only way to show both levels at SIGNOFF PASS.
+  next step and the only way to show both levels at SIGNOFF PASS. At 14
+  threads for the routing stages it is estimated at about 5 hours from the
+  stage times in `runs/bpu_top_run_time.rst` (not measured).
+- The clock rule's width: at twice the minimum, sign-off's drc found rule
+  M6.W.3 at the wide wires' ends (eco1-seg60). Main uses three times the
+  minimum; its detailed route and drc have not been seen to the end
+  (route-leafspan-3w in `runs/runs.csv`).
+- The register clock-pin slew at TT: 66.85 ps against sign-off's 60 on the
+  three registers of one leaf in eco1-seg60. Main splits the five leaves
+  whose loads span more than 45 um; at global route the worst register leaf
+  then read 33.2 ps at SS (estimate). Not yet read routed.
 - The update gate's enable (`upd_valid` to `u_update_clock_gate.u_cell/ENA`)
-  is the top's tightest setup path: +7.6 ps in release 1.0, -30.7 ps routed
-  with `ea7551d`'s clock limits, +0.7 ps at global route with `7af3c35`'s,
-  and +4.3 ps with the wide rule on M6 and M7 only. The gated trees' 60 um
-  segments gained about 17 ps more for it at global route (grt-seg60, read
-  by a probe, `runs/bpu_top_clock_ndr.rst`); that tree has not been routed
-  to the end and through the ECO.
-- 4 data pins over the 320 ps slew limit at SS in release 1.0 (worst
-  326.9 ps at `_31936_/Y`), on long routed nets that `repair_design` judges
-  by their Steiner length. The timing ECO splits such nets halfway and runs
-  in two rounds, each on sign-off's extraction of the layout before it. One
-  round of it on release 1.0's database left no pin over the limit
-  (rel-eco-2, `runs/bpu_top_gate_copies.rst`). The pending row was removed
-  on that evidence; the two rounds have not yet run to the end on one
-  database. One round on `ea7551d`'s routed top left no pin over the limit
-  in sign-off's electrical check (eco1-ea7551d, `runs/bpu_top_clock_ndr.rst`).
+  has been the top's tightest setup path: +7.6 ps in release 1.0, -30.7 ps
+  routed with `ea7551d`'s clock limits. At global route main reads +14.8 ps
+  for it and +12.6 ps for the prediction gate's enable, which lost 18 ps to
+  the leaf split for a cause not traced (probe, `runs/bpu_top_run_time.rst`).
+  Routed, after one ECO round, eco1-seg60 met setup everywhere.
+- Data pins over the 320 ps slew limit at SS: 4 in release 1.0, 3 after one
+  ECO round in eco1-seg60 (one behind a hold buffer of that round). The
+  second round is for these; it now splits a net by the timing net's loads,
+  tried on eco1-seg60 without routing. The two rounds have not yet run to
+  the end on one database.
+- The second ECO round's copy of the first round's layout, when nothing is
+  left to repair, has run only as the Makefile's shell branch on
+  eco1-seg60's files, not in a whole run.
 - The clock-path slew at `clkbuf_update_439/A`, 81.0 ps at SS against the
   SDC's 75 ps in release 1.0 (project check, row `clock_slew_bpu` in
-  `signoff/pending`). With `ea7551d`'s limits it was 64.2 ps routed; with
-  `7af3c35`'s wide inner nets 38.9 ps at global route. It has not been read
-  on a routed layout of main.
+  `signoff/pending`). It has not been read on a routed layout of main.
 - The top's `signoff run --release` fails on the open items (`runs/release_1_0.rst`).
 - The ECO's repair sees no parasitics on the nets it adds (EST-0027); the
   second round sees them routed and extracted.
