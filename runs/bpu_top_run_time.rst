@@ -241,7 +241,15 @@ buffers in their leaf balancing; the trees' mean arrivals moved by at most
 4.6 ps (update tree, later). The prediction enable's margin fell by
 18 ps at global route and stays positive; its cause was not traced.
 
-Not yet shown: the triple width in detailed routing and in sign-off's drc,
-the clock-pin slew at TT with the split leaves, and the second ECO round
-with the mended split. route-leafspan-3w's detailed route is recorded in
-``runs/runs.csv``.
+route-leafspan-3w
+~~~~~~~~~~~~~~~~~
+
+grt-leafspan-3w routed in detail at 14 threads, beside a local CI run for
+its first 30 minutes: 13,153, 2,373, 1,988, 100, 2, 2 and 0 violations after
+iterations 0 to 6, in 50 min of wall time and 10.5 h of CPU time (the first
+iteration 15 min, against 29 min at 6 threads in dev9-route). Four RECTONLY
+violations on M6 after the first iteration were gone after the second. The
+two left after iteration 4 were M3 spacing, as in dev9-route.
+
+Not yet shown: the triple width in sign-off's drc, the clock-pin slew at TT
+with the split leaves, and the second ECO round with the mended split.

@@ -54,3 +54,4 @@ eco1-seg60,bpu,one ECO round on dev9-route's final layout and a full signoff run
 eco2-seg60,bpu,second ECO round's repair on eco1-seg60 (before: setup +10.3 ps and hold +11.1 ps and 3 slew pins); its split of the scan input's net did nothing (STA-0363); stopped in its detailed route,,,,,,,,bpu_top_run_time.rst
 grt-leafspan,bpu,5_1_grt with register leaves over 45 um split at their widest gap,-1.7,-1.7,+15.3 (FF),0,4696.8,,,bpu_top_run_time.rst
 grt-leafspan-3w,bpu,5_1_grt with the split leaves and the wide clock rule at three times the minimum width (update enable +14.8 ps and prediction enable +12.6 ps by probe),-1.0,-1.0,+15.1 (FF),0,4696.2,,,bpu_top_run_time.rst
+route-leafspan-3w,bpu,5_2_route of grt-leafspan-3w at 14 threads: 0 violations after iteration 6 in 50 min,,,,0,,,,bpu_top_run_time.rst

@@ -46,8 +46,9 @@ finds the ECO's split loads from the timing net, runs the clock tree,
 routing and ECO stages at 14 threads (their databases do not depend on the
 count), runs the second ECO round only where the first leaves a miss, and
 runs the last checks side by side. The tree and width changes were judged
-at global route only (setup -1.0 ps, hold +15.1 ps, no overflow); none of
-this has been through a full `make signoff`. The figures below are release
+at global route (setup -1.0 ps, hold +15.1 ps, no overflow) and routed clean
+in detail; none of this has been through the ECO, sign-off or a full
+`make signoff`. The figures below are release
 1.0's.
 
 ## Targets and results
@@ -121,8 +122,9 @@ Open:
   stage times in `runs/bpu_top_run_time.rst` (not measured).
 - The clock rule's width: at twice the minimum, sign-off's drc found rule
   M6.W.3 at the wide wires' ends (eco1-seg60). Main uses three times the
-  minimum; its detailed route and drc have not been seen to the end
-  (route-leafspan-3w in `runs/runs.csv`).
+  minimum; with it the top routed clean in detail after iteration 6 in
+  50 min at 14 threads (route-leafspan-3w), but sign-off's drc has not read
+  it.
 - The register clock-pin slew at TT: 66.85 ps against sign-off's 60 on the
   three registers of one leaf in eco1-seg60. Main splits the five leaves
   whose loads span more than 45 um; at global route the worst register leaf
