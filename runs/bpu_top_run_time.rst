@@ -251,5 +251,62 @@ iteration 15 min, against 29 min at 6 threads in dev9-route). Four RECTONLY
 violations on M6 after the first iteration were gone after the second. The
 two left after iteration 4 were M3 spacing, as in dev9-route.
 
-Not yet shown: the triple width in sign-off's drc, the clock-pin slew at TT
-with the split leaves, and the second ECO round with the mended split.
+The triple width in sign-off's drc and the second ECO round with the
+mended split were first shown in release 1.1, which routed this placement to
+the same counts: sign-off's drc passes, and no data pin is over the slew
+limit after the second round (``runs/release_1_1.rst``).
+
+The routed clock nets' layers and slew (probe on route-leafspan-3w)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A probe (not committed) extracted route-leafspan-3w's ``5_route.odb`` with
+OpenRCX and the flow's ASAP7 extraction rules, wrote the SPEF and read it
+back into OpenSTA with the constraints (extraction alone does not annotate
+the timer), and read the slew at every register clock pin and every clock
+buffer input at TT and SS. It is an indication only: sign-off extracts the
+layout itself, and the probe's extraction was not compared with sign-off's.
+Release 1.1 later read the same figures on its final layout of the same
+placement: sign-off 29.7 ps at TT at the same register pin, and the
+project's layout check 73.1 ps at SS at the same buffer input.
+
+.. list-table:: Clock slew on route-leafspan-3w, OpenRCX, probe
+   :header-rows: 1
+
+   * - pins
+     - worst, TT
+     - worst, SS
+   * - register clock pins
+     - 29.7 ps (``u_dispatch.upd_ready_q``)
+     - 37.3 ps
+   * - clock buffer inputs
+     - 67.6 ps (``clkbuf_update_429/A``)
+     - 73.1 ps (same pin, net ``clknet_update_439``)
+
+The leaf split thus takes the register clock-pin slew from sign-off's
+66.85 ps at TT (eco1-seg60) to about 30 ps, by this extraction. The clock
+buffer inputs stay close to the 75 ps clock-path limit at SS: 73.1 ps at
+``clkbuf_update_429/A``, 65.4 ps at ``clkbuf_predict_496/A`` and 65.0 ps at
+``clkbuf_regs_220/A``.
+
+The cause is the layer the long inner nets are routed on. The wide rule
+is given on M6 and M7 only, but the global route put these nets on M4 and
+M5 at the default width: ``clknet_update_439`` has 53 um of M4 and 30 um of
+M5, ``clknet_regs_219`` 31 um of M4 and 54 um of M5, ``clknet_predict_657``
+44 um of M4 and 68 um of M5 (read from the routed database's wires). On
+those layers the extraction gives about 33 ohm per um, so
+``clknet_regs_219`` carries 1.79 kohm and 16 fF; the wide rule on M6 and M7
+is mostly unused. The tree builder's estimate (half-perimeter length with
+the clock layers' RC) also reads about half the routed length of these
+nets, so it places their repeaters too far apart.
+
+Two attempts to hold these nets to M6 and M7 failed at global route. A hook
+before global route that marked every other clock net as a signal net and
+limited clock nets to M6 and M7 moved all 1,157 clock nets there (the
+global router finds clock nets through the timer, not the net's signal
+type), with overflow; it was stopped. An incremental global route of the
+three nets on the routed global route's database, after their layers were
+set, rerouted nothing. Left to try: editing the nets' route guides, a
+second global route pass over only these nets, the router's
+resistance-aware mode, or repeaters placed by a routed-length estimate
+(care is needed there: a repeater limit of 50 ps in ea7551d put a repeater
+beside the update gate's driver and broke its enable).

@@ -55,3 +55,4 @@ eco2-seg60,bpu,second ECO round's repair on eco1-seg60 (before: setup +10.3 ps a
 grt-leafspan,bpu,5_1_grt with register leaves over 45 um split at their widest gap,-1.7,-1.7,+15.3 (FF),0,4696.8,,,bpu_top_run_time.rst
 grt-leafspan-3w,bpu,5_1_grt with the split leaves and the wide clock rule at three times the minimum width (update enable +14.8 ps and prediction enable +12.6 ps by probe),-1.0,-1.0,+15.1 (FF),0,4696.2,,,bpu_top_run_time.rst
 route-leafspan-3w,bpu,5_2_route of grt-leafspan-3w at 14 threads: 0 violations after iteration 6 in 50 min,,,,0,,,,bpu_top_run_time.rst
+release-1.1,bpu,make signoff of 0e216ba from a clean clone at 4 and 14 threads: both levels SIGNOFF PASS and every project check passes,+10.4,0.0,+10.5 (FF),0,4701.4,88.4,8.4,release_1_1.rst

@@ -9,19 +9,19 @@ bpu,bench_max_latency_cycles,5
 bpu,bench_offered_request_pct,75
 bpu,bench_offered_update_pct,10
 bpu,bench_refused_updates,0
-bpu,cell_area_um2,4704.15
+bpu,cell_area_um2,4701.35
 bpu,core_area_um2,85884.4
 bpu,die_area_um2,86561.4
 bpu,excepted_endpoints,120
 bpu,exceptions,32
-bpu,hold_slack_ns,0.00407
+bpu,hold_slack_ns,0.010459
 bpu,max_delays_ns,1.25
 bpu,period_ns,1.25
-bpu,power_mw,81.8172
-bpu,setup_slack_ns,0.007846
+bpu,power_mw,81.6563
+bpu,setup_slack_ns,0.010443
 bpu,synth_cells,30144
 bpu,timed_endpoints,17704
-bpu,wire_length_um,386147
+bpu,wire_length_um,388094
 bpu_part,bench_back_to_back_accept_pct,100
 bpu_part,bench_cycles,3906
 bpu_part,bench_full_end_ns,2643.12
