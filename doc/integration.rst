@@ -11,16 +11,11 @@ on the east edge, and you feed its supply mesh from bumps. The behaviour at
 the ports is specified in ``doc/interface.rst`` and the structure behind it
 in ``doc/plan.rst``.
 
-The unit is not signed off. The partition passes sign-off, and the top meets
-setup and hold at every corner, but the top's sign-off in release 1.0 gives
-SIGNOFF FAIL. Four data pins are over the 320 ps slew limit at SS (Port
-timing), and the slack check fails only because the commit's
-``signoff/pending`` still held a row for setup at SS, which no longer fails.
-The project's layout check also fails on one clock pin, whose slew is
-81.0 ps at SS against the SDC's clock-path limit of 75 ps (Clocks). The slew
-pins and the clock pin are the open items.
+The unit is signed off. In release 1.1 both levels, the partition and the
+top, give SIGNOFF PASS, and every project check passes (flat timing, scan
+shift, unknown outputs after reset, layout targets and idle power).
 
-The figures in this guide come from these runs:
+The figures in this guide come from this run:
 
 .. list-table:: Runs behind the figures
    :header-rows: 1
@@ -28,22 +23,16 @@ The figures in this guide come from these runs:
    * - Run
      - What it is
      - Record
-   * - release 1.0
-     - One ``make signoff`` of commit ``30461a7`` from a clean clone: both
-       levels through routing and the top's timing ECO, sign-off of each
-       level (partition SIGNOFF PASS, top SIGNOFF FAIL), the project checks
-       (all pass except the layout check) and the hand-off views
-     - ``runs/release_1_0.rst``
-   * - top-signoff-4
-     - ``make signoff-top`` on an earlier, stage-by-stage build of the top.
-       Only the drop at each partition copy's pins (Static IR drop) still
-       comes from it.
-     - ``runs/signoff.csv``, ``runs/bpu_top_3x2.rst``
+   * - release 1.1
+     - One ``make signoff`` of commit ``0e216ba`` from a clean clone: both
+       levels through routing and the top's timing ECO (two rounds, flow
+       variant ``eco2``), sign-off of each level (both SIGNOFF PASS), the
+       project checks (all pass) and the hand-off views
+     - ``runs/release_1_1.rst``
 
-Every other figure comes from release 1.0, and each table below names its
-run in its caption. A figure marked *estimate* rests on the SRAMs' abstracts
-and typical-only timing views, or on the sensor's views, which were written
-from its stated figures.
+Each table below names its run in its caption. A figure marked *estimate*
+rests on the SRAMs' abstracts and typical-only timing views, or on the
+sensor's views, which were written from its stated figures.
 
 Outline and pins
 ----------------
@@ -53,7 +42,7 @@ The die is 360.288 x 240.256 um, 3:2 to 0.03%, and the core is
 its supply mesh, whose pins are on M9, and its abstract obstructs every
 layer that it occupies, so no chip wire crosses it.
 
-.. list-table:: Placed blocks, release 1.0 (lower left and upper right, um)
+.. list-table:: Placed blocks, release 1.1 (lower left and upper right, um)
    :header-rows: 1
 
    * - Instance
@@ -91,7 +80,7 @@ Signal pins sit on the four edges by interface. The table gives the pins'
 centres on the routed top, as the pin placer left them inside the regions
 that ``flow/bpu/pins.tcl`` sets.
 
-.. list-table:: Signal pins, release 1.0
+.. list-table:: Signal pins, release 1.1
    :header-rows: 1
 
    * - Edge
@@ -172,7 +161,7 @@ Every port budget counts from the mean clock arrival at the top's registers,
 not from the clock pin (Port timing). That mean is sign-off's reference, and
 it is the insertion delay that you see at the ports.
 
-.. list-table:: Clock figures at the ports, release 1.0 (ps)
+.. list-table:: Clock figures at the ports, release 1.1 (ps)
    :header-rows: 1
 
    * - Figure
@@ -181,28 +170,28 @@ it is the insertion delay that you see at the ports.
      - FF
      - Limit
    * - ``clk``, mean arrival at the top's registers
-     - 456.6
-     - 343.8
-     - 279.5
+     - 452.1
+     - 340.5
+     - 276.8
      -
    * - ``sensor_clk``, mean arrival at its registers
-     - 171.5
-     - 126.0
-     - 101.6
+     - 171.3
+     - 125.8
+     - 101.4
      -
    * - ``clk`` port skew over 1,955 port registers
-     - 45.7
-     - 37.5
-     - 32.4
+     - 29.3
+     - 23.9
+     - 21.4
      - 62.5
    * - ``sensor_clk`` port skew over 3 port registers
      - 11.1
      - 4.9
-     - 2.8
+     - 2.7
      - 500
    * - Slew at a register clock pin (judged at TT)
      -
-     - 58.2
+     - 29.7
      -
      - 60
 
@@ -212,7 +201,7 @@ pin of both trees against the SDC's clock-path limit of 75 ps (6% of the
 ``clk`` period), at each corner and in both modes. The slew in shift mode is
 the same as in the functional mode.
 
-.. list-table:: Late clock insertion by sink group, make check-layout in release 1.0 (ps, min / mean / max)
+.. list-table:: Late clock insertion by sink group, make check-layout in release 1.1 (ps, min / mean / max)
    :header-rows: 1
 
    * - Sinks
@@ -220,52 +209,50 @@ the same as in the functional mode.
      - TT
      - FF
    * - Top registers (3,691)
-     - 440 / 488 / 535
-     - 327 / 367 / 404
-     - 264 / 298 / 329
+     - 462 / 484 / 525
+     - 345 / 364 / 405
+     - 275 / 295 / 336
    * - Top SRAM clock pins (3)
-     - 407 / 423 / 440
-     - 301 / 313 / 327
-     - 242 / 251 / 262
+     - 430 / 445 / 452
+     - 318 / 330 / 335
+     - 255 / 264 / 269
    * - ``u_part0`` registers (1,756)
-     - 450 / 497 / 510
-     - 342 / 375 / 385
-     - 280 / 304 / 313
+     - 448 / 495 / 508
+     - 341 / 373 / 383
+     - 278 / 302 / 311
    * - ``u_part1`` registers (1,756)
-     - 449 / 495 / 508
-     - 341 / 373 / 384
-     - 278 / 302 / 312
+     - 447 / 493 / 506
+     - 339 / 371 / 382
+     - 276 / 300 / 310
    * - ``u_part2`` registers (1,756)
-     - 453 / 500 / 513
-     - 349 / 381 / 391
-     - 288 / 312 / 321
+     - 433 / 480 / 493
+     - 331 / 364 / 374
+     - 272 / 296 / 306
    * - ``u_part3`` registers (1,756)
-     - 452 / 498 / 511
-     - 348 / 380 / 390
-     - 287 / 311 / 321
+     - 433 / 479 / 492
+     - 331 / 363 / 374
+     - 272 / 296 / 306
    * - Skew over every ``clk`` register and SRAM of the unit
-     - 128
-     - 103
-     - 88
+     - 95
+     - 87
+     - 82
    * - ``sensor_clk`` sinks (35)
      - 167 / 183 / 187
      - 126 / 134 / 137
      - 102 / 108 / 110
    * - **Worst clock-path slew, either tree (limit 75)**
-     - **81.0 (over)**
-     - 74.5
-     - 72.7
+     - **73.1**
+     - 67.6
+     - 65.8
 
-A partition copy counts as the arrival at its clock pin (247 and 248 ps for
-the northern copies and 250 and 251 ps for the southern ones at SS) plus the
+A partition copy counts as the arrival at its clock pin (246 and 245 ps for
+the northern copies and 231 ps for each of the southern ones at SS) plus the
 partition's tree.
 
-The layout check fails on one pin. The input of the clock buffer
-``clkbuf_update_439`` sees 81.0 ps of slew at SS in both modes, 6.0 ps over
-the limit, and 74.5 ps at TT and 72.7 ps at FF, within it. Every other pin of
-both trees is within 75 ps at every corner. Sign-off's clocks and
-electrical checks do not list this pin. Until the buffer's input net is
-repaired, the clock tree is outside the SDC's clock-path limit at SS.
+Every pin of both trees is within the 75 ps limit at every corner. The
+highest slew is at the input of the clock buffer ``clkbuf_update_429`` in
+the update tree, 73.1 ps at SS in both modes (67.6 ps at TT and 65.8 ps at
+FF), which leaves 1.9 ps of margin.
 
 What your clock must provide
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -275,17 +262,18 @@ What your clock must provide
   phase against ``clk``.
 - Balance your tree so that the registers that launch into or capture from
   the unit's ports are clocked together with the unit's registers, which
-  see ``clk`` 456.6 ps after its pin at SS (343.8 ps at TT, 279.5 ps at FF).
+  see ``clk`` 452.1 ps after its pin at SS (340.5 ps at TT, 276.8 ps at FF).
   The unit's Liberty views carry that insertion in their arcs. If you time
   against the budgets instead, treat the unit's ``clk`` pin as a clock sink
   with that insertion.
 - An edge at the pin no slower than sign-off assumed. The SDC drives each
   clock port from a ``BUFx2_ASAP7_75t_R``, which gives 24.0 ps of slew at
-  the pin at SS, 15.9 ps at TT and 12.0 ps at FF (``make check-layout`` in
-  release 1.0). Each clock pin loads one BUFx12f input (2.3 fF at SS) and
-  its short wire. A slower edge adds to the insertion delay and to the slew
-  inside the tree, which is already over the 75 ps clock-path limit at one
-  buffer input at SS.
+  the ``clk`` pin at SS, 15.9 ps at TT and 11.9 ps at FF, and within 0.2 ps
+  of these at the ``sensor_clk`` pin (``make check-layout`` in release 1.1).
+  Each clock pin loads one BUFx12f input (2.3 fF at SS) and its short wire.
+  A slower edge adds to the insertion delay and to the slew inside the tree,
+  which is within 1.9 ps of the 75 ps clock-path limit at one buffer input
+  at SS.
 - Jitter within the uncertainty that the SDC reserves on both clocks: 38 ps
   for setup and 10 ps for hold.
 
@@ -395,11 +383,11 @@ the functional mode and at 1 in shift mode, and the flow cuts their paths
 (``flow/bpu/flow.sdc``). Drive them from static registers (Scan and test).
 
 The table below gives the worst slack of each interface in the top's
-sign-off in release 1.0. For an output it is the slack at the port. For an
+sign-off in release 1.1. For an output it is the slack at the port. For an
 input it is the worst slack of the endpoints whose worst path starts at one
 of the interface's ports (sign-off's ``sta.tsv`` keeps one path per endpoint).
 
-.. list-table:: Worst slack by interface (ps), release 1.0, functional mode unless marked
+.. list-table:: Worst slack by interface (ps), release 1.1, functional mode unless marked
    :header-rows: 1
 
    * - Interface
@@ -410,88 +398,89 @@ of the interface's ports (sign-off's ``sta.tsv`` keeps one path per endpoint).
      - Hold TT
      - Hold FF
    * - Request in
-     - +18.3
-     - +176.3
-     - +259.9
-     - +45.8
-     - +23.7
-     - +9.5
+     - +13.6
+     - +192.4
+     - +279.0
+     - +47.6
+     - +26.3
+     - +12.2
    * - Request ready out
-     - +291.9
-     - +404.0
-     - +466.6
-     - +132.4
-     - +92.4
-     - +68.5
+     - +283.7
+     - +397.9
+     - +462.0
+     - +137.1
+     - +95.5
+     - +71.0
    * - Prediction out
-     - +414.8
-     - +494.1
-     - +536.1
-     - +55.2
+     - +431.1
+     - +504.3
+     - +542.5
+     - +78.2
+     - +48.8
      - +31.2
-     - +16.7
    * - Update in
-     - +7.8
-     - +139.7
-     - +211.2
-     - +34.7
-     - +26.2
-     - +12.5
+     - +28.8
+     - +152.5
+     - +218.9
+     - +24.0
+     - +24.3
+     - +10.5
    * - Update ready out
-     - +217.3
-     - +291.9
-     - +336.7
-     - +213.4
-     - +153.4
-     - +118.9
+     - +189.3
+     - +267.6
+     - +315.3
+     - +196.8
+     - +139.2
+     - +106.1
    * - Sensor readout out
-     - +272.4
-     - +363.1
-     - +413.9
-     - +162.2
-     - +117.6
-     - +91.0
+     - +287.2
+     - +372.4
+     - +421.6
+     - +158.8
+     - +113.7
+     - +87.1
    * - ``rst_n`` in
-     - +271.8
-     - +381.7
-     - +440.5
-     - +90.6
-     - +49.5
-     - +28.0
+     - +277.4
+     - +386.6
+     - +444.7
+     - +83.8
+     - +45.0
+     - +24.5
    * - ``sensor_rst_n`` in
      - +9,190.8
      - +9,235.0
      - +9,257.3
      - +46.1
-     - +31.5
-     - +22.5
+     - +31.7
+     - +22.6
    * - ``scan_in`` (shift mode)
-     - +1,441.1
-     - +1,559.6
-     - +1,633.1
-     - +4.1
-     - +10.0
-     - +11.3
+     - +1,464.7
+     - +1,578.9
+     - +1,650.5
+     - +17.4
+     - +16.0
+     - +14.5
    * - ``scan_out`` (shift mode)
-     - +6,564.8
-     - +6,657.4
-     - +6,713.4
-     - +119.3
-     - +67.1
-     - +38.0
+     - +6,565.8
+     - +6,657.2
+     - +6,715.0
+     - +124.2
+     - +71.1
+     - +41.0
 
-Every port meets its budget at every corner. The top's worst setup slack is
-the update input's +7.8 ps at SS, from ``upd_valid`` to the enable of the
-update clock gate, and the request input follows with +18.3 ps at SS, from
-``req_valid`` to the speculative history. The worst hold of the unit is
-+4.1 ps at SS, from ``scan_in[5]`` to a scan input in the merge stage, and
-the worst hold on a functional input is the request input's +9.5 ps at FF.
-Shift mode meets with at least +920.4 ps of setup and +4.1 ps of hold.
+Every port meets its budget at every corner. Of the ports, the request
+input has the least setup slack, +13.6 ps at SS from ``req_pc[3]`` to a
+weight index register of the history, and the update input follows with
++28.8 ps at SS, from ``upd_valid`` to the enable of the update clock gate.
+The top's worst setup slack, +10.4 ps at SS, lies on an internal path from
+the history's rewind logic to a weight index register of the update dispatch
+(``runs/bpu_top_worst_paths.rst``). The worst hold of the unit is the
+update input's +10.5 ps at FF, from ``upd_meta[7]`` to its port register,
+and the request input follows with +12.2 ps at FF. Shift mode meets with at
+least +919.9 ps of setup and +10.5 ps of hold.
 
-Sign-off's electrical check fails on 4 data pins whose slew is over 320 ps
-at SS in both modes, the worst 326.9 ps at ``_31936_/Y`` and then 322.8 ps
-at ``place5680/Y``. No pin is over the limit at TT or FF, and none of the 4
-is a port pin.
+Every data pin meets the 320 ps slew limit at every corner. The highest
+data slew is 293.8 ps, at ``_32289_/Y`` at SS.
 
 Partition budgets
 -----------------
@@ -504,7 +493,7 @@ partition's views record a mean clock insertion of 240.4 ps at SS
 (``bpu_part_clock.mk`` beside its views), which the top's clock tree
 balances against.
 
-.. list-table:: Partition budgets (ps) and slack in its own sign-off, release 1.0
+.. list-table:: Partition budgets (ps) and slack in its own sign-off, release 1.1
    :header-rows: 1
 
    * - Ports
@@ -553,7 +542,7 @@ its wires in its placement and orientation, and times the whole unit
 at SS and FF in both modes. It groups the paths inside each copy, from the
 top into a copy, and from a copy to the top.
 
-.. list-table:: Flat timing per partition copy (ps), functional mode, make check-flat-timing in release 1.0
+.. list-table:: Flat timing per partition copy (ps), functional mode, make check-flat-timing in release 1.1
    :header-rows: 1
 
    * - Paths
@@ -572,34 +561,33 @@ top into a copy, and from a copy to the top.
      - +7.7
      - +7.7
    * - Top into the copy, setup SS
-     - at least +205.6
-     - at least +205.6
-     - +140.4
-     - +150.7
+     - at least +191.7
+     - at least +191.7
+     - +126.9
+     - +136.7
    * - Top into the copy, hold FF
-     - +45.8
-     - +42.2
-     - +27.3
-     - +39.8
+     - +49.5
+     - +41.4
+     - +51.4
+     - +55.5
    * - Copy to the top, setup SS
-     - +192.4
-     - +242.3
-     - +193.6
-     - +252.8
+     - +191.3
+     - +240.8
+     - +207.5
+     - +271.6
    * - Copy to the top, hold FF
-     - +34.3
-     - +31.0
-     - at least +54.7
-     - at least +54.7
+     - +37.5
+     - +37.8
+     - at least +52.5
+     - +49.2
 
 The reports keep the 20 worst paths of each group, and a copy with none of
 them has at least the slack of the twentieth. The inside hold ends at SRAM
 write-data pins. All paths of all four copies meet in both modes, so the
 partition's budgets hold in all four contexts. The flat run as a whole
-passes. Its worst setup is +7.4 ps at SS, on the same path from
-``upd_valid`` as in sign-off, and its worst hold is +3.5 ps at FF in shift
-mode, at the output ``pred_meta[54]``, where flat timing takes its port
-budgets from another reference register than sign-off.
+passes. Its worst setup is +10.4 ps at SS, on the same path as in
+sign-off, and its worst hold is the inside hold, +7.7 ps at FF in both
+modes.
 
 Bump plan
 ---------
@@ -798,7 +786,7 @@ the middle of its pin straps, so the two drops add at a partition's cells.
 Both runs are at TT with the workload's power and a 0.70 V supply, and both
 are estimates, because the SRAMs and the sensor count at their stated power.
 
-.. list-table:: Static IR drop (% of 0.70 V), release 1.0 except where marked (estimate)
+.. list-table:: Static IR drop (% of 0.70 V), release 1.1 (estimate)
    :header-rows: 1
 
    * - Where
@@ -811,48 +799,47 @@ are estimates, because the SRAMs and the sensor count at their stated power.
      - 0.372
      - 0.318
      - partition sign-off
-   * - Top, worst node (column cells near the chooser SRAM)
+   * - Top, worst node (column cells beside the chooser SRAM)
      - 1.5
-     - 0.700
-     - 0.702
+     - 0.679
+     - 0.665
      - top sign-off
    * - Top, at ``u_part0``'s pins
      -
      - 0.597
      - 0.561
-     - top-signoff-4 voltage map
+     - top sign-off's voltage map
    * - Top, at ``u_part1``'s pins
      -
      - 0.648
      - 0.526
-     - top-signoff-4 voltage map
+     - top sign-off's voltage map
    * - Top, at ``u_part2``'s pins
      -
      - 0.518
      - 0.663
-     - top-signoff-4 voltage map
+     - top sign-off's voltage map
    * - Top, at ``u_part3``'s pins
      -
      - 0.565
      - 0.612
-     - top-signoff-4 voltage map
+     - top sign-off's voltage map
    * - Both levels, worst partition cell (at most)
      - 2.0
-     - 1.072
-     - 1.020
+     - 1.051
+     - 0.983
      - sum of the first two rows
    * - Sensor pins
      - 1.0
-     - 0.377
-     - 0.391
+     - 0.374
+     - 0.387
      - ``make check-layout``
 
-The rows per partition copy were read from the voltage maps of top-signoff-4
+The rows per partition copy are read from the top's voltage maps
 (``build/signoff/bpu/ir/VDD.voltage.csv`` and ``VSS.voltage.csv``) at the
-points where the top draws each copy's current, and they have not been read
-again for release 1.0. The sum therefore adds the worst drop inside the
-partition to the top's worst node in release 1.0, which bounds the drop at
-any partition cell from above. ``doc/plan.rst`` (Power grid) gives the grid
+points where the top draws each copy's current. The sum adds the worst drop
+inside the partition to the top's worst node, which bounds the drop at any
+partition cell from above. ``doc/plan.rst`` (Power grid) gives the grid
 and how its sections share the drop.
 
 Power
@@ -864,22 +851,22 @@ an update every tenth cycle, then an idle and a back-to-back window) and
 the extracted parasitics. The activity comes from a simulation without cell
 delays, so glitch power is left out.
 
-.. list-table:: Power on the workload at TT (mW), release 1.0 (estimate)
+.. list-table:: Power on the workload at TT (mW), release 1.1 (estimate)
    :header-rows: 1
 
    * - Part
      - Power
    * - Unit
-     - 81.82
+     - 81.66
    * - Four partitions, 16.20 each (10 SRAMs at 12.19 of it)
      - 64.81
    * - Top SRAMs (2 x 1.2 and 2.5) and the sensor (0.4), with the nets
        that their outputs drive
      - 5.42
-   * - Top standard cells, the rest (clock tree 3.99 of it)
-     - 11.59
+   * - Top standard cells, the rest (clock tree 3.82 of it)
+     - 11.43
    * - Energy of the 4,883 ns workload
-     - 399.5 nJ
+     - 398.7 nJ
 
 Power that sign-off counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -905,7 +892,7 @@ workload, takes the activity of the full window (2,143.125 to 2,643.125 ns)
 and of the idle window (4,268.125 to 4,568.125 ns), and computes power at TT
 with the extracted parasitics of both levels.
 
-.. list-table:: Idle against full load (mW at TT), make check-idle-power in release 1.0
+.. list-table:: Idle against full load (mW at TT), make check-idle-power in release 1.1
    :header-rows: 1
 
    * - Part
@@ -913,29 +900,29 @@ with the extracted parasitics of both levels.
      - Idle
      - Idle / full
    * - Clock tree
-     - 9.470
-     - 1.834
-     - 19.4%
+     - 9.281
+     - 1.835
+     - 19.8%
    * - Flip-flops
-     - 11.781
+     - 11.777
      - 1.406
      - 11.9%
    * - Logic
-     - 8.660
-     - 0.225
+     - 8.672
+     - 0.224
      - 2.6%
    * - Top standard cells
-     - 13.309
-     - 3.279
-     - 24.6%
+     - 13.127
+     - 3.280
+     - 25.0%
    * - Each partition's standard cells
-     - 4.124 to 4.188
+     - 4.124 to 4.190
      - 0.046 to 0.047
      - 1.1%
    * - **Standard cells (limit 15%)**
-     - **29.905**
-     - **3.463**
-     - **11.6%**
+     - **29.725**
+     - **3.464**
+     - **11.7%**
    * - SRAMs and sensor, left out (estimate)
      - 81.880
      - 5.943
@@ -954,7 +941,7 @@ partition has four chains of 439 flops, and the top puts a segment of its own
 ``clk`` flops, the ones nearest the partition's scan pins, in front of each.
 No chain mixes the clocks.
 
-.. list-table:: Scan chains, make check-scan in release 1.0
+.. list-table:: Scan chains, make check-scan in release 1.1
    :header-rows: 1
 
    * - Chains
@@ -1018,7 +1005,7 @@ separate capture mode (``test_mode`` at 1 with ``scan_en`` at 0).
 ``make check-scan`` (``scripts/scan_shift.py``) reads the routed netlists,
 traces each chain from its ports, and simulates the shift of random data
 through all 20 chains in Verilator, with the resets released for half of the
-1,528 cycles and asserted for the other half. In release 1.0 all 20 chains
+1,528 cycles and asserted for the other half. In release 1.1 all 20 chains
 matched for 964 cycles or more, and the partition's four chains matched for
 839 cycles or more. The simulation has no delays, so the timing of the shift comes
 from sign-off's shift mode.
@@ -1030,7 +1017,7 @@ The sensor
 thermal sensor, a 10 x 16 um black box at the die centre. Its signal pins are
 on its west edge on M6 and its supply pins on M7, fed by M8 straps of its own
 from the M9 mesh. A 3 um halo around it holds no cell and no signal below M5
-(``make check-layout`` in release 1.0: 0 instances and 0 signal shapes on
+(``make check-layout`` in release 1.1: 0 instances and 0 signal shapes on
 M1 to M4 in the halo). It samples on the rising edge of ``sensor_clk``.
 
 You set it up and read it through the core. A configuration packet on the
@@ -1048,7 +1035,7 @@ Every signal between the domains crosses in ``u_sensor_bridge`` and
 scheme. The SDC bounds each crossing between registers to one ``clk``
 period (1,250 ps) with ``set_max_delay`` and drops its hold check.
 
-.. list-table:: Crossings between clk and sensor_clk, release 1.0
+.. list-table:: Crossings between clk and sensor_clk, release 1.1
    :header-rows: 1
 
    * - Scheme
@@ -1078,7 +1065,7 @@ period (1,250 ps) with ``set_max_delay`` and drops its hold check.
      - 1
 
 Sign-off's crossing check finds these 31 and no other. The worst bounded path
-is the core reset into its ``sensor_clk`` synchronizer, +920.4 ps at SS. The
+is the core reset into its ``sensor_clk`` synchronizer, +919.9 ps at SS. The
 bench runs its configuration test, with back-to-back trim writes, at two
 phases of ``sensor_clk`` against ``clk`` and the combined reset at a third
 (``doc/verification.rst``, Bench runs).
@@ -1090,18 +1077,18 @@ The sample is captured on the falling edge of ``sensor_clk``, 5 ns after the
 rising edge that launches it, and ``trim`` and ``enable`` are launched on the
 falling edge too, so each side has about half a period.
 
-.. list-table:: Slack at the sensor (ps), release 1.0 (estimate)
+.. list-table:: Slack at the sensor (ps), release 1.1 (estimate)
    :header-rows: 1
 
    * - Path
      - Setup SS
      - Hold FF
    * - Sensor ``data`` to ``held_data``
-     - +3,559.2
+     - +3,559.0
      -
    * - ``sensor_trim``, ``sensor_enable`` to the sensor's ``trim``, ``enable``
-     - +4,411.3
-     - +5,041.8
+     - +4,402.0
+     - +5,042.0
 
 Views
 ~~~~~
@@ -1181,14 +1168,13 @@ holds the SRAMs and the sensor as empty cells, whose layout comes from their
 owners. Timing figures that rest on the SRAMs' typical-only models, and all
 figures of the sensor's views, are estimates.
 
-In release 1.0, ``make handoff`` ran as the last step of ``make signoff``
+In release 1.1, ``make handoff`` ran as the last step of ``make signoff``
 and wrote 68 files to ``build/handoff``. Every SDC read back alike, and the
 824 signal ports of the top and the 343 of the partition agree between the
 netlist, the LEF and the three Liberty views. The manifest names the commit
-as ``30461a7-dirty``, because the sign-off steps rewrite ``runs/signoff.csv``
-in the build's own checkout. The hand-off found each level's sign-off record
-as expected, SIGNOFF PASS for the partition and SIGNOFF FAIL for the top, so
-these are the views of a unit that is not signed off.
+as ``0e216babe51a-dirty``, because the sign-off steps rewrite
+``runs/signoff.csv`` in the build's own checkout. The hand-off found
+SIGNOFF PASS in the sign-off record of both levels.
 
 Rebuilding
 ----------
@@ -1197,8 +1183,8 @@ You need the machine's ``signoff`` command, ORFS in ``$FLOW_HOME`` with
 OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and Python 3
 (``README.md``). ``make signoff`` (``scripts/ci.py signoff``) rebuilds both
 levels and judges them. Start it from a clean checkout, because each step is
-a make target that reuses the databases it finds. It takes hours (4 h 35 min
-for release 1.0, with other runs on the machine), runs synthesis and
+a make target that reuses the databases it finds. It takes hours (2 h 32 min
+for release 1.1, with nothing else on the machine), runs synthesis and
 placement on ``THREADS`` threads (4 by default) and the clock tree, routing
 and ECO stages on ``ROUTE_THREADS`` (14 by default; their databases do not
 depend on the count, ``runs/bpu_top_run_time.rst``), and goes on after a failed step, ending

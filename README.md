@@ -12,52 +12,30 @@ thermal sensor at the centre.
 
 ![Top level, routed](runs/bpu_routed.png)
 
-The design is **not signed off**. Release 1.0 is commit `30461a7`, built by
-one `make signoff` from a clean clone (`runs/release_1_0.rst`). There the
-partition `bpu_part` gives SIGNOFF PASS. The top `bpu` meets setup and hold
-at every corner and passes drc and lvs, but its sign-off gives SIGNOFF FAIL:
-a pending row for setup had nothing left to match, and 4 data pins stay over
-the 320 ps slew limit at SS. The project's clock-path slew check also fails
-on one clock pin (81.0 ps against 75 ps).
+The design is **signed off**. Release 1.1 is commit `0e216ba`, built by one
+`make signoff` from a clean clone in 2 h 32 min (`runs/release_1_1.rst`).
+There both levels give SIGNOFF PASS: the partition `bpu_part` with 28 checks
+and the top `bpu` with 29 (drc, lvs, setup and hold at every corner and in
+both modes among them). Every project check of that run passes: flat timing,
+scan shift, X after reset, layout targets (outline, clock-path slew, skew by
+group, SLVT, utilization, sensor IR and halo) and idle power. On the same
+databases `signoff run --release` gives SIGNOFF PASS at both levels. The
+hand-off views come from the same run.
 
-Three later `make signoff` runs from a clean clone did not reach the top's
-sign-off; in each the partition again gave SIGNOFF PASS
-(`runs/bpu_top_clock_ndr.rst`, `runs/bpu_top_run_time.rst`). The run of
-`ea7551d` failed in the top's timing ECO (DRT-1231). The run of `7af3c35`
-was stopped in the top's detailed route, whose wide clock rule on M4 and M5
-left violations that the router did not clear. The run of `f1a3c51` routed
-the top clean, byte for byte as a development run of the same database had,
-and was stopped after its detailed route, because two ECO rounds at 8
-threads would have run past the working session.
-
-That development run went through one ECO round and a full `signoff run`
-of the top (eco1-seg60, `runs/bpu_top_run_time.rst`). Setup (+10.3 ps) and
-hold (+9.7 ps) were met at every corner and mode, and routing, lvs and
-equivalence passed, but three checks failed: drc (rule M6.W.3: the clock
-rule's double-width wires, 64 nm, are an even multiple of the minimum width,
-which the kit forbids), clocks (66.85 ps of clock-pin slew at TT against 60
-on three registers of one leaf whose loads lay in two groups 35 um apart),
-and electrical (three data pins over 320 ps, which the second round is for;
-its split of one of those nets did nothing, because of a name lookup).
-
-Main now gives the long inner clock nets three times the minimum width,
-splits a register leaf whose loads span more than 45 um at their widest gap,
-finds the ECO's split loads from the timing net, runs the clock tree,
-routing and ECO stages at 14 threads (their databases do not depend on the
-count), runs the second ECO round only where the first leaves a miss, and
-runs the last checks side by side. The tree and width changes were judged
-at global route (setup -1.0 ps, hold +15.1 ps, no overflow) and routed clean
-in detail; none of this has been through the ECO, sign-off or a full
-`make signoff`. The figures below are release
-1.0's.
+Release 1.0 (commit `30461a7`, `runs/release_1_0.rst`) left the top at
+SIGNOFF FAIL. Between the two the top's clock trees split register leaves
+whose loads span more than 45 um, the long inner clock nets take three times
+the minimum width on M6 and M7, and the timing ECO runs a second round on
+the first round's extracted layout (`runs/bpu_top_clock_ndr.rst`,
+`runs/bpu_top_run_time.rst`).
 
 ## Targets and results
 
-Figures come from the release 1.0 run of commit `30461a7` (RTL frozen at
+Figures come from the release 1.1 run of commit `0e216ba` (RTL frozen at
 `31c9424`): `make signoff` from a clean clone, which ran both levels to GDS,
 the timing ECO, `signoff run` of each level (recorded in
 `runs/signoff.csv`), every project check and `make handoff`
-(`runs/release_1_0.rst`). SRAM-based figures are estimates, because the
+(`runs/release_1_1.rst`). SRAM-based figures are estimates, because the
 SRAMs have only abstract and typical-only timing views; so are figures that
 rest on the sensor's views.
 
@@ -66,27 +44,27 @@ rest on the sensor's views.
 | Prediction latency | at most 6 cycles | 5 cycles | bench, every run |
 | Requests accepted back to back | 100% | 100% | bench `workload` |
 | Updates refused at 3 requests in 4 cycles, 1 update in 10 | 0 | 0 | bench `workload` |
-| Partition sign-off, every check, both modes, SS/TT/FF, extracted | SIGNOFF PASS | PASS (28 checks; 29 with `--release`): setup +163.8 ps (SS), hold +6.2 ps (FF), clock slew 40.5 ps (TT), skew 54.5 ps, port skew 11.6 ps | release 1.0 |
-| Partition static IR drop | 0.5% share of 2% | 0.37% | release 1.0 |
-| Partition power on the workload, SRAMs at 1.2 mW | | 16.2 mW | release 1.0 |
-| Top sign-off, every check, both modes, SS/TT/FF, extracted | SIGNOFF PASS | FAIL (27 pass, drc and lvs among them): setup +7.8 ps (SS), hold +4.1 ps (SS) and +9.5 ps (FF), port skew 45.7 ps, clock slew 58.2 ps (TT); 4 data pins over 320 ps of slew (SS, worst 326.9 ps); the setup pending row matched nothing | release 1.0 |
-| Top static IR drop | 1.5% share of 2% | 0.70% | release 1.0 |
-| Static IR at the sensor's pins (own check) | at most 1% | 0.39% | `make check-layout`, release 1.0 |
-| Top power on the workload | | 81.82 mW | release 1.0 |
-| Flat timing, both levels, every partition copy, extracted (own check) | met | PASS: setup +7.4 ps, hold +3.5 ps | `make check-flat-timing`, release 1.0 |
-| Scan shift (own check) | every chain shifts, longest within 10% of the mean | PASS: partition 4 chains of 439 flops; top 20 chains, clk chains 563 or 564 flops, sensor_clk chain 34 | `make check-scan`, release 1.0 |
-| Die outline (own check) | 3:2 within 0.2%; area at most 86,700 um2 | 360.288 x 240.256 um, 1.4996 (0.03%), 86,561 um2 | `make check-layout`, release 1.0 |
-| Clock-path slew, every pin of both trees, each corner and mode (own check) | 75 ps (SDC) | FAIL: top 81.0 ps at SS at `clkbuf_update_439/A` (74.5 ps TT, 72.7 ps FF), partition 51.0 ps | `make check-layout`, release 1.0 |
-| Clock insertion and skew by group (own check) | none stated | unit at SS 407 to 535 ps, 128 ps over every clk register and SRAM, partitions' own registers included; top registers 94 ps | `make check-layout`, release 1.0 |
-| Utilization, SLVT share (own check) | 54% start (partition); 25% | partition 53.8% start, 55.4% final; top 87.7% start, 88.4% final; SLVT 17.0% partition, 8.5% top, 14.4% of all cells | `make check-layout`, release 1.0 |
-| Sensor halo (own check) | no cells, no signals below M5 | PASS: 0 cells, 0 signal shapes on M1 to M4 | `make check-layout`, release 1.0 |
-| Idle-to-full standard-cell power (own check) | at most 15% | PASS: 11.6% (idle 3.46 mW, full 29.91 mW at TT) | `make check-idle-power`, release 1.0 |
-| No control output unknown after reset (own check, RTL) | none unknown | PASS: 4 outputs known from cycle 2 | `make check-x-reset`, release 1.0 |
-| Top routing | 0 markers | 0 markers (sign-off routing check passes) | release 1.0 |
-| Cells | about 103,000 | 112,026 routed (4 x 19,313 + 34,774) | release 1.0 |
+| Partition sign-off, every check, both modes, SS/TT/FF, extracted | SIGNOFF PASS | PASS (28 checks): setup +163.8 ps (SS), hold +6.2 ps (FF), clock slew 40.5 ps (TT), skew 54.5 ps, port skew 11.6 ps | release 1.1 |
+| Partition static IR drop | 0.5% share of 2% | 0.37% | release 1.1 |
+| Partition power on the workload, SRAMs at 1.2 mW | | 16.2 mW | release 1.1 |
+| Top sign-off, every check, both modes, SS/TT/FF, extracted | SIGNOFF PASS | PASS (29 checks): setup +10.4 ps (SS), hold +17.4 ps (SS) and +10.5 ps (FF), port skew 29.3 ps, clock slew 29.7 ps (TT), worst data slew 293.8 ps (SS), 0 drc markers | release 1.1 |
+| Top static IR drop | 1.5% share of 2% | 0.68% | release 1.1 |
+| Static IR at the sensor's pins (own check) | at most 1% | 0.39% | `make check-layout`, release 1.1 |
+| Top power on the workload | | 81.66 mW | release 1.1 |
+| Flat timing, both levels, every partition copy, extracted (own check) | met | PASS: setup +10.4 ps, hold +7.7 ps | `make check-flat-timing`, release 1.1 |
+| Scan shift (own check) | every chain shifts, longest within 10% of the mean | PASS: partition 4 chains of 439 flops; top 20 chains, clk chains 563 or 564 flops, sensor_clk chain 34 | `make check-scan`, release 1.1 |
+| Die outline (own check) | 3:2 within 0.2%; area at most 86,700 um2 | 360.288 x 240.256 um, 1.4996 (0.03%), 86,561 um2 | `make check-layout`, release 1.1 |
+| Clock-path slew, every pin of both trees, each corner and mode (own check) | 75 ps (SDC) | PASS: top 73.1 ps at SS at `clkbuf_update_429/A` (67.6 ps TT, 65.8 ps FF), partition 51.0 ps | `make check-layout`, release 1.1 |
+| Clock insertion and skew by group (own check) | none stated | unit at SS 430 to 525 ps, 95 ps over every clk register and SRAM, partitions' own registers included; top registers 63 ps | `make check-layout`, release 1.1 |
+| Utilization, SLVT share (own check) | 54% start (partition); 25% | partition 53.8% start, 55.4% final; top 87.7% start, 88.4% final; SLVT 17.0% partition, 8.4% top, 14.4% of all cells | `make check-layout`, release 1.1 |
+| Sensor halo (own check) | no cells, no signals below M5 | PASS: 0 cells, 0 signal shapes on M1 to M4 | `make check-layout`, release 1.1 |
+| Idle-to-full standard-cell power (own check) | at most 15% | PASS: 11.7% (idle 3.46 mW, full 29.73 mW at TT) | `make check-idle-power`, release 1.1 |
+| No control output unknown after reset (own check, RTL) | none unknown | PASS: 4 outputs known from cycle 2 | `make check-x-reset`, release 1.1 |
+| Top routing | 0 markers | 0 markers (sign-off routing check passes) | release 1.1 |
+| Cells | about 103,000 | 111,971 routed (4 x 19,313 + 34,719) | release 1.1 |
 | SRAMs | 43 | 43 | RTL |
-| RTL line and branch coverage | 90% | sign-off coverage check passes at both levels (and in CI) | release 1.0 |
-| Mutants caught | 85% and 70% | sign-off mutants check passes; survivors in `doc/verification.rst` | release 1.0 |
+| RTL line and branch coverage | 90% | top 99.2% and 99.1%, partition 98.5% and 98.5% (sign-off coverage check, and in CI) | release 1.1 |
+| Mutants caught | 85% and 70% | top 96.7% (control 90.0%), partition 90.0% (control 85.0%); survivors in `doc/verification.rst` | release 1.1 |
 
 ## What is closed and what is open
 
@@ -98,13 +76,14 @@ Closed:
   output against the model in every cycle.
 - The 3:2 outline: the partition reshaped to 149.472 x 113.940 um at 54%
   starting utilization, the die 360.288 x 240.256 um within the locked area.
-- The partition: placed, clock tree, routed, GDS, views per corner from the
-  routed layout, and SIGNOFF PASS in the release run and with `--release`.
-- The top's setup and hold at every corner and in both modes, in sign-off and
-  in flat timing over every partition copy (release 1.0).
-- The top's power grid (IR 0.70% against 1.5%), its clock tree built by the
-  flow's own scripts, the sensor's abstract (no router marker), and scan
-  chains of at most 564 flops.
+- Sign-off of both levels: SIGNOFF PASS for `bpu_part` and `bpu` from one
+  `make signoff` of a clean clone, with every project check passing and the
+  sensor's `sensor_clk` arcs met in sign-off's setup and hold (release 1.1).
+- The top's power grid (IR 0.68% against 1.5%), its clock trees built by the
+  flow's own scripts with every clock-path pin within the SDC's 75 ps, the
+  sensor's abstract (no router marker), and scan chains of at most 564 flops.
+- The timing ECO as two scripted rounds inside `make signoff`, each on
+  sign-off's parasitics of the layout before it.
 - The bump plan and the user guide for integration (`doc/integration.rst`,
   `signoff/bpu_bumps.toml`), and the SRAM and sensor power that sign-off
   counts (1.2, 2.5 and 0.4 mW).
@@ -112,56 +91,49 @@ Closed:
   flat timing, idle power, layout targets (outline, halo, SLVT, utilization,
   clock-path slew and skew by group, sensor IR) and X after reset.
 - `make signoff` from a clean checkout at the pinned thread counts, with
-  `make handoff` at its end (release 1.0, 4 h 35 min).
+  `make handoff` at its end (release 1.1, 2 h 32 min).
 - `make ci` with coverage (19 minutes from a clean clone on a busy machine).
 
-Open:
-- One `make signoff` from a clean clone of main has not been run. It is the
-  next step and the only way to show both levels at SIGNOFF PASS. At 14
-  threads for the routing stages it is estimated at about 5 hours from the
-  stage times in `runs/bpu_top_run_time.rst` (not measured).
-- The clock rule's width: at twice the minimum, sign-off's drc found rule
-  M6.W.3 at the wide wires' ends (eco1-seg60). Main uses three times the
-  minimum; with it the top routed clean in detail after iteration 6 in
-  50 min at 14 threads (route-leafspan-3w), but sign-off's drc has not read
-  it.
-- The register clock-pin slew at TT: 66.85 ps against sign-off's 60 on the
-  three registers of one leaf in eco1-seg60. Main splits the five leaves
-  whose loads span more than 45 um; at global route the worst register leaf
-  then read 33.2 ps at SS (estimate). Not yet read routed.
-- The update gate's enable (`upd_valid` to `u_update_clock_gate.u_cell/ENA`)
-  has been the top's tightest setup path: +7.6 ps in release 1.0, -30.7 ps
-  routed with `ea7551d`'s clock limits. At global route main reads +14.8 ps
-  for it and +12.6 ps for the prediction gate's enable, which lost 18 ps to
-  the leaf split for a cause not traced (probe, `runs/bpu_top_run_time.rst`).
-  Routed, after one ECO round, eco1-seg60 met setup everywhere.
-- Data pins over the 320 ps slew limit at SS: 4 in release 1.0, 3 after one
-  ECO round in eco1-seg60 (one behind a hold buffer of that round). The
-  second round is for these; it now splits a net by the timing net's loads,
-  tried on eco1-seg60 without routing. The two rounds have not yet run to
-  the end on one database.
-- The second ECO round's copy of the first round's layout, when nothing is
-  left to repair, has run only as the Makefile's shell branch on
-  eco1-seg60's files, not in a whole run.
-- The clock-path slew at `clkbuf_update_439/A`, 81.0 ps at SS against the
-  SDC's 75 ps in release 1.0 (project check, row `clock_slew_bpu` in
-  `signoff/pending`). It has not been read on a routed layout of main.
-- The top's `signoff run --release` fails on the open items (`runs/release_1_0.rst`).
+Open, none of which fails a check:
+- The top's clock-path slew is 1.9 ps inside its limit (73.1 ps at SS at
+  `clkbuf_update_429/A`). The long inner clock nets carry the wide clock
+  rule, which applies on M6 and M7 only, but the global route put them on M4
+  and M5 at the default width; a probe read this on a development layout
+  of the same placement (`runs/bpu_top_run_time.rst`). Holding these nets
+  to M6 and M7 failed in two tries, so any change to the top's placement
+  or routing should watch this figure.
+- Sign-off's drc ran on 185 of the top's 925 windows, as the command samples
+  a die of this size.
+- The second ECO round's branch that copies the first round's layout, when
+  nothing is left to repair, has run only as the Makefile's shell branch on
+  a development run's files, not in a whole run (in release 1.1 the second
+  round repaired one setup endpoint under its 10 ps margin).
 - The ECO's repair sees no parasitics on the nets it adds (EST-0027); the
   second round sees them routed and extracted.
+- Fast-corner hold inside the flow's sessions reads some RVT XOR, XNOR and
+  half-adder arcs from the slow library (STA-1111); the ECO keeps 10 ps of
+  hold margin for this, and sign-off and flat timing read each corner's
+  own library (`doc/plan.rst`).
+- Flat timing picks the reference register of the top's port budgets in its
+  own session, and it need not be sign-off's. In release 1.0 its worst hold
+  (+3.5 ps at the output `pred_meta[54]`, shift mode, FF) came from that.
 - A bench at 6 and 10 weight tables: only elaboration is checked there
   (`scripts/elaborate_sizes.py`), because the vectors are generated for 8.
 
-## Release 1.0
+## Releases
 
-Version 1.0 is commit `30461a7`, tagged `v1.0`. Its figures come from one
+Version 1.1 is commit `0e216ba`. Its figures come from one
 `make signoff` from a clean clone of that commit, then `signoff run
---release` on each level (`runs/release_1_0.rst`). The hand-off views are
-those that run's `make handoff` wrote. The design is not signed off. `git
-checkout v1.0 && make signoff` rebuilds it at the pinned thread counts
-(`THREADS=4`, `ROUTE_THREADS=8`); main has moved on since in the flow (the
-two-round ECO, its routing session, and the wide inner clock nets above), and
-its `make signoff` has not been run end to end.
+--release` on each level (`runs/release_1_1.rst`). The hand-off views are
+those that run's `make handoff` wrote. `git checkout 0e216ba && make signoff`
+rebuilds it at the pinned thread counts (`THREADS=4`, `ROUTE_THREADS=14`).
+The commits after it change only records, documents and `signoff/pending`
+(now empty).
+
+Version 1.0 is commit `30461a7` (`runs/release_1_0.rst`). It was not
+signed off: the top gave SIGNOFF FAIL on four data pins over the
+slew limit and a stale pending row, and one clock pin was over the
+clock-path slew limit.
 
 ## Building and testing
 
