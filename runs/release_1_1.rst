@@ -186,6 +186,13 @@ ended:
 * ``bpu``: SIGNOFF PASS, 30 checks passed (record: 25 figures equal). Its drc
   drew the same 185 windows as the run's own sign-off.
 
+Four more drc readings of the top followed, ``signoff run --only drc`` with
+``--seed`` 1 to 4, run side by side with their own ``--out``: each drew 185
+windows and passed, with 167,125, 166,628, 162,072 and 164,258 markers in
+the rules that stock blocks also break (163,547 in the release run), which
+shows that other windows were drawn. How many of the 925 windows the five
+readings cover together was not counted.
+
 Views built
 -----------
 

@@ -102,8 +102,9 @@ Open, none of which fails a check:
   of the same placement (`runs/bpu_top_run_time.rst`). Holding these nets
   to M6 and M7 failed in two tries, so any change to the top's placement
   or routing should watch this figure.
-- Sign-off's drc ran on 185 of the top's 925 windows, as the command samples
-  a die of this size.
+- Sign-off's drc reads 185 of the top's 925 windows, as the command samples
+  a die of this size. Five draws (the release run's and seeds 1 to 4) all
+  passed, but their joint coverage was not counted (`runs/release_1_1.rst`).
 - The second ECO round's branch that copies the first round's layout, when
   nothing is left to repair, has run only as the Makefile's shell branch on
   a development run's files, not in a whole run (in release 1.1 the second
