@@ -1,9 +1,27 @@
 # Manning-BPU implementation
 
 ROOT := $(abspath .)
-WORK := $(ROOT)/build/flow
+
+# Speed grade: GRADE=800 (the default) or 900, in MHz at the slow corner. The SDCs read
+# the period from BPU_PERIOD_PS. Each grade builds in a folder of its own, and the 900 MHz
+# grade's sign-off reads its own configurations (signoff/*_900.toml).
+GRADE ?= 800
+ifeq ($(GRADE),800)
+PERIOD_PS := 1250
+BUILD := $(ROOT)/build
+GRADE_SUFFIX :=
+else ifeq ($(GRADE),900)
+PERIOD_PS := 1111
+BUILD := $(ROOT)/build/grade900
+GRADE_SUFFIX := _900
+else
+$(error GRADE is 800 or 900, not $(GRADE))
+endif
+export BPU_PERIOD_PS := $(PERIOD_PS)
+
+WORK := $(BUILD)/flow
 RESULTS = $(WORK)/results/asap7
-SIGNOFF_OUT ?= $(ROOT)/build/signoff
+SIGNOFF_OUT ?= $(BUILD)/signoff
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 4
 
@@ -56,7 +74,7 @@ part-grt:
 	DESIGN=bpu_part STAGE=3_place $(call orfs,bpu_part) run RUN_SCRIPT=$(ROOT)/flow/common/trial_route.tcl
 
 part-picture:
-	DESIGN=bpu_part STAGE=3_place PICTURE=$(ROOT)/runs/bpu_part_placed.png \
+	DESIGN=bpu_part STAGE=3_place PICTURE=$(PICTURES)/bpu_part_placed.png \
 		$(call orfs,bpu_part) run RUN_SCRIPT=$(ROOT)/flow/common/picture.tcl
 
 # Write the partition's views from ABSTRACT_SOURCE, one corner a session.
@@ -72,8 +90,8 @@ macro-views:
 		$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
 		$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
 
-part-early: part-gp macro-views
-	signoff run signoff/bpu_part.toml --early $(RESULTS)/bpu_part/base/3_3_place_gp.odb \
+part-early: part-gp macro-views grade-designs
+	signoff run signoff/bpu_part$(GRADE_SUFFIX).toml --early $(RESULTS)/bpu_part/base/3_3_place_gp.odb \
 		--out $(SIGNOFF_OUT)/bpu_part_early -D work=$(WORK)
 
 # Top
@@ -111,16 +129,20 @@ top-grt:
 	python3 flow/common/route_demand.py --guides $(WORK)/trial/bpu/route.guide \
 		--outline $(WORK)/bpu/outline.mk --cuts $(DEMAND_ROWS) --map $(WORK)/trial/bpu/demand.png
 
+# The 800 MHz grade's pictures are the ones in runs/; the 900 MHz grade's stay in its build folder.
+PICTURES = $(if $(GRADE_SUFFIX),$(BUILD),$(ROOT)/runs)
+
 top-picture:
-	DESIGN=bpu STAGE=3_place PICTURE=$(ROOT)/runs/bpu_placed.png \
+	DESIGN=bpu STAGE=3_place PICTURE=$(PICTURES)/bpu_placed.png \
 		$(call orfs,bpu) run RUN_SCRIPT=$(ROOT)/flow/common/picture.tcl
 
-top-early: top-synth macro-views
-	signoff run signoff/bpu.toml --early $(RESULTS)/bpu/base/1_2_yosys.v \
+top-early: top-synth macro-views grade-designs
+	signoff run signoff/bpu$(GRADE_SUFFIX).toml --early $(RESULTS)/bpu/base/1_2_yosys.v \
 		--out $(SIGNOFF_OUT)/bpu_early -D work=$(WORK)
 
-# Continuous integration
+# Continuous integration, of the 800 MHz grade only
 ci:
+	$(if $(GRADE_SUFFIX),$(error CI runs the 800 MHz grade, not GRADE=$(GRADE)))
 	ABSTRACT_SOURCE=3_3_place_gp python3 scripts/ci.py
 
 # Run the partition through global placement and hold it to its constraints, macros and supplies.
@@ -145,44 +167,70 @@ include flow/route.mk
 
 # Full sign-off: both levels from a clean checkout to GDS, the sign-off command on
 # each, and the project's own checks. A failed step does not stop the later ones.
-SIGNOFF_WORK = build/flow_route
+# Each grade signs off its own routed flow with its own configurations, and its outputs
+# stay in its build folder: build with signoff/bpu.toml and signoff/bpu_part.toml at
+# 800 MHz, build/grade900 with signoff/bpu_900.toml and signoff/bpu_part_900.toml at 900 MHz.
+GRADE_FOLDER = $(patsubst $(ROOT)/%,%,$(BUILD))
+SIGNOFF_WORK = $(patsubst $(ROOT)/%,%,$(ROUTE_WORK))
 
+# The steps' own make calls take GRADE from MAKEFLAGS.
 signoff:
-	python3 scripts/ci.py signoff
+	python3 scripts/ci.py signoff --build $(GRADE_FOLDER)
+
+# Write the 900 MHz grade's design.json and designs/bpu_part.json, with clk at its period,
+# where its configurations read them. The 800 MHz grade reads the committed files.
+GRADE_DESIGNS = $(if $(GRADE_SUFFIX),$(BUILD)/design.json $(BUILD)/designs/bpu_part.json)
+TOP_DESIGN = $(if $(GRADE_SUFFIX),$(GRADE_FOLDER)/design.json,design.json)
+
+grade-designs: $(GRADE_DESIGNS)
+
+$(GRADE_DESIGNS): $(BUILD)/%: % scripts/grade_design.py
+	python3 scripts/grade_design.py $< $@ --period-ps $(PERIOD_PS)
+
+# The timing ECO's parasitics runs of flow/route.mk read them too.
+$(ECO_PARASITICS): | $(GRADE_DESIGNS)
 
 # RECORD= leaves runs/signoff.csv as it is
 RECORD ?= --record
 
-signoff-part: macro-views
-	signoff run signoff/bpu_part.toml -D work=$(SIGNOFF_WORK) --out $(SIGNOFF_OUT)/bpu_part $(RECORD)
+signoff-part: macro-views grade-designs
+	signoff run signoff/bpu_part$(GRADE_SUFFIX).toml -D work=$(SIGNOFF_WORK) --out $(SIGNOFF_OUT)/bpu_part $(RECORD)
 
 # The top's flow variant that sign-off reads: the timing ECO's
 TOP_VARIANT ?= eco2
 
-signoff-top: macro-views
-	signoff run signoff/bpu.toml -D work=$(SIGNOFF_WORK) -D variant=$(TOP_VARIANT) \
+signoff-top: macro-views grade-designs
+	signoff run signoff/bpu$(GRADE_SUFFIX).toml -D work=$(SIGNOFF_WORK) -D variant=$(TOP_VARIANT) \
 		--out $(SIGNOFF_OUT)/bpu $(RECORD)
 
+# The project's own checks, on the grade's sign-off outputs and routed flow
 check-x-reset:
-	python3 scripts/x_after_reset.py
+	python3 scripts/x_after_reset.py --build $(BUILD)/xreset
 
 check-flat-timing:
-	python3 scripts/flat_timing.py
+	python3 scripts/flat_timing.py --top $(SIGNOFF_OUT)/bpu --part $(SIGNOFF_OUT)/bpu_part \
+		--out $(GRADE_FOLDER)/flat_timing
 
 check-scan:
-	python3 scripts/scan_shift.py bpu_part
-	python3 scripts/scan_shift.py bpu --variant $(TOP_VARIANT)
+	python3 scripts/scan_shift.py bpu_part --flow $(SIGNOFF_WORK) --work $(GRADE_FOLDER)/scan
+	python3 scripts/scan_shift.py bpu --variant $(TOP_VARIANT) --flow $(SIGNOFF_WORK) --work $(GRADE_FOLDER)/scan
 
-check-idle-power:
-	python3 scripts/idle_power.py
+check-idle-power: grade-designs
+	python3 scripts/idle_power.py --design $(TOP_DESIGN) \
+		--top-netlist $(SIGNOFF_OUT)/bpu/layout/final.v --part-netlist $(SIGNOFF_OUT)/bpu_part/layout/final.v \
+		--build $(GRADE_FOLDER)/idle_power
 
 check-layout:
 	python3 scripts/layout_targets.py \
+		--part-odb $(SIGNOFF_WORK)/results/asap7/bpu_part/base/6_final.odb \
+		--part-signoff $(SIGNOFF_OUT)/bpu_part \
 		--top-odb $(SIGNOFF_WORK)/results/asap7/bpu/$(TOP_VARIANT)/6_final.odb \
-		--top-placed-odb $(SIGNOFF_WORK)/results/asap7/bpu/base/3_place.odb
+		--top-placed-odb $(SIGNOFF_WORK)/results/asap7/bpu/base/3_place.odb \
+		--top-signoff $(SIGNOFF_OUT)/bpu \
+		--out $(BUILD)/layout_targets
 
-.PHONY: signoff signoff-part signoff-top check-flat-timing check-scan check-x-reset check-layout \
-	check-idle-power
+.PHONY: signoff grade-designs signoff-part signoff-top check-flat-timing check-scan check-x-reset \
+	check-layout check-idle-power
 
 # Hand-off views for chip integration (after make signoff-part and signoff-top)
 include flow/handoff.mk

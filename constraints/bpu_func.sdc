@@ -1,16 +1,23 @@
 # bpu, functional mode
 
+# Speed grade
+# clk's period in ps comes from BPU_PERIOD_PS, which make sets from GRADE (1111 for the
+# 900 MHz grade) and the 900 MHz sign-off configurations set as a mode variable; without
+# it, the 800 MHz grade's 1250. One SDC serves both grades.
+set period [expr {[info exists ::env(BPU_PERIOD_PS)] ? $::env(BPU_PERIOD_PS) : 1250}]
+
 # Clocks
-create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name clk -period $period [get_ports clk]
 create_clock -name sensor_clk -period 10000 [get_ports sensor_clk]
 set_clock_uncertainty -setup 38 [get_clocks {clk sensor_clk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk sensor_clk}]
 
-# Clock-path slew: at most 75 ps at every corner, 6% of clk's 1250 ps period (the
-# specification allows 10%). The trees are built to 55 ps at the slow corner, so that
-# clock pins also keep under the 60 ps that sign-off allows at the typical corner, where a
-# wire-bound net is nearly as slow as at the slow corner. The same tree serves the shift
-# mode, with the same limit.
+# Clock-path slew: at most 75 ps at every corner, 6% of clk's period at 800 MHz and 6.75%
+# at 900 MHz (the specification allows 10% of the period, 125 and 111 ps). The top's trees
+# are built to 45 ps at the slow corner on the placement estimate, with a repeater on any
+# net still over 60 ps (flow/bpu/post_cts.tcl), since a routed clock net came out up to
+# 1.5 times that estimate; clock pins then also keep under the 60 ps that sign-off allows
+# at the typical corner. The same tree serves the shift mode, with the same limit.
 set_max_transition -clock_path 75 [all_clocks]
 
 # Test controls
@@ -51,58 +58,81 @@ set readout u_sensor_bridge.u_readout
 set trim u_sensor_bridge.u_trim
 
 # Bound the sample toggle into its core synchronizer.
-set_max_delay 1250 -ignore_clock_latency -from [get_cells $readout.held_toggle*] -to [get_cells $readout.u_toggle_sync.first_stage*]
+set_max_delay $period -ignore_clock_latency -from [get_cells $readout.held_toggle*] -to [get_cells $readout.u_toggle_sync.first_stage*]
 set_false_path -hold -from [get_cells $readout.held_toggle*] -to [get_cells $readout.u_toggle_sync.first_stage*] ;# no common edge
 
 # Bound the held sample, which the synchronized toggle loads two core cycles later.
-set_max_delay 1250 -ignore_clock_latency -from [get_cells $readout.held_data*] -to [get_cells $readout.sensor_readout\[*]
+set_max_delay $period -ignore_clock_latency -from [get_cells $readout.held_data*] -to [get_cells $readout.sensor_readout\[*]
 set_false_path -hold -from [get_cells $readout.held_data*] -to [get_cells $readout.sensor_readout\[*] ;# no common edge
 
 # Bound the trim acknowledge into its core synchronizer.
-set_max_delay 1250 -ignore_clock_latency -from [get_cells $trim.acknowledge*] -to [get_cells $trim.u_acknowledge_sync.first_stage*]
+set_max_delay $period -ignore_clock_latency -from [get_cells $trim.acknowledge*] -to [get_cells $trim.u_acknowledge_sync.first_stage*]
 set_false_path -hold -from [get_cells $trim.acknowledge*] -to [get_cells $trim.u_acknowledge_sync.first_stage*] ;# no common edge
 
 # Bound the trim request into its sensor synchronizer.
-set_max_delay 1250 -ignore_clock_latency -from [get_cells $trim.request*] -to [get_cells $trim.u_request_sync.first_stage*]
+set_max_delay $period -ignore_clock_latency -from [get_cells $trim.request*] -to [get_cells $trim.u_request_sync.first_stage*]
 set_false_path -hold -from [get_cells $trim.request*] -to [get_cells $trim.u_request_sync.first_stage*] ;# no common edge
 
 # Bound the held trim and enable, which the synchronized request loads two sensor cycles later.
-set_max_delay 1250 -ignore_clock_latency -from [get_cells [list $trim.send_trim* $trim.send_enable*]] -to [get_cells [list $trim.sensor_trim* $trim.sensor_enable*]]
+set_max_delay $period -ignore_clock_latency -from [get_cells [list $trim.send_trim* $trim.send_enable*]] -to [get_cells [list $trim.sensor_trim* $trim.sensor_enable*]]
 set_false_path -hold -from [get_cells [list $trim.send_trim* $trim.send_enable*]] -to [get_cells [list $trim.sensor_trim* $trim.sensor_enable*]] ;# no common edge
 
 # Bound the synchronized core reset into its sensor synchronizer.
-set_max_delay 1250 -ignore_clock_latency -from [get_cells u_reset.u_core_reset_sync.u_sync.q*] -to [get_cells u_reset.u_core_reset_to_sensor.first_stage*]
+set_max_delay $period -ignore_clock_latency -from [get_cells u_reset.u_core_reset_sync.u_sync.q*] -to [get_cells u_reset.u_core_reset_to_sensor.first_stage*]
 set_false_path -hold -from [get_cells u_reset.u_core_reset_sync.u_sync.q*] -to [get_cells u_reset.u_core_reset_to_sensor.first_stage*] ;# no common edge
 
 # Bound the merged sensor reset into its core synchronizer.
-set_max_delay 1250 -ignore_clock_latency -from [get_cells u_reset.sensor_reset*] -to [get_cells u_reset.u_sensor_reset_to_core.first_stage*]
+set_max_delay $period -ignore_clock_latency -from [get_cells u_reset.sensor_reset*] -to [get_cells u_reset.u_sensor_reset_to_core.first_stage*]
 set_false_path -hold -from [get_cells u_reset.sensor_reset*] -to [get_cells u_reset.u_sensor_reset_to_core.first_stage*] ;# no common edge
 
 # Port budgets
+# Each is a share of its clock's period, as the specification gives it, in whole ps
+# rounded up so that no budget falls under its share: the north request 40% in and the
+# prediction 44.8% out, the south update and upd_ready 54.4%, the rest 50%. At 1250 ps
+# that is 500, 560, 680 and 625 ps; at 1111 ps 445, 498, 605 and 556 ps. sensor_rst_n
+# counts from sensor_clk, so its 50% is 5000 ps.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set sensor [at_mean_arrival sensor_clk]
+set north_in [expr {($period * 400 + 999) / 1000}]
+set north_out [expr {($period * 448 + 999) / 1000}]
+set south [expr {($period * 544 + 999) / 1000}]
+set half [expr {($period * 500 + 999) / 1000}]
 
 # north: request and prediction
-set_input_delay {*}$core -max 500 [get_ports {req_valid req_pc* req_rewind*}]
+set_input_delay {*}$core -max $north_in [get_ports {req_valid req_pc* req_rewind*}]
 set_input_delay {*}$core -min 0 [get_ports {req_valid req_pc* req_rewind*}]
-set_output_delay {*}$core -max 560 [get_ports {req_ready pred_*}]
+set_output_delay {*}$core -max $north_out [get_ports {req_ready pred_*}]
 set_output_delay {*}$core -min 0 [get_ports {req_ready pred_*}]
 
 # south: update
-set_input_delay {*}$core -max 680 [get_ports {upd_valid upd_pc* upd_history* upd_branch* upd_taken* upd_meta* upd_repair upd_config}]
+set_input_delay {*}$core -max $south [get_ports {upd_valid upd_pc* upd_history* upd_branch* upd_taken* upd_meta* upd_repair upd_config}]
 set_input_delay {*}$core -min 0 [get_ports {upd_valid upd_pc* upd_history* upd_branch* upd_taken* upd_meta* upd_repair upd_config}]
-set_output_delay {*}$core -max 680 [get_ports upd_ready]
+set_output_delay {*}$core -max $south [get_ports upd_ready]
 set_output_delay {*}$core -min 0 [get_ports upd_ready]
 
 # west: sensor readout on the core clock, sensor reset on its own
-set_output_delay {*}$core -max 625 [get_ports {sensor_readout*}]
+set_output_delay {*}$core -max $half [get_ports {sensor_readout*}]
 set_output_delay {*}$core -min 0 [get_ports {sensor_readout*}]
-set_input_delay {*}$sensor -max 625 [get_ports sensor_rst_n]
+set_input_delay {*}$sensor -max 5000 [get_ports sensor_rst_n]
 set_input_delay {*}$sensor -min 0 [get_ports sensor_rst_n]
 
 # core reset and scan
-set_input_delay {*}$core -max 625 [get_ports {rst_n scan_in*}]
-set_input_delay {*}$core -min 0 [get_ports {rst_n scan_in*}]
-set_output_delay {*}$core -max 625 [get_ports {scan_out*}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out*}]
+# Chain 19 holds sensor_clk's registers (SCAN_CHAINS in the flow), so its ports count
+# from sensor_clk. Against clk they would be timed between clocks with no common period
+# at 1111 ps. The stitch puts falling-edge flops first in every chain, so scan_in[19]
+# reaches a falling-edge flop and counts from the falling edge.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max $half [get_ports [concat rst_n $core_scan_in]]
+set_input_delay {*}$core -min 0 [get_ports [concat rst_n $core_scan_in]]
+set_output_delay {*}$core -max $half [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$sensor -clock_fall -max 5000 [get_ports {scan_in[19]}]
+set_input_delay {*}$sensor -clock_fall -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$sensor -max 5000 [get_ports {scan_out[19]}]
+set_output_delay {*}$sensor -min 0 [get_ports {scan_out[19]}]

@@ -1,13 +1,20 @@
 # bpu_part, scan shift mode
 
+# Speed grade
+# clk's period in ps comes from BPU_PERIOD_PS, which make sets from GRADE (1111 for the
+# 900 MHz grade) and the 900 MHz sign-off configurations set as a mode variable; without
+# it, the 800 MHz grade's 1250. One SDC serves both grades.
+set period [expr {[info exists ::env(BPU_PERIOD_PS)] ? $::env(BPU_PERIOD_PS) : 1250}]
+
 # Clock
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 38 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
-# Clock-path slew: at most 75 ps at every corner, 6% of clk's 1250 ps period (the
-# specification allows 10%). The trees are built to 55 ps at the slow corner, so that
-# clock pins also keep under the 60 ps that sign-off allows at the typical corner, where a
+# Clock-path slew: at most 75 ps at every corner, 6% of clk's period at 800 MHz and 6.75%
+# at 900 MHz (the specification allows 10% of the period, 125 and 111 ps). The partition's
+# trees are built to 55 ps at the slow corner (flow/bpu_part/post_cts.tcl), so that clock
+# pins also keep under the 60 ps that sign-off allows at the typical corner, where a
 # wire-bound net is nearly as slow as at the slow corner. The same tree serves the shift
 # mode, with the same limit.
 set_max_transition -clock_path 75 [all_clocks]

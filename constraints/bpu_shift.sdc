@@ -1,5 +1,11 @@
 # bpu, scan shift mode
 
+# Speed grade
+# clk's period in ps comes from BPU_PERIOD_PS, which make sets from GRADE (1111 for the
+# 900 MHz grade) and the 900 MHz sign-off configurations set as a mode variable; without
+# it, the 800 MHz grade's 1250. One SDC serves both grades.
+set period [expr {[info exists ::env(BPU_PERIOD_PS)] ? $::env(BPU_PERIOD_PS) : 1250}]
+
 # Clocks
 # Both clocks shift at 10 ns.
 create_clock -name clk -period 10000 [get_ports clk]
@@ -7,11 +13,12 @@ create_clock -name sensor_clk -period 10000 [get_ports sensor_clk]
 set_clock_uncertainty -setup 38 [get_clocks {clk sensor_clk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk sensor_clk}]
 
-# Clock-path slew: at most 75 ps at every corner, 6% of clk's 1250 ps period (the
-# specification allows 10%). The trees are built to 55 ps at the slow corner, so that
-# clock pins also keep under the 60 ps that sign-off allows at the typical corner, where a
-# wire-bound net is nearly as slow as at the slow corner. The same tree serves the shift
-# mode, with the same limit.
+# Clock-path slew: at most 75 ps at every corner, 6% of clk's period at 800 MHz and 6.75%
+# at 900 MHz (the specification allows 10% of the period, 125 and 111 ps). The top's trees
+# are built to 45 ps at the slow corner on the placement estimate, with a repeater on any
+# net still over 60 ps (flow/bpu/post_cts.tcl), since a routed clock net came out up to
+# 1.5 times that estimate; clock pins then also keep under the 60 ps that sign-off allows
+# at the typical corner. The same tree serves the shift mode, with the same limit.
 set_max_transition -clock_path 75 [all_clocks]
 
 # Test controls
@@ -53,31 +60,31 @@ set readout u_sensor_bridge.u_readout
 set trim u_sensor_bridge.u_trim
 
 # Bound the sample toggle into its core synchronizer.
-set_max_delay 1250 -ignore_clock_latency -from [get_cells $readout.held_toggle*] -to [get_cells $readout.u_toggle_sync.first_stage*]
+set_max_delay $period -ignore_clock_latency -from [get_cells $readout.held_toggle*] -to [get_cells $readout.u_toggle_sync.first_stage*]
 set_false_path -hold -from [get_cells $readout.held_toggle*] -to [get_cells $readout.u_toggle_sync.first_stage*] ;# no common edge
 
 # Bound the held sample, which the synchronized toggle loads two core cycles later.
-set_max_delay 1250 -ignore_clock_latency -from [get_cells $readout.held_data*] -to [get_cells $readout.sensor_readout\[*]
+set_max_delay $period -ignore_clock_latency -from [get_cells $readout.held_data*] -to [get_cells $readout.sensor_readout\[*]
 set_false_path -hold -from [get_cells $readout.held_data*] -to [get_cells $readout.sensor_readout\[*] ;# no common edge
 
 # Bound the trim acknowledge into its core synchronizer.
-set_max_delay 1250 -ignore_clock_latency -from [get_cells $trim.acknowledge*] -to [get_cells $trim.u_acknowledge_sync.first_stage*]
+set_max_delay $period -ignore_clock_latency -from [get_cells $trim.acknowledge*] -to [get_cells $trim.u_acknowledge_sync.first_stage*]
 set_false_path -hold -from [get_cells $trim.acknowledge*] -to [get_cells $trim.u_acknowledge_sync.first_stage*] ;# no common edge
 
 # Bound the trim request into its sensor synchronizer.
-set_max_delay 1250 -ignore_clock_latency -from [get_cells $trim.request*] -to [get_cells $trim.u_request_sync.first_stage*]
+set_max_delay $period -ignore_clock_latency -from [get_cells $trim.request*] -to [get_cells $trim.u_request_sync.first_stage*]
 set_false_path -hold -from [get_cells $trim.request*] -to [get_cells $trim.u_request_sync.first_stage*] ;# no common edge
 
 # Bound the held trim and enable, which the synchronized request loads two sensor cycles later.
-set_max_delay 1250 -ignore_clock_latency -from [get_cells [list $trim.send_trim* $trim.send_enable*]] -to [get_cells [list $trim.sensor_trim* $trim.sensor_enable*]]
+set_max_delay $period -ignore_clock_latency -from [get_cells [list $trim.send_trim* $trim.send_enable*]] -to [get_cells [list $trim.sensor_trim* $trim.sensor_enable*]]
 set_false_path -hold -from [get_cells [list $trim.send_trim* $trim.send_enable*]] -to [get_cells [list $trim.sensor_trim* $trim.sensor_enable*]] ;# no common edge
 
 # Bound the synchronized core reset into its sensor synchronizer.
-set_max_delay 1250 -ignore_clock_latency -from [get_cells u_reset.u_core_reset_sync.u_sync.q*] -to [get_cells u_reset.u_core_reset_to_sensor.first_stage*]
+set_max_delay $period -ignore_clock_latency -from [get_cells u_reset.u_core_reset_sync.u_sync.q*] -to [get_cells u_reset.u_core_reset_to_sensor.first_stage*]
 set_false_path -hold -from [get_cells u_reset.u_core_reset_sync.u_sync.q*] -to [get_cells u_reset.u_core_reset_to_sensor.first_stage*] ;# no common edge
 
 # Bound the merged sensor reset into its core synchronizer.
-set_max_delay 1250 -ignore_clock_latency -from [get_cells u_reset.sensor_reset*] -to [get_cells u_reset.u_sensor_reset_to_core.first_stage*]
+set_max_delay $period -ignore_clock_latency -from [get_cells u_reset.sensor_reset*] -to [get_cells u_reset.u_sensor_reset_to_core.first_stage*]
 set_false_path -hold -from [get_cells u_reset.sensor_reset*] -to [get_cells u_reset.u_sensor_reset_to_core.first_stage*] ;# no common edge
 
 # Port budgets

@@ -189,8 +189,11 @@ session of its own with that corner's Liberty only, and reads
 The script joins the two levels' parasitics into one SPEF, so that each net
 into or out of a copy carries the copy's wire as well as the top's, because
 OpenSTA's ``read_spef -path`` joins them only in some orders of reading. The
-port budgets count from the mean clock arrival at the top's own registers, as
-at sign-off. In shift, ``test_mode`` is freed from its case analysis after the
+port budgets count from the same reference register as at sign-off: for each
+clock, mode and corner the script reads the reference pin from the constraints
+that sign-off's timing of the top read (``timing/MODE/CORNER/effective.sdc``)
+and fails if that file is missing, names two pins for one clock, or names a pin
+that the flat netlist does not have. In shift, ``test_mode`` is freed from its case analysis after the
 SDC is read, because OpenSTA passes no rising edge through an ASAP7 clock gate
 whose test enable is held at 1. The script checks that ``test_mode`` reaches
 nothing but the gates' test pins, which are then the only endpoints left

@@ -1,16 +1,22 @@
 # Hand-off views
 
+# The grade's build folder and configuration suffix, as the Makefile sets them from GRADE
+GRADE_FOLDER ?= build
+GRADE_SUFFIX ?=
+
 # The routed flow's work folder, the top's sign-off variant and sign-off's parasitics
-HANDOFF_WORK ?= build/flow_route
+HANDOFF_WORK ?= $(GRADE_FOLDER)/flow_route
 TOP_VARIANT ?= eco2
-SIGNOFF_OUT ?= build/signoff
+SIGNOFF_OUT ?= $(GRADE_FOLDER)/signoff
 HANDOFF_TOP_PARASITICS ?= $(SIGNOFF_OUT)/bpu/parasitics
 HANDOFF_PART_PARASITICS ?= $(SIGNOFF_OUT)/bpu_part/parasitics
-HANDOFF_OUT ?= build/handoff
+HANDOFF_OUT ?= $(GRADE_FOLDER)/handoff
 HANDOFF_JOBS ?= 4
-HANDOFF_SELFTEST_OUT ?= build/handoff_selftest
+HANDOFF_SELFTEST_OUT ?= $(GRADE_FOLDER)/handoff_selftest
 
+# The sign-off configurations whose layouts and views are handed off
 handoff_args = --work $(HANDOFF_WORK) --top-variant $(TOP_VARIANT) \
+	--top-config signoff/bpu$(GRADE_SUFFIX).toml --part-config signoff/bpu_part$(GRADE_SUFFIX).toml \
 	--top-parasitics $(HANDOFF_TOP_PARASITICS) --part-parasitics $(HANDOFF_PART_PARASITICS) \
 	--out $(HANDOFF_OUT) --jobs $(HANDOFF_JOBS)
 

@@ -4,14 +4,15 @@ ROOT ?= $(abspath .)
 FLOW_HOME ?= /opt/orfs/flow
 DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
-ROUTE_WORK := $(ROOT)/build/flow_route
+BUILD ?= $(ROOT)/build
+ROUTE_WORK := $(BUILD)/flow_route
 # The clock tree, routing and ECO stages run alone in make signoff, so they take 14 of
 # the machine's 15 cores. Their results do not depend on the count: the partition's
 # 6_final.odb came out byte for byte the same at 7 and at 8 threads, and the top's
 # 4_cts.odb and 5_1_grt.odb at 3 and 8, its 5_2_route.odb at 6 and 8
 # (runs/bpu_top_run_time.rst).
 ROUTE_THREADS ?= 14
-PLACED = $(ROOT)/build/flow/results/asap7/bpu_part/base
+PLACED = $(BUILD)/flow/results/asap7/bpu_part/base
 ROUTED = $(ROUTE_WORK)/results/asap7/bpu_part/base
 
 # Settings beyond setup.mk and config.mk, for these stages only
@@ -38,7 +39,7 @@ $(ROUTED)/3_place.odb:
 	mkdir -p $(ROUTED) $(ROUTE_WORK)/bpu_part $(ROUTE_WORK)/records
 	cp -p $(PLACED)/1_2_yosys.v $(PLACED)/1_2_yosys.sdc $(PLACED)/1_synth.sdc \
 		$(PLACED)/2_floorplan.sdc $(PLACED)/3_place.sdc $(PLACED)/mem.json $(ROUTED)/
-	cp -p $(ROOT)/build/flow/bpu_part/outline.mk $(ROUTE_WORK)/bpu_part/
+	cp -p $(BUILD)/flow/bpu_part/outline.mk $(ROUTE_WORK)/bpu_part/
 	cp -p $(PLACED)/3_place.odb $(ROUTED)/
 
 part-cts: $(ROUTED)/4_cts.odb
@@ -82,7 +83,7 @@ $(ROUTED_VIEWS)/bpu_part_fast.lib: $(ROUTED)/6_final.gds $(ROOT)/flow/common/abs
 	done
 
 # Clock tree, routing and layout of the top (after top-place and part-views)
-TOP_PLACED = $(ROOT)/build/flow/results/asap7/bpu/base
+TOP_PLACED = $(BUILD)/flow/results/asap7/bpu/base
 TOP_ROUTED = $(ROUTE_WORK)/results/asap7/bpu/base
 
 # The flow's repair after global routing runs (SKIP_INCREMENTAL_REPAIR stays 0): with the
@@ -115,7 +116,7 @@ $(TOP_ROUTED)/3_place.odb:
 	mkdir -p $(TOP_ROUTED) $(ROUTE_WORK)/bpu
 	cp -p $(TOP_PLACED)/1_2_yosys.v $(TOP_PLACED)/1_2_yosys.sdc $(TOP_PLACED)/1_synth.sdc \
 		$(TOP_PLACED)/2_floorplan.sdc $(TOP_PLACED)/3_place.sdc $(TOP_PLACED)/mem.json $(TOP_ROUTED)/
-	cp -p $(ROOT)/build/flow/bpu/outline.mk $(ROUTE_WORK)/bpu/
+	cp -p $(BUILD)/flow/bpu/outline.mk $(ROUTE_WORK)/bpu/
 	cp -p $(TOP_PLACED)/3_place.odb $(TOP_ROUTED)/
 
 top-cts: $(TOP_ROUTED)/4_cts.odb
@@ -157,7 +158,7 @@ top-routed-picture:
 # sign-off's parasitics of the variant before it, extracted by the sign-off command alone
 # (--only parasitics). The second round sees the first round's new nets as routed, which
 # the first could only guess (EST-0027). Sign-off judges eco2.
-SIGNOFF_OUT ?= $(ROOT)/build/signoff
+SIGNOFF_OUT ?= $(BUILD)/signoff
 TOP_RESULTS = $(ROUTE_WORK)/results/asap7/bpu
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 10
@@ -170,7 +171,7 @@ top-eco-parasitics: $(SIGNOFF_OUT)/bpu_eco/parasitics/FF.spef
 ECO_PARASITICS = $(SIGNOFF_OUT)/bpu_base/parasitics/FF.spef $(SIGNOFF_OUT)/bpu_eco/parasitics/FF.spef
 
 $(ECO_PARASITICS): $(SIGNOFF_OUT)/bpu_%/parasitics/FF.spef: $(TOP_RESULTS)/%/6_final.gds
-	signoff run signoff/bpu.toml --only parasitics -D work=$(ROUTE_WORK) -D variant=$* \
+	signoff run signoff/bpu$(GRADE_SUFFIX).toml --only parasitics -D work=$(ROUTE_WORK) -D variant=$* \
 		--out $(SIGNOFF_OUT)/bpu_$*
 
 # Run one round: copy the routed database of the variant before, repair it, and make its

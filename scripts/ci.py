@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Continuous integration and full sign-off steps"""
 
+import argparse
 import subprocess
 import sys
 import threading
@@ -22,7 +23,8 @@ STEPS = [
 ]
 
 # make signoff: every level from a clean checkout to GDS, the sign-off command at
-# both levels, then the project's own checks of what the command does not measure
+# both levels, then the project's own checks of what the command does not measure.
+# {build} is the speed grade's build folder; the make calls take the grade from MAKEFLAGS.
 SIGNOFF_STEPS = [
     ("partition placement", "make part-place", False),
     ("partition clock tree, routing and GDS", "make part-final", False),
@@ -30,7 +32,7 @@ SIGNOFF_STEPS = [
     # needs only the routed partition; runs beside the top's stages
     ("signoff run bpu_part", "make signoff-part", True),
     ("top placement on the routed partition's views",
-     "make top-place PART_VIEWS=$PWD/build/flow_route/bpu_part/views", False),
+     "make top-place PART_VIEWS=$PWD/{build}/flow_route/bpu_part/views", False),
     ("top clock tree, routing and GDS", "make top-final", False),
     ("top timing ECO on the routed database, two rounds", "make top-eco", False),
     # read the flow's netlists and the RTL, not sign-off's outputs
@@ -54,16 +56,21 @@ def finish(name, result, start, passed, failed, end=None):
 
 
 def main():
-    steps = SIGNOFF_STEPS if sys.argv[1:] == ["signoff"] else STEPS
+    parser = argparse.ArgumentParser(description="Run the CI steps, or with 'signoff' the full sign-off steps.")
+    parser.add_argument("steps", nargs="?", choices=["ci", "signoff"], default="ci")
+    parser.add_argument("--build", default="build", help="the speed grade's build folder, for logs and sign-off steps")
+    args = parser.parse_args()
+    steps = SIGNOFF_STEPS if args.steps == "signoff" else STEPS
     passed, failed = [], []
     beside = []
     for name, command, *background in steps:
+        command = command.replace("{build}", args.build)
         print(f"== {name}: {command}", flush=True)
         start = time.time()
 
         # Start a background step with its output in a log, printed when it ends.
         if background and background[0]:
-            log_path = Path("build") / f"ci_{len(beside)}.log"
+            log_path = Path(args.build) / f"ci_{len(beside)}.log"
             log_path.parent.mkdir(parents=True, exist_ok=True)
             log = open(log_path, "w")
             process = subprocess.Popen(command, shell=True, stdout=log, stderr=subprocess.STDOUT)

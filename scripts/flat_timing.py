@@ -13,6 +13,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 SESSION_TCL = ROOT / "flow/common/flat_timing.tcl"
 HEAVY_NET = ROOT / "tests/cases/flat_timing_heavy_net.py"
+ABSENT_REFERENCE = ROOT / "tests/cases/flat_timing_absent_reference.py"
 LIBRARY = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"
 INSTANCES = ["u_part0", "u_part1", "u_part2", "u_part3"]
 MODES = ["func", "shift"]
@@ -218,7 +219,39 @@ def merge_spef(top_path, part_path, target):
     return len(joined), len(port_nets)
 
 
-def run_session(args, mode, corner, spef, results, through=()):
+# port delays in sign-off's constraints as read, which write_sdc gives in this form
+PORT_DELAY = re.compile(r"set_(?:input|output)_delay ")
+DELAY_CLOCK = re.compile(r" -clock \[get_clocks \{([^{}]+)\}\]")
+DELAY_REFERENCE = re.compile(r" -reference_pin \[get_pins \{([^{}]+)\}\]")
+
+
+def constraints_as_read(top, mode, corner):
+    return Path(top) / "timing" / mode / corner / "effective.sdc"
+
+
+def read_references(path):
+    # Take each clock's reference pin from the port delays that sign-off's timing of the
+    # top read. Every delay of one clock must name the same pin, since the SDC asks once.
+    pins = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not PORT_DELAY.match(line) or "-reference_pin" not in line:
+                continue
+            clocks = DELAY_CLOCK.findall(line)
+            references = DELAY_REFERENCE.findall(line)
+            if len(clocks) != 1 or len(references) != 1:
+                raise ValueError(f"{path}:{number}: unparsed port delay: {line.strip()[:160]}")
+            pins.setdefault(clocks[0], {}).setdefault(references[0], 0)
+            pins[clocks[0]][references[0]] += 1
+    if not pins:
+        raise ValueError(f"{path}: no port delay with a reference pin")
+    for clock, found in pins.items():
+        if len(found) > 1:
+            raise ValueError(f"{path}: clock {clock} has {len(found)} reference pins, first {sorted(found)[:2]}")
+    return {clock: next(iter(found)) for clock, found in pins.items()}
+
+
+def run_session(args, mode, corner, spef, references, results, through=()):
     results.mkdir(parents=True, exist_ok=True)
     for old in results.iterdir():
         old.unlink()
@@ -239,6 +272,8 @@ def run_session(args, mode, corner, spef, results, through=()):
         "FLAT_PATH_COUNT": str(args.paths),
         "FLAT_TEST_ENABLE": "test_mode",
         "FLAT_THROUGH": " ".join(through),
+        "FLAT_REFERENCES": "\n".join(f"{clock}\t{pin}" for clock, pin in sorted(references["pins"].items())),
+        "FLAT_REFERENCE_SOURCE": str(references["source"]),
     })
     log = results / "sta.log"
     say(f"flat_timing: {mode} {corner}: session started, log {log}")
@@ -254,7 +289,7 @@ def run_session(args, mode, corner, spef, results, through=()):
             code = None
     seconds = time.time() - start
     say(f"flat_timing: {mode} {corner}: session ended in {seconds:.0f} s")
-    return judge_session(mode, corner, results, code, timed_out, seconds, args)
+    return judge_session(mode, corner, results, code, timed_out, seconds, args, references)
 
 
 def read_summary(path, session):
@@ -273,6 +308,8 @@ def read_summary(path, session):
             session[kind] = int(words[1])
         elif kind == "reference" and len(words) == 3:
             session["references"][words[1]] = words[2]
+        elif kind == "reference_source" and len(words) == 2:
+            session["reference_source"] = words[1]
         elif kind == "clock" and len(words) == 3 and words[2] == "propagated":
             session["clocks"].append(words[1])
         elif kind == "unannotated" and len(words) == 4:
@@ -356,7 +393,7 @@ def read_log(path, session):
         session["problems"].append(f"sta warning {number} x{len(lines)}: {lines[0]}")
 
 
-def judge_session(mode, corner, results, code, timed_out, seconds, args):
+def judge_session(mode, corner, results, code, timed_out, seconds, args, references):
     session = {"mode": mode, "corner": corner, "results": results, "seconds": seconds, "problems": [],
                "copies": {}, "references": {}, "clocks": [], "unannotated_drivers": [], "total": {}, "groups": {},
                "unclassified": [], "through": {}, "done": False}
@@ -381,6 +418,9 @@ def judge_session(mode, corner, results, code, timed_out, seconds, args):
         problems.append(f"partition copies found: {session['copies']}")
     if sorted(session["references"]) != ["clk", "sensor_clk"]:
         problems.append(f"port budget references: {session['references']}")
+    if session["references"] != references["pins"] or session.get("reference_source") != str(references["source"]):
+        problems.append(f"port budget references {session['references']} from {session.get('reference_source')}, "
+                        f"not sign-off's {references['pins']} from {references['source']}")
     if sorted(session["clocks"]) != ["clk", "sensor_clk"]:
         problems.append(f"propagated clocks: {session['clocks']}")
     loaded, partial, dangling = session.get("unannotated", (None, None, None))
@@ -421,7 +461,7 @@ def print_session(session):
         print(f"  {port} freed from case analysis at {count} clock gate test pins, "
               f"{len(session.get('excused', []))} of them unconstrained (the SDC holds {port} at 1)")
     for clock, pin in sorted(session["references"].items()):
-        print(f"  port budgets on {clock} from {pin}")
+        print(f"  port budgets on {clock} from {pin}, as in {session.get('reference_source')}")
     for check in CHECKS:
         if check in session["total"]:
             worst, total, count = session["total"][check]
@@ -449,11 +489,21 @@ def heavy_partition_spef(args, folder):
     return target
 
 
-def check_inputs(args, corners):
+def absent_reference_sdc(source, folder):
+    target = constraints_as_read(folder, "func", "SS")
+    target.parent.mkdir(parents=True, exist_ok=True)
+    result = subprocess.run([sys.executable, str(ABSENT_REFERENCE), str(source), str(target), "--clock", "clk"])
+    if result.returncode != 0:
+        return None
+    return target
+
+
+def check_inputs(args, modes, corners):
     paths = [Path(args.top_netlist), Path(args.part_netlist)]
     for corner in corners:
         paths += corner_liberty(corner)
         paths += [Path(args.top_parasitics) / f"{corner}.spef", Path(args.part_parasitics) / f"{corner}.spef"]
+        paths += [constraints_as_read(args.top, mode, corner) for mode in modes]
     return [str(path) for path in paths if not path.is_file()]
 
 
@@ -479,19 +529,48 @@ def selftest(args):
     # func at SS with and without it, and require the check to fail, with each copy's
     # path through that net at least half a nanosecond slower and failing.
     out = Path(args.out) / "selftest"
+    source = constraints_as_read(args.top, "func", "SS")
+    references = {"source": source, "pins": read_references(source)}
     heavy = heavy_partition_spef(args, out / "heavy")
     heavy_spef = join_parasitics(args, "SS", heavy, out / "heavy") if heavy else None
     clean_spef = join_parasitics(args, "SS", Path(args.part_parasitics) / "SS.spef", out / "clean")
     if heavy_spef is None or clean_spef is None:
         print("FAIL flat_timing selftest: no figure (the parasitics could not be written)")
         return 1
+
+    # Read the reference pins from a sign-off folder without its constraints
+    missing = constraints_as_read(out / "missing_top", "func", "SS")
+    try:
+        read_references(missing)
+        missing_caught = False
+        say(f"flat_timing: selftest: reference pins read from {missing}, which does not exist")
+    except OSError as error:
+        missing_caught = True
+        say(f"flat_timing: selftest: missing constraints refused: {error}")
+
+    # Time with a clk reference register that the netlist lacks
+    absent_source = absent_reference_sdc(source, out / "absent_top")
+    if absent_source is None:
+        print("FAIL flat_timing selftest: no figure (the constraints with an absent reference could not be written)")
+        return 1
+    absent_references = {"source": absent_source, "pins": read_references(absent_source)}
+
     pins = [f"{instance}/{args.heavy_net}" for instance in INSTANCES]
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        clean_run = pool.submit(run_session, args, "func", "SS", clean_spef, out / "clean_func_SS", pins)
-        heavy_run = pool.submit(run_session, args, "func", "SS", heavy_spef, out / "heavy_func_SS", pins)
-        clean, heavy = clean_run.result(), heavy_run.result()
+        absent_run = pool.submit(run_session, args, "func", "SS", clean_spef, absent_references, out / "absent_func_SS")
+        clean_run = pool.submit(run_session, args, "func", "SS", clean_spef, references, out / "clean_func_SS", pins)
+        heavy_run = pool.submit(run_session, args, "func", "SS", heavy_spef, references, out / "heavy_func_SS", pins)
+        absent, clean, heavy = absent_run.result(), clean_run.result(), heavy_run.result()
+    print_session(absent)
     print_session(heavy)
 
+    # judge the absent reference
+    absent_pin = absent_references["pins"]["clk"]
+    refused = [problem for problem in absent["problems"] if absent_pin in problem and "is not in the flat netlist" in problem]
+    absent_caught = not absent["done"] and bool(refused)
+    say(f"flat_timing: selftest: absent reference {absent_pin}: {refused[0] if refused else 'not refused'}")
+
+    # judge the heavy net
     failed = bool(heavy["problems"] or heavy.get("misses"))
     caught = []
     for pin in pins:
@@ -499,11 +578,15 @@ def selftest(args):
         say(f"flat_timing: selftest: worst setup through {pin}: {before} ps clean, {after} ps heavy")
         if before is not None and after is not None and after < 0 and before - after >= 500:
             caught.append(after)
-    if clean["done"] and heavy["done"] and failed and len(caught) == len(pins):
-        print(f"PASS flat_timing selftest: heavy {args.heavy_net} caught in all {len(pins)} copies, worst {min(caught):.1f} ps")
+    heavy_caught = clean["done"] and heavy["done"] and failed and len(caught) == len(pins)
+
+    if heavy_caught and missing_caught and absent_caught:
+        print(f"PASS flat_timing selftest: heavy {args.heavy_net} caught in all {len(pins)} copies, worst {min(caught):.1f} ps; "
+              f"missing constraints and absent reference pin refused")
         return 0
     print(f"FAIL flat_timing selftest: heavy {args.heavy_net} caught in {len(caught)} of {len(pins)} copies, "
-          f"check failed: {failed} (the bad input was not caught)")
+          f"check failed: {failed}; missing constraints refused: {missing_caught}; "
+          f"absent reference refused: {absent_caught} (a bad input was not caught)")
     return 1
 
 
@@ -531,8 +614,9 @@ def main():
     args.top_parasitics = args.top_parasitics or f"{args.top}/parasitics"
     args.part_parasitics = args.part_parasitics or f"{args.part}/parasitics"
 
+    modes = ["func"] if args.selftest else args.modes
     corners = ["SS"] if args.selftest else args.corners
-    missing = check_inputs(args, corners)
+    missing = check_inputs(args, modes, corners)
     if missing:
         print(f"FAIL flat_timing: no figure ({len(missing)} inputs missing, first {missing[0]})")
         return 1
@@ -540,6 +624,19 @@ def main():
         print(f"flat_timing: development run, top parasitics from {args.top_parasitics}", flush=True)
     if args.selftest:
         return selftest(args)
+
+    # read sign-off's reference pins
+    sessions = [(mode, corner) for mode in args.modes for corner in args.corners]
+    references = {}
+    for mode, corner in sessions:
+        source = constraints_as_read(args.top, mode, corner)
+        try:
+            references[(mode, corner)] = {"source": source, "pins": read_references(source)}
+        except (OSError, ValueError) as error:
+            print(f"FAIL flat_timing: no figure (the top's reference pins could not be read: {error})")
+            return 1
+        for clock, pin in sorted(references[(mode, corner)]["pins"].items()):
+            say(f"flat_timing: {mode} {corner}: port budgets on {clock} from {pin}, as in {source}")
 
     # join the levels' parasitics, one corner at a time
     joined = {}
@@ -549,9 +646,9 @@ def main():
             print(f"FAIL flat_timing: no figure (the {corner} parasitics of both levels could not be joined)")
             return 1
 
-    sessions = [(mode, corner) for mode in args.modes for corner in args.corners]
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(run_session, args, mode, corner, joined[corner], Path(args.out) / f"{mode}_{corner}")
+        futures = [pool.submit(run_session, args, mode, corner, joined[corner], references[(mode, corner)],
+                               Path(args.out) / f"{mode}_{corner}")
                    for mode, corner in sessions]
         results = [future.result() for future in futures]
 

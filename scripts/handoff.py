@@ -74,14 +74,15 @@ class Inputs:
         self.reports = {level: folder.parent / "report.json" for level, folder in self.parasitics.items()}
         self.files = {}
         self.patterns = {}
+        configs = {"bpu": args.top_config, "bpu_part": args.part_config}
         for level in LEVELS:
-            config = tomllib.loads((ROOT / f"signoff/{level}.toml").read_text())
+            config = tomllib.loads((ROOT / configs[level]).read_text())
             for key in ("odb", "gds"):
                 self.add(level, key, config["files"][key])
             if level == "bpu":
                 part = [macro for macro in config["macro"] if macro["name"] == "bpu_part"]
                 if len(part) != 1:
-                    self.problems.append(f"signoff/bpu.toml names bpu_part as a macro {len(part)} times")
+                    self.problems.append(f"{configs[level]} names bpu_part as a macro {len(part)} times")
                     continue
                 self.add("bpu_part", "gds_in_top", part[0]["gds"])
                 self.add("bpu_part", "lef", part[0]["lef"])
@@ -664,6 +665,8 @@ def main():
     parser = argparse.ArgumentParser(description="Build the hand-off views of bpu and bpu_part from the routed databases.")
     parser.add_argument("--work", default="build/flow_route", help="the routed flow's work folder")
     parser.add_argument("--top-variant", default="base", help="the top's flow variant that sign-off read")
+    parser.add_argument("--top-config", default="signoff/bpu.toml", help="the top's sign-off configuration")
+    parser.add_argument("--part-config", default="signoff/bpu_part.toml", help="the partition's sign-off configuration")
     parser.add_argument("--top-parasitics", default="build/signoff/bpu/parasitics")
     parser.add_argument("--part-parasitics", default="build/signoff/bpu_part/parasitics")
     parser.add_argument("--out", default="build/handoff")

@@ -96,14 +96,14 @@ def liberty_files(flow_home):
     return files
 
 
-def bench_settings():
-    design = json.loads((ROOT / "design.json").read_text())
+def bench_settings(design_path):
+    design = json.loads((ROOT / design_path).read_text())
     bench = design["bench"]
     if bench["top"] != "bpu_tb":
         raise CheckError(f"tb/idle_power_bench.sv wraps bpu_tb, but the bench's top is {bench['top']}")
     workload = [entry for entry in bench["plusargs"] if "+test=workload" in entry.split()]
     if len(workload) != 1:
-        raise CheckError("design.json names no single workload run")
+        raise CheckError(f"{design_path} names no single workload run")
     return {
         "top": bench["top"],
         "files": bench["files"],
@@ -433,7 +433,7 @@ def print_report(results):
 
 def check(args, folder, netlists, spefs):
     folder.mkdir(parents=True, exist_ok=True)
-    bench = bench_settings()
+    bench = bench_settings(args.design)
 
     # prepare the simulation netlists
     sim_folder = folder / "sim"
@@ -486,6 +486,7 @@ def figure(ratio, idle, full):
 
 def main():
     parser = argparse.ArgumentParser(description="Idle standard-cell power against full load, from the workload run")
+    parser.add_argument("--design", default="design.json", help="the grade's design JSON, whose clk period the bench runs at")
     parser.add_argument("--top-netlist", default="build/signoff/bpu/layout/final.v")
     parser.add_argument("--part-netlist", default="build/signoff/bpu_part/layout/final.v")
     parser.add_argument("--top-spef", help="default: parasitics/TT.spef beside the netlist's folder; 'none' for none")

@@ -6,7 +6,7 @@ source $::env(PROJECT_DIR)/constraints/bpu_func.sdc
 # hold repair. Sign-off holds them in each mode instead.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-set_input_delay {*}$core -max 625 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -max $half [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 
 # Leave paths from the test controls untimed in the flow. Both are static in functional

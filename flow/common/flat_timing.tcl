@@ -51,6 +51,24 @@ set top_cells [get_cells * -filter "is_hierarchical == 0"]
 record top_cells [llength $top_cells]
 record leaf_cells [sta::network_leaf_instance_count]
 
+# Find sign-off's reference pins
+# The port budgets count from the register that sign-off's own timing of the top chose
+# for each clock, so that both judge a port from the same edge. Stop here if the flat
+# netlist lacks one, before the parasitics take their time.
+set references {}
+foreach line [split $::env(FLAT_REFERENCES) \n] {
+  lassign [split $line \t] clock name
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    error "reference pin $name of clock $clock (from $::env(FLAT_REFERENCE_SOURCE)) is not in the flat netlist"
+  }
+  if {![get_property $pin is_register_clock]} {
+    error "reference pin $name of clock $clock (from $::env(FLAT_REFERENCE_SOURCE)) is not a register's clock pin"
+  }
+  dict set references $clock $pin
+}
+record reference_source $::env(FLAT_REFERENCE_SOURCE)
+
 # Read the joined parasitics of both levels
 proc read_parasitics {} {
   read_spef $::env(FLAT_SPEF)
@@ -59,29 +77,39 @@ step "reading parasitics"
 read_parasitics
 
 # Read the mode's constraints with the built tree
-# The SDC's port budgets measure the mean clock arrival only when ::clock_tree_built
-# is set, and that measurement also propagates every clock.
 set ::clock_tree_built 1
 step "reading $::env(FLAT_SDC)"
 
-# Take the port budgets' mean clock arrival over the top's own registers, as sign-off
-# does at the top, where each copy is a macro. The copies' flops sit behind their own
-# trees and would otherwise move the reference of every port delay.
-rename ::sta::all_registers ::sta::flat_all_registers
-proc ::sta::all_registers {args} {
-  set found {}
-  foreach pin [::sta::flat_all_registers {*}$args] {
-    if {[lindex [split [get_full_name $pin] /] 0] ni $::instances} {
-      lappend found $pin
+# Replace the helper's at_mean_arrival each time the SDC sources it
+# The helper would choose a register in this session, where the copies' trees and the
+# joined parasitics move the mean arrival. Like the helper after the tree is built,
+# this one also propagates every clock.
+proc flat_at_mean_arrival {clock} {
+  set name [get_name [get_clocks $clock]]
+  if {![dict exists $::references $name]} {
+    error "at_mean_arrival $name: $::env(FLAT_REFERENCE_SOURCE) gives no reference pin for this clock"
+  }
+  foreach other [all_clocks] {
+    if {![get_property $other is_virtual] && ![get_property $other is_propagated]} {
+      set_propagated_clock $other
     }
   }
-  return $found
+  set pin [dict get $::references $name]
+  dict set ::used $name $pin
+  return [list -clock $name -reference_pin $pin]
 }
+proc replace_helper {args} {
+  proc ::at_mean_arrival {clock} {
+    return [flat_at_mean_arrival $clock]
+  }
+}
+set used {}
+trace add execution source leave replace_helper
 read_sdc $::env(FLAT_SDC)
-rename ::sta::all_registers {}
-rename ::sta::flat_all_registers ::sta::all_registers
-foreach {key pin} [array get ::clock_arrival::chosen] {
-  record reference [lindex [split $key ,] 0] [get_full_name $pin]
+trace remove execution source leave replace_helper
+dict for {clock pin} $used {
+  record reference $clock [get_full_name $pin]
+  step "port budgets on $clock from [get_full_name $pin]"
 }
 foreach clock [all_clocks] {
   if {![get_property $clock is_propagated]} {

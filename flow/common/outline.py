@@ -39,6 +39,10 @@ TOP_HEIGHT_GRID = 0.128
 # 0.024 um off it (flow/bpu/macros.tcl)
 M4_PITCH = 0.048
 
+# The partition's core at RTL freeze, on which the top's die, pins and bump plan rest. Both
+# speed grades and any later RTL keep it.
+FROZEN_CORE = (148.608, 112.860)
+
 # Scan twin of each flop adds this area (SDFHx1 against DFFHQNx1, alike for x2, x3).
 SCAN_EXTRA_AREA = 0.0729
 
@@ -146,7 +150,13 @@ def partition(args):
     pair_width = 2 * sram_width
     minimum_width = west_channel + 3 * pair_width + 2 * pair_channel + EAST_STRIP_MIN
 
-    core_width, core_height, top_shape = shape(core_area)
+    # Keep the core of the RTL freeze; the shape search only reports where it would go now
+    core_width, core_height = FROZEN_CORE
+    searched_width, searched_height, _ = shape(core_area)
+    if (round(searched_width, 3), round(searched_height, 3)) != FROZEN_CORE:
+        print(f"bpu_part: this synthesis alone would give a core of {searched_width:.3f} x {searched_height:.3f} um; "
+              f"the frozen core stands")
+    top_shape = top_die(core_width + 2 * CORE_MARGIN_X, core_height + 2 * CORE_MARGIN_Y)
     if core_width < minimum_width:
         fail(f"core width {core_width:.2f} is below the {minimum_width:.2f} um that the SRAM columns need")
     if core_height < 2 * sram_height + 12:
