@@ -56,3 +56,7 @@ grt-leafspan,bpu,5_1_grt with register leaves over 45 um split at their widest g
 grt-leafspan-3w,bpu,5_1_grt with the split leaves and the wide clock rule at three times the minimum width (update enable +14.8 ps and prediction enable +12.6 ps by probe),-1.0,-1.0,+15.1 (FF),0,4696.2,,,bpu_top_run_time.rst
 route-leafspan-3w,bpu,5_2_route of grt-leafspan-3w at 14 threads: 0 violations after iteration 6 in 50 min,,,,0,,,,bpu_top_run_time.rst
 release-1.1,bpu,make signoff of 0e216ba from a clean clone at 4 and 14 threads: both levels SIGNOFF PASS and every project check passes,+10.4,0.0,+10.5 (FF),0,4701.4,88.4,8.4,release_1_1.rst
+g900-trial-place,bpu_part,3_place of 870d8c4 at 1111 ps (GRADE=900),+96.7,0.0,,,1995.8,,20.8,grade900_trial.rst
+g900-trial-place,bpu,3_place of 870d8c4 at 1111 ps: one failing endpoint (scan_in[19] counted from clk),-237.0,-237.0,,,4127.4,,9.6,grade900_trial.rst
+g900-trial-release,bpu_part,release 1.1's 6_final timed at 1111 ps with sign-off's SS parasitics,+68.0,,,,,,,grade900_trial.rst
+g900-trial-release,bpu,release 1.1's eco2 6_final timed at 1111 ps with sign-off's SS parasitics: 246 clock-skew and 317 port endpoints,-128.6,,,,,,,grade900_trial.rst
