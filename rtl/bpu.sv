@@ -235,6 +235,7 @@ module bpu
     .rewind_fire         (rewind_fire),
     .rewind_count        (req_rewind_count),
     .req_pc              (req_pc),
+    .port_accept         (update_accept),
     .port_valid          (port_valid),
     .port_repair         (port_history_repair),
     .port_pc             (port_pc),

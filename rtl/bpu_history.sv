@@ -13,6 +13,7 @@ module bpu_history
   input  logic [PC_BITS-1:0]                      req_pc,
 
   // update port register
+  input  logic                                    port_accept,
   input  logic                                    port_valid,
   input  logic                                    port_repair,
   input  logic [PC_BITS-1:0]                      port_pc,
@@ -37,10 +38,15 @@ module bpu_history
 
   localparam int REWIND_COUNTS = 8;
   localparam int SELECT_COPIES = 8;
+  localparam int SOURCE_COPIES = 16;
 
   logic [SPEC_HISTORY_BITS-1:0]                history;
   logic [SPEC_HISTORY_BITS-1:0]                history_rewound;
   logic [SELECT_COPIES-1:0][REWIND_COUNTS-1:0] shift_select;
+  logic [REWIND_COUNTS-1:0]                    shift_select_next;
+  logic [SELECT_COPIES-1:0][REWIND_COUNTS-1:0] source_select;
+  logic [SPEC_HISTORY_BITS-1:0]                source_rewound;
+  logic [SOURCE_COPIES-1:0]                    source_port;
   logic [SPEC_HISTORY_BITS+2*REWIND_COUNTS-3:0] history_padded;
   logic                                        repair_reload;
   logic                                        rewind_reload;
@@ -76,16 +82,40 @@ module bpu_history
   // pending, which lets the fold source skip a gate on its select. The copies
   // share out the history bits and are marked keep because synthesis would
   // otherwise merge them into one.
+  always_comb begin
+    if (rewind_fire)
+      shift_select_next = REWIND_COUNTS'(1) << rewind_count;
+    else if (!rewind_pending_next)
+      shift_select_next = '0;
+    else
+      shift_select_next = shift_select[0];
+  end
+
   for (genvar c = 0; c < SELECT_COPIES; c++) begin : g_select
     (* keep *)
     always_ff @(posedge clk) begin
       if (reset)
         shift_select[c] <= '0;
-      else if (rewind_fire)
-        shift_select[c] <= REWIND_COUNTS'(1) << rewind_count;
-      else if (!rewind_pending_next)
-        shift_select[c] <= '0;
+      else
+        shift_select[c] <= shift_select_next;
     end
+  end
+
+  // The fold source takes its selects from registers of its own: the shift
+  // select cleared while the port register is full, and whether the port's
+  // history passes. Decoded from rewind_pending and port_valid after the edge,
+  // they reached every history bit through about 300 ps of buffers. Both
+  // follow their inputs from the first edge in reset, so they have no reset.
+  for (genvar c = 0; c < SELECT_COPIES; c++) begin : g_source_select
+    (* keep *)
+    always_ff @(posedge clk)
+      source_select[c] <= shift_select_next & {REWIND_COUNTS{~port_accept}};
+  end
+
+  for (genvar c = 0; c < SOURCE_COPIES; c++) begin : g_source_port
+    (* keep *)
+    always_ff @(posedge clk)
+      source_port[c] <= port_accept | ~rewind_pending_next;
   end
 
   // path bits
@@ -105,6 +135,7 @@ module bpu_history
     end
 
     assign history_rewound[i] = |(window & shift_select[COPY]);
+    assign source_rewound[i] = |(window & source_select[COPY]);
   end
 
   // speculative history
@@ -120,9 +151,12 @@ module bpu_history
   end
 
   // The fold unit serves the update in the port register, and a rewind's
-  // reload only in a cycle in which the port register is empty. Both selects
-  // are registers because each drives every history bit.
-  assign fold_source = port_valid ? port_history : history_rewound[HISTORY_BITS-1:0] | (port_history & {HISTORY_BITS{~rewind_pending}});
+  // reload only in a cycle in which the port register is empty.
+  for (genvar i = 0; i < HISTORY_BITS; i++) begin : g_source
+    localparam int COPY = i * SOURCE_COPIES / HISTORY_BITS;
+
+    assign fold_source[i] = source_rewound[i] | (port_history[i] & source_port[COPY]);
+  end
 
   bpu_fold_unit u_fold_unit (
     .history      (fold_source),
