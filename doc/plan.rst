@@ -625,3 +625,156 @@ top-9's sign-off where the names match (77.6 of 79.9 mW), gave 0.64% and
 at the sensor. The routed top's sign-off (top-signoff-4) gives its drops in
 ``doc/integration.rst`` (Static IR drop). At the partitions' pins they came
 out as estimated, and in the column and at the sensor higher.
+
+900 MHz grade
+-------------
+
+The same RTL, floorplan, pins and bump plan also run at 900 MHz at the slow
+corner, as a drop-in for the 800 MHz grade. ``make signoff GRADE=900``
+builds the grade into ``build/grade900`` and signs it off with
+``signoff/bpu_900.toml`` and ``signoff/bpu_part_900.toml``. Plain ``make
+signoff`` stays the 800 MHz grade. The SDCs read the period from
+``BPU_PERIOD_PS``, which make and the grade's configurations set, and take
+every top port budget as a share of it.
+
+.. list-table:: Targets of the 900 MHz grade
+   :header-rows: 1
+
+   * - Target
+     - 900 MHz grade
+     - 800 MHz grade
+   * - ``clk`` at SS, 0.63 V, 100 C
+     - 1,111 ps
+     - 1,250 ps
+   * - Uncertainty, setup and hold
+     - 38 ps and 10 ps
+     - the same
+   * - ``req_*`` in, ``pred_*`` and ``req_ready`` out
+     - 40% (445 ps), 44.8% (498 ps)
+     - 500 ps, 560 ps
+   * - ``upd_*`` in, ``upd_ready`` out
+     - 54.4% (605 ps)
+     - 680 ps
+   * - ``sensor_readout*`` out, every other functional port
+     - 50% (556 ps; 5,000 ps for ports on ``sensor_clk``)
+     - 625 ps (5,000 ps on ``sensor_clk``)
+   * - Clock-path slew, every pin, every corner and mode
+     - 75 ps (6.75% of the period)
+     - 75 ps (6%)
+   * - Static IR per rail, partition and top shares, sensor pins
+     - 2%, 0.5% and 1.5%, 1%
+     - the same
+   * - SRAM power (estimates)
+     - 1.35 mW (256x64), 2.8125 mW (64x256)
+     - 1.2 mW, 2.5 mW
+   * - SLVT share, idle-to-full standard-cell power
+     - 25%, 15%
+     - the same
+
+Budgets are rounded up to whole ps, so that none falls under its share. The
+die, the partition's outline, every pin, the channels, the routing layers,
+the sensor's place and halo, the scan chains, ``sensor_clk`` at 10 ns and
+scan shift at 10 ns are those of the 800 MHz grade. The partition's core is
+held at the RTL freeze's 148.608 x 112.860 um whatever the synthesized area.
+
+Stage budgets at 900 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stage has 1,111 ps less 38 ps of setup uncertainty, 1,073 ps, which is
+139 ps less than at 800 MHz. Paths that end at a port lose 84 ps for the
+north request and 64 to 77 ps for the rest, because the outside's share
+shrinks with the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - 900 MHz
+     - 800 MHz
+   * - ``req_pc`` port to the index registers
+     - 628 ps after the port's 445 ps
+     - 712 ps
+   * - ``upd_valid`` to the ``req_ready`` register
+     - 468 ps after the port's 605 ps
+     - 532 ps
+   * - ``pred_*`` registers to the port
+     - 575 ps
+     - 652 ps
+   * - top index registers to partition pins (top's share)
+     - 300 ps
+     - 300 ps
+   * - partition pins to SRAM address (partition's share)
+     - 773 ps
+     - 912 ps
+   * - partition result registers to ``result_*`` (partition's share)
+     - 412 ps
+     - 412 ps
+   * - ``result_*`` to the merge registers (top's share)
+     - 623 ps
+     - 762 ps
+
+The partition keeps its own share of each output (450 ps for ``result_*``
+and 600 ps for ``update_credit``), so its output budgets are the period less
+those (661 and 511 ps). Its inputs stay at 300 ps, the top's wire and
+clock-to-output. The 150 ps of wire and the 550 ps that the 800 MHz plan set
+for the merge sum exceed the top's 623 ps, but the routed merge paths of
+release 1.1 already met it with room: timed at 1,111 ps, no path from a
+partition pin fails (``runs/grade900_trial.rst``).
+
+Clock-path slew at 900 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The limit stays 75 ps at every corner. The specification allows 10% of the
+period, 111 ps, but sign-off's 60 ps at the typical corner binds first: a
+wire-bound clock net is 1.09 times as slow at SS as at TT in this kit, so
+60 ps at TT is about 65 ps at SS, and 75 ps leaves 10 ps of routing error
+above the trees' 45 and 55 ps build targets. The trees are the same at both
+grades, so the same limit serves both.
+
+What each failing class needs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trial placed both levels at 1,111 ps and timed the routed layouts of
+release 1.1 at 1,111 ps with sign-off's parasitics (``runs/grade900_trial.rst``).
+With ideal clocks nothing failed but chain 19's scan input, which counted
+from ``clk`` and now counts from ``sensor_clk``. With the routed trees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Worst, endpoints
+     - Need
+   * - Top register paths with a late launch clock
+     - -128.6 ps, 246
+     - The fold source's two selects reached 512 history bits through
+       329 ps of buffers. As registers of their own in 8 and 16 copies
+       (32 to 66 loads each, two buffer levels, about 60 ps) they give back
+       about 270 ps. The launch clock's 96 ps lead over the update tree
+       stays, and the 1,104 ps data path becomes about 830 ps, so the path
+       should meet with about 140 ps to spare.
+   * - Request and update ports
+     - -69.3 ps, 315
+     - Sizing: the worst ``req_pc`` path ran two BUFx2 and two RVT XNOR2 at
+       up to 187 ps of slew, left so by repair at 800 MHz. Placed at
+       1,111 ps, repair met every port path.
+   * - Clock gate enables
+     - -49.2 ps, 2
+     - The prediction and update gates' enables come from ``req_valid`` and
+       ``upd_valid``. The tree balance already delays a gated tree's gate
+       for its enable; at 1,111 ps it delays them by the new budgets.
+   * - Partition SRAM reads and partition pins
+     - none
+     - The partition meets at +68.0 ps routed.
+   * - Clock insertion
+     - (in the classes above)
+     - At 430 to 525 ps of insertion at SS, 5% derate on the launch and
+       capture branches below the root costs about 40 ps on a path between
+       two leaves. Halving the regs tree's six delay buffers (150 ps) would
+       give back about 8 ps: it is left for later, as the partitions' own
+       229 to 284 ps set the top's balance target.
+
+Static IR scales with the dynamic power: at 900/800 of the release's
+figures the top would drop about 0.77% of its 1.5%, the partition 0.42% of
+its 0.5%, and the sensor's pins 0.44% of 1%. These are estimates until the
+grade's run.
