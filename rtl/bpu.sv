@@ -256,7 +256,7 @@ module bpu
 
   // register the update port
   bpu_update_port u_update_port (
-    .clk           (update_clk),
+    .clk           (clk),
     .core_reset    (core_reset),
     .upd_valid     (upd_valid),
     .upd_ready     (upd_ready),
@@ -318,7 +318,6 @@ module bpu
     .req_ready                     (req_ready),
     .request_fire                  (request_fire),
     .rewind_fire                   (rewind_fire),
-    .update_accept                 (update_accept),
     .repair_accept                 (repair_accept),
     .port_valid                    (port_valid),
     .port_pc                       (port_pc[10:0]),

@@ -19,7 +19,6 @@ module bpu_dispatch
   output logic                                             rewind_fire,
 
   // update port register
-  input  logic                                             update_accept,
   input  logic                                             repair_accept,
   input  logic                                             port_valid,
   input  logic [10:0]                                      port_pc,
@@ -244,7 +243,8 @@ module bpu_dispatch
     chooser_update_feature3 <= chooser_feature3;
   end
 
-  // clock the port and command registers only while they are used
-  assign update_clock_enable = core_reset | update_accept | port_valid | (|part_update_valid) | bimodal_update_valid | chooser_update_valid;
+  // Clock the command registers only while they are used. The port register
+  // runs on the free clock, so no port reaches this enable.
+  assign update_clock_enable = core_reset | port_valid | (|part_update_valid) | bimodal_update_valid | chooser_update_valid;
 
 endmodule

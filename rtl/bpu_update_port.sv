@@ -40,9 +40,9 @@ module bpu_update_port
       port_valid <= accept;
   end
 
-  // The update clock opens at every acceptance, so the fields load without an
-  // enable. Edges without an acceptance load values that nothing reads,
-  // because every consumer qualifies them with port_valid.
+  // The fields load on every edge without an enable. Edges without an
+  // acceptance load values that nothing reads, because every consumer
+  // qualifies them with port_valid.
   always_ff @(posedge clk) begin
     port_pc <= upd_pc;
     port_history <= upd_history;
