@@ -243,7 +243,11 @@ update path, open only while a lookup or an update is in flight, during
 reset, or while a buffer holds an entry or a credit is on its way back. In
 idle the tree therefore stops next to its root, which is what holds idle
 standard-cell power under 15% of full load: leaf gates alone would leave the
-whole tree toggling. Every gate's test enable is ``test_mode``.
+whole tree toggling. Every gate's test enable is ``test_mode``. The update
+port register runs on the free clock and loads on every edge, so that no
+port reaches a gate's enable: the update gate opens for the port register's
+valid bit and the commands after it. Its 640 flops then take clock power in
+idle too.
 
 The top's ``clk`` tree is built by the flow's own scripts, not by the tree
 builder, because the tree builder's branches in the narrow column left long
@@ -760,9 +764,14 @@ from ``clk`` and now counts from ``sensor_clk``. With the routed trees:
        1,111 ps, repair met every port path.
    * - Clock gate enables
      - -49.2 ps, 2
-     - The prediction and update gates' enables come from ``req_valid`` and
-       ``upd_valid``. The tree balance already delays a gated tree's gate
-       for its enable; at 1,111 ps it delays them by the new budgets.
+     - The prediction gate's enable comes from ``req_valid``; the tree
+       balance delays a gated tree's gate for its enable, and after the tree
+       it read -7.4 ps before repair at 1,111 ps. The update gate's enable
+       read -305 ps before repair and -123.5 ps after it, once the
+       acceptance also loaded the history's select copies. The gate's clock
+       comes a whole subtree (up to 375 ps) ahead of its leaves, so the port
+       register moves to the free clock and the update gate's enable reads
+       registers only.
    * - Partition SRAM reads and partition pins
      - none
      - The partition meets at +68.0 ps routed.
