@@ -60,3 +60,6 @@ g900-trial-place,bpu_part,3_place of 870d8c4 at 1111 ps (GRADE=900),+96.7,0.0,,,
 g900-trial-place,bpu,3_place of 870d8c4 at 1111 ps: one failing endpoint (scan_in[19] counted from clk),-237.0,-237.0,,,4127.4,,9.6,grade900_trial.rst
 g900-trial-release,bpu_part,release 1.1's 6_final timed at 1111 ps with sign-off's SS parasitics,+68.0,,,,,,,grade900_trial.rst
 g900-trial-release,bpu,release 1.1's eco2 6_final timed at 1111 ps with sign-off's SS parasitics: 246 clock-skew and 317 port endpoints,-128.6,,,,,,,grade900_trial.rst
+r12-900,bpu_part,make signoff GRADE=900 of 6f33ddd: partition SIGNOFF PASS (bpu_part_900),+75.4,0.0,+8.6 (FF),0,,,,grade900_runs.rst
+r12-900,bpu,make signoff GRADE=900 of 6f33ddd: 3_place then 4_cts with the update gate's enable at -123.5 ps after repair; stopped,-123.5,,,,4380.1,,8.1,grade900_runs.rst
+r12-800,bpu,make signoff of 6f33ddd: 3_place +4.3 ps then 4_cts with the update gate's enable at -72.3 ps and hold repair cut short at 96 buffers; stopped,-72.3,,,,4352.3,,8.2,grade900_runs.rst
