@@ -43,9 +43,6 @@ module bpu_history
   logic [SPEC_HISTORY_BITS-1:0]                history;
   logic [SPEC_HISTORY_BITS-1:0]                history_rewound;
   logic [SELECT_COPIES-1:0][REWIND_COUNTS-1:0] shift_select;
-  logic [REWIND_COUNTS-1:0]                    shift_select_next;
-  logic [SELECT_COPIES-1:0][REWIND_COUNTS-1:0] source_select;
-  logic [SPEC_HISTORY_BITS-1:0]                source_rewound;
   logic [SOURCE_COPIES-1:0]                    source_port;
   logic [SPEC_HISTORY_BITS+2*REWIND_COUNTS-3:0] history_padded;
   logic                                        repair_reload;
@@ -82,40 +79,16 @@ module bpu_history
   // pending, which lets the fold source skip a gate on its select. The copies
   // share out the history bits and are marked keep because synthesis would
   // otherwise merge them into one.
-  always_comb begin
-    if (rewind_fire)
-      shift_select_next = REWIND_COUNTS'(1) << rewind_count;
-    else if (!rewind_pending_next)
-      shift_select_next = '0;
-    else
-      shift_select_next = shift_select[0];
-  end
-
   for (genvar c = 0; c < SELECT_COPIES; c++) begin : g_select
     (* keep *)
     always_ff @(posedge clk) begin
       if (reset)
         shift_select[c] <= '0;
-      else
-        shift_select[c] <= shift_select_next;
+      else if (rewind_fire)
+        shift_select[c] <= REWIND_COUNTS'(1) << rewind_count;
+      else if (!rewind_pending_next)
+        shift_select[c] <= '0;
     end
-  end
-
-  // The fold source takes its selects from registers of its own: the shift
-  // select cleared while the port register is full, and whether the port's
-  // history passes. Decoded from rewind_pending and port_valid after the edge,
-  // they reached every history bit through about 300 ps of buffers. Both
-  // follow their inputs from the first edge in reset, so they have no reset.
-  for (genvar c = 0; c < SELECT_COPIES; c++) begin : g_source_select
-    (* keep *)
-    always_ff @(posedge clk)
-      source_select[c] <= shift_select_next & {REWIND_COUNTS{~port_accept}};
-  end
-
-  for (genvar c = 0; c < SOURCE_COPIES; c++) begin : g_source_port
-    (* keep *)
-    always_ff @(posedge clk)
-      source_port[c] <= port_accept | ~rewind_pending_next;
   end
 
   // path bits
@@ -135,7 +108,6 @@ module bpu_history
     end
 
     assign history_rewound[i] = |(window & shift_select[COPY]);
-    assign source_rewound[i] = |(window & source_select[COPY]);
   end
 
   // speculative history
@@ -151,11 +123,23 @@ module bpu_history
   end
 
   // The fold unit serves the update in the port register, and a rewind's
-  // reload only in a cycle in which the port register is empty.
+  // reload only in a cycle in which the port register is empty. Its source
+  // is selected by copies of port_valid, each for 32 history bits, loaded
+  // from the acceptance like port_valid itself. Decoded from port_valid and
+  // rewind_pending, the select reached every bit through about 330 ps of
+  // buffers. While neither an update nor a rewind is pending the source is
+  // the rewound history, which is then 0, and nothing reads the fold unit.
+  // The acceptance is 0 throughout reset, so the copies need no reset.
+  for (genvar c = 0; c < SOURCE_COPIES; c++) begin : g_source_port
+    (* keep *)
+    always_ff @(posedge clk)
+      source_port[c] <= port_accept;
+  end
+
   for (genvar i = 0; i < HISTORY_BITS; i++) begin : g_source
     localparam int COPY = i * SOURCE_COPIES / HISTORY_BITS;
 
-    assign fold_source[i] = source_rewound[i] | (port_history[i] & source_port[COPY]);
+    assign fold_source[i] = source_port[COPY] ? port_history[i] : history_rewound[i];
   end
 
   bpu_fold_unit u_fold_unit (
