@@ -9,6 +9,11 @@ shown with a failing case and fixed in the plan or in the specification
 described in ``doc/verification.rst``. DR-16 to DR-19 come from a later
 review of the changed outline, clock tree and power grid by a reader who had
 no part in those changes, with the requirements, the plan and the scripts.
+DR-20 to DR-26 come from a review of the 900 MHz grade's plan section, its
+constraints, limits and configurations, and the first RTL change for it, by a
+reader who had no part in them. That reader also proved the fold source's
+new form equal to the old one in every cycle that reads it (k-induction on
+a miter of the two ``bpu_history`` modules) and ran the bench at both periods.
 
 .. list-table::
    :header-rows: 1
@@ -222,3 +227,72 @@ no part in those changes, with the requirements, the plan and the scripts.
        root 5 um north of the sensor, 2 um beyond its halo.
      - a reading of ``flow/common/outline.py``'s log and the clock tree
        stage's log against the plan (top-10)
+   * - DR-20
+     - The grade's changes reach the 800 MHz grade too. The history's select
+       copies change ``rtl/`` for both grades, and the SDC now gives
+       ``sensor_rst_n`` 5,000 ps and counts chain 19's scan ports from
+       ``sensor_clk``. Plain ``make signoff`` no longer builds what release
+       1.1 signed off, the chains on ``clk`` grow, and the plan's "same RTL"
+       and the README's RTL freeze no longer hold.
+     - high
+     - Both grades are signed off again on one commit, and the plan, the
+       README and the integration guide give the changed RTL and chains.
+     - ``make signoff`` and ``make signoff GRADE=900`` of the same commit
+       (``runs/grade900_runs.rst``)
+   * - DR-21
+     - The first select copies loaded 80 flops from the shift select's and
+       the pending rewind's next state, and so from ``req_valid`` and
+       ``upd_valid``, whose port paths already failed at 1,111 ps.
+     - medium
+     - The fold source now selects between the port's history and the
+       rewound history on 16 copies of ``port_valid``, loaded from the
+       acceptance; the rewound history is 0 while no rewind is pending,
+       when nothing reads the fold unit.
+     - the reviewer's k-induction proof of the new form against release
+       1.1's; bench, coverage and mutants in CI; the grade's runs
+   * - DR-22
+     - The plan's clock-slew paragraph claimed 10 ps of margin over the
+       build targets and that the trees are the same at both grades.
+       Sign-off's 60 ps holds only at register clock pins, the SDC's 75 ps
+       at every pin, release 1.1 stood at 73.1 ps on a buffer input (1.9 ps
+       to spare), and each grade builds its own trees.
+     - medium
+     - The paragraph gives the measured margin and says that each grade's
+       trees are built and checked on their own.
+     - ``make check-layout`` of each grade's run
+   * - DR-23
+     - Delaying a gated tree for its enable also delays the port registers
+       below the gate, and the port-skew bar falls to 5% of 1,111 ps
+       (55.6 ps) from 62.5 ps. A ``pred_*`` register moved 49 ps later
+       could break it.
+     - medium
+     - The update gate's enable reads no port any more (the port register
+       is on the free clock). The plan gives the port-skew bar of each
+       grade, and the prediction gate keeps its enable from ``req_valid``.
+     - sign-off's clocks check (port skew) of the grade's top
+   * - DR-24
+     - The reset minimum of 48 cycles of ``clk`` is 60 ns only at 800 MHz.
+       At 1,111 ps it is 53.3 ns, under the sensor reset's 60 ns; the bench
+       holds both resets for 48 cycles at either grade, and the X check
+       runs at 1.25 ns only.
+     - medium
+     - ``doc/interface.rst`` states both minimums in ns and in cycles at each
+       grade (55 cycles of ``clk`` at 900 MHz). The locked bench is not
+       changed: at 900 MHz it tests resets shorter than the stated minimum,
+       and all its reset runs pass there.
+     - open: no run holds the resets for exactly the stated minimum at
+       900 MHz, and the X check is not run at 1,111 ps
+   * - DR-25
+     - The top's scaled IR figure read 0.77%; 0.679% times 1.125 is 0.76%.
+       A request path starts, not ends, at a port.
+     - low
+     - Corrected in the plan.
+     - reading of the corrected text; the grade's ir check gives the figure
+   * - DR-26
+     - The grade's limits files are not locked, so an edit that eases a
+       budget or the period would pass the lock check.
+     - low
+     - The lock holds the 800 MHz limits only; the grade's limits carry the
+       locked text with the period and shares changed, and
+       ``signoff run --only lock`` notes that they are the project's own.
+     - open: only a reading of the two files against the locked ones

@@ -549,7 +549,7 @@ both ends of every crossing.
      - Minimum length
      - What it clears
    * - ``rst_n``
-     - 48 cycles of ``clk`` (60 ns)
+     - 60 ns: 48 cycles of ``clk`` at 800 MHz, 55 at 900 MHz
      - Every ``clk`` register: history, folds, pipelines, buffers, credits,
        configuration registers and the sensor readout. Then every SRAM row is
        written to 0. The sensor domain's registers are cleared through the

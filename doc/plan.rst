@@ -449,7 +449,12 @@ The RTL is frozen at commit ``31c9424``, the last change to ``rtl/``. The
 first pass through clock trees, routing and sign-off of both levels called
 for no RTL change, and line and branch coverage stand at 99.2% and 99.1%.
 Any later RTL change needs a reason from a report, a review or a failing
-test, and is listed with it in ``runs/``.
+test, and is listed with it in ``runs/``. The 900 MHz grade made two, each
+named with its path and report in its commit and in
+``runs/grade900_trial.rst`` and ``runs/grade900_runs.rst``: the history's
+fold source selects on copies of ``port_valid``, and the update port
+register runs on the free clock. Both grades carry them. The outline stays
+that of the freeze.
 
 The outline follows from the frozen RTL at 54% starting utilization of the
 partitions:
@@ -633,8 +638,10 @@ out as estimated, and in the column and at the sensor higher.
 900 MHz grade
 -------------
 
-The same RTL, floorplan, pins and bump plan also run at 900 MHz at the slow
-corner, as a drop-in for the 800 MHz grade. ``make signoff GRADE=900``
+One RTL, floorplan, set of pins and bump plan serve a second grade at
+900 MHz at the slow corner, a drop-in for the 800 MHz grade. The RTL changes
+that the grade needed (the history's fold source and the update port's
+clock) apply to both grades, which are signed off on the same commit. ``make signoff GRADE=900``
 builds the grade into ``build/grade900`` and signs it off with
 ``signoff/bpu_900.toml`` and ``signoff/bpu_part_900.toml``. Plain ``make
 signoff`` stays the 800 MHz grade. The SDCs read the period from
@@ -677,16 +684,18 @@ every top port budget as a share of it.
 
 Budgets are rounded up to whole ps, so that none falls under its share. The
 die, the partition's outline, every pin, the channels, the routing layers,
-the sensor's place and halo, the scan chains, ``sensor_clk`` at 10 ns and
-scan shift at 10 ns are those of the 800 MHz grade. The partition's core is
+the sensor's place and halo, the scan ports and their chains' order,
+``sensor_clk`` at 10 ns and scan shift at 10 ns are those of the 800 MHz
+grade; each grade stitches its own chains, so their lengths can differ by a
+few flops. The partition's core is
 held at the RTL freeze's 148.608 x 112.860 um whatever the synthesized area.
 
 Stage budgets at 900 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each stage has 1,111 ps less 38 ps of setup uncertainty, 1,073 ps, which is
-139 ps less than at 800 MHz. Paths that end at a port lose 84 ps for the
-north request and 64 to 77 ps for the rest, because the outside's share
+139 ps less than at 800 MHz. Paths that start or end at a port lose 84 ps
+for the north request and 64 to 77 ps for the rest, because the outside's share
 shrinks with the period.
 
 .. list-table::
@@ -728,12 +737,25 @@ partition pin fails (``runs/grade900_trial.rst``).
 Clock-path slew at 900 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The limit stays 75 ps at every corner. The specification allows 10% of the
-period, 111 ps, but sign-off's 60 ps at the typical corner binds first: a
-wire-bound clock net is 1.09 times as slow at SS as at TT in this kit, so
-60 ps at TT is about 65 ps at SS, and 75 ps leaves 10 ps of routing error
-above the trees' 45 and 55 ps build targets. The trees are the same at both
-grades, so the same limit serves both.
+The limit stays 75 ps at every pin of both trees, at every corner and in
+both modes: 6.75% of the period, within the 10% that the grade's targets
+allow. Sign-off also holds register clock pins to 60 ps at the typical
+corner, about 65 ps at SS for a wire-bound net (1.09 times the typical
+figure in this kit). The SDC's limit binds at the inner pins: release 1.1
+stood at 73.1 ps at SS on ``clkbuf_update_429/A``, 1.9 ps under it, because
+the long inner nets were routed on M4 and M5 at the default width. Each
+grade places and builds its own trees with the same scripts and targets
+(45 ps at the top, 55 ps in the partition), and ``make check-layout`` reads
+every pin of them at each grade.
+
+Port skew
+~~~~~~~~~
+
+Sign-off holds the registers on port paths within 5% of the period of their
+mean arrival: 62.5 ps at 800 MHz and 55.6 ps at 900 MHz. Release 1.1 had
+29.3 ps at the top. Delaying a gated tree for its enable moves the port
+registers below its gate too, so the update port register now runs on the
+free clock and its gate's enable reads registers only.
 
 What each failing class needs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -751,12 +773,14 @@ from ``clk`` and now counts from ``sensor_clk``. With the routed trees:
      - Need
    * - Top register paths with a late launch clock
      - -128.6 ps, 246
-     - The fold source's two selects reached 512 history bits through
-       329 ps of buffers. As registers of their own in 8 and 16 copies
-       (32 to 66 loads each, two buffer levels, about 60 ps) they give back
-       about 270 ps. The launch clock's 96 ps lead over the update tree
-       stays, and the 1,104 ps data path becomes about 830 ps, so the path
-       should meet with about 140 ps to spare.
+     - The fold source's select, decoded from ``rewind_pending`` and
+       ``port_valid``, reached 512 history bits through 329 ps of buffers.
+       It is now one of 16 copies of ``port_valid`` (32 loads each, about
+       60 ps), choosing between the port's history and the rewound history,
+       and ``rewind_pending`` leaves the path. That gives back about 270 ps:
+       the 1,104 ps data path becomes about 830 ps, and with the launch
+       clock's 96 ps lead over the update tree the path should meet with
+       about 140 ps to spare.
    * - Request and update ports
      - -69.3 ps, 315
      - Sizing: the worst ``req_pc`` path ran two BUFx2 and two RVT XNOR2 at
@@ -784,6 +808,6 @@ from ``clk`` and now counts from ``sensor_clk``. With the routed trees:
        229 to 284 ps set the top's balance target.
 
 Static IR scales with the dynamic power: at 900/800 of the release's
-figures the top would drop about 0.77% of its 1.5%, the partition 0.42% of
+figures the top would drop about 0.76% of its 1.5%, the partition 0.42% of
 its 0.5%, and the sensor's pins 0.44% of 1%. These are estimates until the
 grade's run.
