@@ -34,6 +34,25 @@ Each table below names its run in its caption. A figure marked *estimate*
 rests on the SRAMs' abstracts and typical-only timing views, or on the
 sensor's views, which were written from its stated figures.
 
+Speed grades
+------------
+
+The unit comes in two speed grades from the same RTL, layout plan, pins and
+bump plan: 800 MHz and 900 MHz at the slow corner (SS, 0.63 V, 100 C). The
+900 MHz grade drops into the same place in the floorplan. Only the period
+and the port budgets that follow from it differ at the boundary (Port
+timing), and the minimum core reset is 55 cycles of ``clk`` at 900 MHz
+against 48 at 800 MHz (both 60 ns).
+
+``make signoff`` builds and signs off the 800 MHz grade in ``build/``, and
+``make signoff GRADE=900`` the 900 MHz grade in ``build/grade900/``, with
+``signoff/bpu_900.toml`` and ``signoff/bpu_part_900.toml``. Each grade's
+``make handoff`` writes its own views (``build/handoff/`` and
+``build/grade900/handoff/``). The constraint files read the period from
+``BPU_PERIOD_PS`` (1250 if unset, 1111 for the 900 MHz grade), so set it
+when you read ``constraints/*.sdc`` for the faster grade; the hand-off SDC
+files carry the numbers already.
+
 Outline and pins
 ----------------
 
@@ -138,7 +157,7 @@ needs no phase relation between them.
      - Clocks
    * - ``clk``
      - ``clk`` (north)
-     - 1.25 ns (800 MHz at SS)
+     - 1.25 ns (800 MHz grade) or 1.111 ns (900 MHz grade), at SS
      - 10 ns
      - The core: tables, pipelines, ports, readout register, all four
        partitions through their clock gates
@@ -297,8 +316,9 @@ unit accepts no request or update until its tables are cleared after the
 core reset (``doc/interface.rst``, Reset), and it shows this with
 ``req_ready`` and ``upd_ready`` at 0.
 
-``rst_n`` is timed against ``clk`` and ``sensor_rst_n`` against
-``sensor_clk``, each with an input budget of 625 ps (Port timing). Because
+``rst_n`` is timed against ``clk`` with an input budget of 625 ps at
+800 MHz and 556 ps at 900 MHz, and ``sensor_rst_n`` against ``sensor_clk``
+with 5,000 ps (Port timing). Because
 each reset is sampled first by a synchronizer, you may drive it from any
 clock.
 
@@ -318,7 +338,7 @@ is 0 ps on all ports, so your inputs may change right at the edge and your
 registers see the outputs change no earlier than it. The SDC drives each
 input from a ``BUFx2_ASAP7_75t_R`` and loads each output with 5 fF.
 
-.. list-table:: Port budgets (ps), constraints/bpu_func.sdc and bpu_shift.sdc
+.. list-table:: Port budgets (ps) at 800 and 900 MHz, constraints/bpu_func.sdc and bpu_shift.sdc
    :header-rows: 1
 
    * - Interface
@@ -329,44 +349,49 @@ input from a ``BUFx2_ASAP7_75t_R`` and loads each output with 5 fF.
    * - Request
      - ``req_valid``, ``req_pc``, ``req_rewind``, ``req_rewind_count``
      - ``clk``
-     - 500
+     - 500 and 445
      -
    * - Request ready, prediction
      - ``req_ready``, ``pred_valid``, ``pred_taken``, ``pred_meta``
      - ``clk``
      -
-     - 560
+     - 560 and 498
    * - Update
      - ``upd_valid``, ``upd_pc``, ``upd_history``, ``upd_branch``,
        ``upd_taken``, ``upd_meta``, ``upd_repair``, ``upd_config``
      - ``clk``
-     - 680
+     - 680 and 605
      -
    * - Update ready
      - ``upd_ready``
      - ``clk``
      -
-     - 680
+     - 680 and 605
    * - Sensor readout
      - ``sensor_readout``, ``sensor_readout_valid``
      - ``clk``
      -
-     - 625
+     - 625 and 556
    * - Sensor reset
      - ``sensor_rst_n``
      - ``sensor_clk``
-     - 625
+     - 5,000
      -
    * - Core reset
      - ``rst_n``
      - ``clk``
-     - 625
+     - 625 and 556
      -
-   * - Scan data
-     - ``scan_in``, ``scan_out``
+   * - Scan data, chains 0 to 18
+     - ``scan_in[18:0]``, ``scan_out[18:0]``
      - ``clk``
-     - 625
-     - 625
+     - 625 and 556
+     - 625 and 556
+   * - Scan data, chain 19
+     - ``scan_in[19]``, ``scan_out[19]``
+     - ``sensor_clk`` (the input from its falling edge)
+     - 5,000
+     - 5,000
    * - Test controls
      - ``scan_en``, ``test_mode``
      - none
@@ -377,6 +402,14 @@ input from a ``BUFx2_ASAP7_75t_R`` and loads each output with 5 fF.
      - ``clk``, ``sensor_clk``
      - 3,000
      - 3,000
+
+Each ``clk`` budget is a share of the period, rounded up to whole ps: 40% for
+the request, 44.8% for the prediction, 54.4% for the update interface and
+50% for the rest. Ports on ``sensor_clk`` take 50% of its 10 ns. Chain 19
+holds the ``sensor_clk`` registers, falling-edge ones first, so its ports
+count from ``sensor_clk``. In release 1.1 (commit ``0e216ba``)
+``sensor_rst_n`` had 625 ps on ``sensor_clk``, and ``scan_in[19]`` and
+``scan_out[19]`` 625 ps on ``clk``.
 
 ``scan_en`` and ``test_mode`` are not timed: sign-off holds them at 0 in
 the functional mode and at 1 in shift mode, and the flow cuts their paths

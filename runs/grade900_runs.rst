@@ -54,3 +54,48 @@ the enable instead: the update port register runs on the free clock and
 loads on every edge, as it already did on every edge of the update clock,
 and the update gate opens for the port register's valid bit and the
 commands after it.
+
+r13: commit c1d958c, stopped in the partitions' placement
+---------------------------------------------------------
+
+Started with the update port register on the free clock and stopped eight
+minutes in, when a review of the grade (``doc/design_review.rst``, DR-21)
+showed that the select copies of ``6f33ddd`` loaded 80 flops from
+``req_valid`` and ``upd_valid``. Commit ``cd2a8c4`` replaced them with 16
+copies of ``port_valid``.
+
+r14: commit cd2a8c4
+-------------------
+
+Both grades started side by side. The partitions came out as in r12 (their
+RTL did not change), and both signed off again (``bpu_part_900`` and
+``bpu_part``, SIGNOFF PASS, 28 checks each).
+
+.. list-table:: r14 top, stage by stage at SS (flow estimates)
+   :header-rows: 1
+
+   * - Stage
+     - 900 MHz
+     - 800 MHz
+   * - ``3_place``: setup, cells, SLVT
+     - +14.3 ps, 29,617, 12.2%
+     - +63.1 ps, 29,510, 12.3%
+   * - Tree balance: delay buffers ahead of the regs, prediction and update
+       trees
+     - 3, 6, 7
+     - 2, 6, 7
+   * - Gate enables before repair: prediction, update
+     - -44.4 ps, +318.8 ps
+     - -84.0 ps, +373.1 ps
+   * - ``4_cts`` after repair: setup, hold buffers
+     - +0.0 ps, 2,655
+     - +3.0 ps, 3,850
+   * - ``5_1_grt`` after repair: setup, hold buffers
+     - -0.001 ps, 209
+     - +0.3 ps, 138
+
+With the port off the update gate's enable, that enable has over 300 ps to
+spare, and the register tree needs two or three delay buffers in place of
+six. At 800 MHz the top placed at +63.1 ps against release 1.1's +16.4 ps.
+The 800 MHz run was stopped at detailed routing, so that the 900 MHz run had
+the machine to itself and could finish within the session.
