@@ -229,6 +229,12 @@ check-layout:
 		--top-signoff $(SIGNOFF_OUT)/bpu \
 		--out $(BUILD)/layout_targets
 
+# Layer use of the top's wide clock nets on the routed layout
+report-clock-layers:
+	LAYERS_ODB=$(SIGNOFF_WORK)/results/asap7/bpu/$(TOP_VARIANT)/6_final.odb \
+		LAYERS_OUT=$(BUILD)/clock_layers.csv $(openroad_batch) flow/common/clock_net_layers.tcl
+
+.PHONY: report-clock-layers
 .PHONY: signoff grade-designs signoff-part signoff-top check-flat-timing check-scan check-x-reset \
 	check-layout check-idle-power
 

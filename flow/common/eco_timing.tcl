@@ -154,8 +154,15 @@ dict for {net_name nets} $split_nets {
 repair_design -slew_margin 10 -verbose
 # No buffer removal, pin swap or cloning: each of those changes a net of a cell that
 # keeps its master and place, which the unrouting below would not see.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
-  -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+# Rebuffering builds a net's tree from its global route. In a second round a net whose
+# route reached only one of its two pins stopped the repair (RSZ-0074 on _01385_ in r14 of
+# the 900 MHz grade), so the repair then goes on without buffering.
+if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
+      -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose} message]} {
+  puts "eco: setup repair stopped ($message), repaired again without buffering"
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
+    -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -skip_buffering -verbose
+}
 
 # Let hold repair, and only hold repair, use the HB delay cells. Allowed to repair_design
 # too, an HB1xp67 became a wire buffer that drove 25 fF with 484 ps of slew once routed
