@@ -93,6 +93,7 @@ TOP_ROUTE_SETTINGS = \
 	PRE_CTS_TCL=$(ROOT)/flow/bpu/cts.tcl \
 	POST_CTS_TCL=$(ROOT)/flow/bpu/post_cts.tcl \
 	PRE_FINAL_REPORT_TCL=$(ROOT)/flow/bpu/final_report.tcl \
+	PRE_GLOBAL_ROUTE_TCL=$(ROOT)/flow/bpu/clock_layers.tcl \
 	ADDITIONAL_GDS=$(ROUTED)/6_final.gds \
 	GDS_ALLOW_EMPTY="fakeram.*|droop_thermal_sensor" \
 	GLOBAL_ROUTE_ARGS="-congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose" \
@@ -127,7 +128,7 @@ $(TOP_ROUTED)/4_cts.odb: $(TOP_ROUTED)/3_place.odb $(ROUTED_VIEWS)/bpu_part_fast
 
 top-route-global: $(TOP_ROUTED)/5_1_grt.odb
 
-$(TOP_ROUTED)/5_1_grt.odb: $(TOP_ROUTED)/4_cts.odb
+$(TOP_ROUTED)/5_1_grt.odb: $(TOP_ROUTED)/4_cts.odb $(ROOT)/flow/bpu/clock_layers.tcl
 	$(orfs_top_route) do-5_1_grt
 	STAGE=5_1_grt $(orfs_top_route) run RUN_SCRIPT=$(ROOT)/flow/common/route_report.tcl
 
