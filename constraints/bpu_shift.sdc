@@ -88,14 +88,25 @@ set_max_delay $period -ignore_clock_latency -from [get_cells u_reset.sensor_rese
 set_false_path -hold -from [get_cells u_reset.sensor_reset*] -to [get_cells u_reset.u_sensor_reset_to_core.first_stage*] ;# no common edge
 
 # Port budgets
-# The tester gives every port 3 ns of the 10 ns shift period.
+# The tester gives every port 3 ns of the 10 ns shift period. Chain 19's scan ports count
+# from sensor_clk, as in the functional mode, whose constraints the flow's hold repair
+# reads.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set sensor [at_mean_arrival sensor_clk]
-set core_inputs [get_ports {rst_n req_valid req_pc* req_rewind* upd_valid upd_pc* upd_history* upd_branch* upd_taken* upd_meta* upd_repair upd_config scan_in*}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_inputs [get_ports [concat {rst_n req_valid req_pc* req_rewind* upd_valid upd_pc* upd_history* upd_branch* upd_taken* upd_meta* upd_repair upd_config} $core_scan_in]]
+set core_outputs [get_ports [concat {req_ready pred_* upd_ready sensor_readout*} $core_scan_out]]
 set_input_delay {*}$core -max 3000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
-set_input_delay {*}$sensor -max 3000 [get_ports sensor_rst_n]
-set_input_delay {*}$sensor -min 0 [get_ports sensor_rst_n]
-set_output_delay {*}$core -max 3000 [all_outputs]
-set_output_delay {*}$core -min 0 [all_outputs]
+set_input_delay {*}$sensor -max 3000 [get_ports {sensor_rst_n scan_in[19]}]
+set_input_delay {*}$sensor -min 0 [get_ports {sensor_rst_n scan_in[19]}]
+set_output_delay {*}$core -max 3000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+set_output_delay {*}$sensor -max 3000 [get_ports {scan_out[19]}]
+set_output_delay {*}$sensor -min 0 [get_ports {scan_out[19]}]

@@ -97,9 +97,3 @@ scheme = "qualified"
 from = ["u_sensor_bridge.u_readout.held_data"]
 to = ["u_sensor_bridge.u_readout.sensor_readout"]
 reason = "the sample is held in sensor_clk from the falling edge that toggles held_toggle, and clk takes it only after the synchronized toggle changes"
-
-[[crossing]]
-scheme = "other"
-from = ["u_reset.u_core_reset_to_sensor.q"]
-to = ["scan_out"]
-reason = "the sensor_clk scan chain ends at scan_out[19], which is read only in shift mode, where one tester clock drives both clocks; the chain's last flop follows the placement (u_sensor_bridge.u_trim.u_request_sync.q on the old outline)"
