@@ -99,3 +99,79 @@ spare, and the register tree needs two or three delay buffers in place of
 six. At 800 MHz the top placed at +63.1 ps against release 1.1's +16.4 ps.
 The 800 MHz run was stopped at detailed routing, so that the 900 MHz run had
 the machine to itself and could finish within the session.
+
+r14 at 900 MHz, routed and signed off
+-------------------------------------
+
+The top's detailed route ended with 0 violations after iteration 6 (14,054
+after the first). The flow's final report read -62.2 ps at SS, on a path
+from the update port register, now on the free-running tree, into the
+update dispatch's command registers. The first ECO round took sign-off's
+extraction to -10.0 ps. The second round stopped in its setup repair::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin
+   'u_history.shift_select\[3\]$_SDFFE_PN0P_/QN' and net '_01385_' at grid
+   (158175, 159885): found route to 1 pins, expected 2
+
+Commit ``cb5a215`` repairs again without buffering when rebuffering stops
+so. That round was run again in r14's checkout with the changed
+``eco_timing.tcl`` alone (``make -o flow/common/eco_timing.tcl top-eco``),
+which resized 10 cells, estimated +8.0 ps and routed clean. The sign-off
+run and the project checks below are of that layout, so they are a
+development result, not a run of one commit from a clean checkout.
+
+.. list-table:: r14 top at 900 MHz, sign-off (``bpu_900``)
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - Verdict
+     - SIGNOFF FAIL, 26 checks pass; crossings, routing and slack fail
+   * - Setup, func (SS, TT, FF)
+     - +6.7, +147.9, +219.5 ps
+   * - Hold, func (SS, FF)
+     - +17.6, +14.0 ps
+   * - Hold, shift
+     - -24.6 ps (SS), -26.9 ps (FF), one endpoint: ``scan_out[19]``
+   * - crossings
+     - the entry from ``u_reset.u_core_reset_to_sensor.q`` to ``scan_out``
+       matches no crossing
+   * - routing
+     - 2 M6 spacing markers, ``clknet_update_242`` and ``net10667``
+   * - drc, lvs, ir, power
+     - pass; IR 0.84%, 92.55 mW with the SRAMs at 1.35 and 2.8125 mW
+       (estimates)
+   * - Clocks
+     - clock slew 31.3 ps (TT), insertion 467 ps, skew 71.3 ps, port skew
+       41.0 ps against 55.6 ps
+   * - Cells
+     - 34,787 placed
+
+The worst setup path now runs from a copy of the rewind's shift select
+through the rewound history into a dispatch command register
+(``runs/bpu_top_worst_paths_900.rst``). The shift hold at ``scan_out[19]``
+came from the shift constraints, which counted chain 19 from ``clk`` while
+the functional ones, which the flow's hold repair reads, counted it from
+``sensor_clk``; the crossing entry went stale for the same reason. Commit
+``9016a8f`` changes both, and sign-off with them on this layout passes
+slack (36 of 36) and crossings (6 of 6). The routing markers are open.
+
+.. list-table:: r14 at 900 MHz, project checks on the same layout
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make check-x-reset``
+     - PASS, 4 control outputs known from cycle 2 (at 1.25 ns, DR-24)
+   * - ``make check-scan``
+     - PASS (partition 4 chains of 439; top in the log below)
+   * - ``make check-layout``
+     - FAIL, 11 of 12: ``clock_slew_bpu`` 100.2 ps at SS at
+       ``clkbuf_regs_223/A`` (96.6 ps TT, 96.8 ps FF) against 75 ps; the
+       partition 48.3 ps; outline, halo, SLVT (top 11.1%, unit 15.3%),
+       utilization, sensor IR (0.41%) and skew by group pass
+
+``clkbuf_regs_223`` is driven by ``clknet_regs_222``, the longest wide
+clock net of the run, 134.4 um with 51.8 um on M4 and 81.4 um on M5 and
+none on M6 or M7 (``make report-clock-layers``). Main now routes such nets
+on M6 and M7 (``runs/bpu_top_clock_layers.rst``).

@@ -65,3 +65,5 @@ r12-900,bpu,make signoff GRADE=900 of 6f33ddd: 3_place then 4_cts with the updat
 r12-800,bpu,make signoff of 6f33ddd: 3_place +4.3 ps then 4_cts with the update gate's enable at -72.3 ps and hold repair cut short at 96 buffers; stopped,-72.3,,,,4352.3,,8.2,grade900_runs.rst
 r14-800,bpu_part,make signoff of cd2a8c4: partition SIGNOFF PASS,+163.8,0.0,+6.2 (FF),0,,,,grade900_runs.rst
 r14-800,bpu,make signoff of cd2a8c4: 3_place +63.1 ps; 4_cts +3.0 ps; 5_1_grt +0.3 ps; stopped at detailed route,+0.3,,,0,4146.1,,12.3,grade900_runs.rst
+r14-900,bpu_part,make signoff GRADE=900 of cd2a8c4: partition SIGNOFF PASS (bpu_part_900),+75.4,0.0,+8.6 (FF),0,,,,grade900_runs.rst
+r14-900,bpu,make signoff GRADE=900 of cd2a8c4 with the second ECO round run again by cb5a215: SIGNOFF FAIL (shift hold at scan_out[19]; stale crossing entry; 2 M6 spacing markers),+6.7,0.0,-26.9 (FF; shift),0,,,,grade900_runs.rst

@@ -44,3 +44,48 @@ bpu_part,setup_slack_ns,0.163774
 bpu_part,synth_cells,16314
 bpu_part,timed_endpoints,8774
 bpu_part,wire_length_um,135369
+bpu_900,bench_back_to_back_accept_pct,100
+bpu_900,bench_cycles,3906
+bpu_900,bench_full_end_ns,2349.21
+bpu_900,bench_full_start_ns,1904.81
+bpu_900,bench_idle_end_ns,4060.15
+bpu_900,bench_idle_start_ns,3793.51
+bpu_900,bench_max_latency_cycles,5
+bpu_900,bench_offered_request_pct,75
+bpu_900,bench_offered_update_pct,10
+bpu_900,bench_refused_updates,0
+bpu_900,cell_area_um2,4745.72
+bpu_900,core_area_um2,85884.4
+bpu_900,die_area_um2,86561.4
+bpu_900,excepted_endpoints,120
+bpu_900,exceptions,32
+bpu_900,hold_slack_ns,-0.026913
+bpu_900,max_delays_ns,1.111
+bpu_900,period_ns,1.111
+bpu_900,power_mw,92.5496
+bpu_900,setup_slack_ns,0.006689
+bpu_900,synth_cells,30047
+bpu_900,timed_endpoints,17768
+bpu_900,wire_length_um,393783
+bpu_part_900,bench_back_to_back_accept_pct,100
+bpu_part_900,bench_cycles,3906
+bpu_part_900,bench_full_end_ns,2349.21
+bpu_part_900,bench_full_start_ns,1904.81
+bpu_part_900,bench_idle_end_ns,4060.15
+bpu_part_900,bench_idle_start_ns,3793.51
+bpu_part_900,bench_max_latency_cycles,5
+bpu_part_900,bench_offered_request_pct,75
+bpu_part_900,bench_offered_update_pct,10
+bpu_part_900,bench_refused_updates,0
+bpu_part_900,cell_area_um2,2261.1
+bpu_part_900,core_area_um2,16771.9
+bpu_part_900,die_area_um2,17030.8
+bpu_part_900,excepted_endpoints,0
+bpu_part_900,exceptions,4
+bpu_part_900,hold_slack_ns,0.008574
+bpu_part_900,period_ns,1.111
+bpu_part_900,power_mw,18.1961
+bpu_part_900,setup_slack_ns,0.075406
+bpu_part_900,synth_cells,16314
+bpu_part_900,timed_endpoints,8774
+bpu_part_900,wire_length_um,135876

@@ -5,29 +5,28 @@ predictor with four tagged tables and a bimodal base, a hashed perceptron of 32
 weight tables, and a small perceptron chooser between them. It predicts all
 eight slots of a 32-byte fetch block in every cycle, five cycles after the
 request, and trains its 43 SRAMs in the cycles that lookups leave idle. It is
-built in ASAP7 for 800 MHz at the slow corner (SS, 0.63 V, 100 C) from four
-copies of one hardened partition (`bpu_part`) in the corners of the die and a
-top level (`bpu`) in the column between them, with the analog team's droop and
-thermal sensor at the centre.
+built in ASAP7 at the slow corner (SS, 0.63 V, 100 C) in two speed grades,
+800 MHz and 900 MHz, from four copies of one hardened partition (`bpu_part`)
+in the corners of the die and a top level (`bpu`) in the column between them,
+with the analog team's droop and thermal sensor at the centre.
 
 ![Top level, routed](runs/bpu_routed.png)
 
-The design is **signed off**. Release 1.1 is commit `0e216ba`, built by one
-`make signoff` from a clean clone in 2 h 32 min (`runs/release_1_1.rst`).
-There both levels give SIGNOFF PASS: the partition `bpu_part` with 28 checks
-and the top `bpu` with 29 (drc, lvs, setup and hold at every corner and in
-both modes among them). Every project check of that run passes: flat timing,
-scan shift, X after reset, layout targets (outline, clock-path slew, skew by
-group, SLVT, utilization, sensor IR and halo) and idle power. On the same
-databases `signoff run --release` gives SIGNOFF PASS at both levels. The
-hand-off views come from the same run.
+The 800 MHz grade is **signed off in release 1.1**, commit `0e216ba`, built
+by one `make signoff` from a clean clone in 2 h 32 min
+(`runs/release_1_1.rst`). There both levels give SIGNOFF PASS: the partition
+`bpu_part` with 28 checks and the top `bpu` with 29, and every project check
+passes. On the same databases `signoff run --release` gives SIGNOFF PASS at
+both levels.
 
-Release 1.0 (commit `30461a7`, `runs/release_1_0.rst`) left the top at
-SIGNOFF FAIL. Between the two the top's clock trees split register leaves
-whose loads span more than 45 um, the long inner clock nets take three times
-the minimum width on M6 and M7, and the timing ECO runs a second round on
-the first round's extracted layout (`runs/bpu_top_clock_ndr.rst`,
-`runs/bpu_top_run_time.rst`).
+The 900 MHz grade is **not signed off**. It is built by `make signoff
+GRADE=900` (`doc/plan.rst`, 900 MHz grade). It needed two RTL changes, which
+both grades carry on main: the history's fold source selects on copies of
+`port_valid`, and the update port register runs on the free clock, so that
+no port reaches a clock gate's enable. Its last run, r14 of commit `cd2a8c4`
+(`runs/grade900_runs.rst`), is summarized below. The 800 MHz grade has not
+been signed off again on main since those changes: its r14 run was stopped at
+detailed routing.
 
 ## Targets and results
 
@@ -66,12 +65,41 @@ rest on the sensor's views.
 | RTL line and branch coverage | 90% | top 99.2% and 99.1%, partition 98.5% and 98.5% (sign-off coverage check, and in CI) | release 1.1 |
 | Mutants caught | 85% and 70% | top 96.7% (control 90.0%), partition 90.0% (control 85.0%); survivors in `doc/verification.rst` | release 1.1 |
 
+### The 900 MHz grade
+
+Figures of r14 at 900 MHz (`runs/grade900_runs.rst`): `make signoff
+GRADE=900` of commit `cd2a8c4` from a clean clone, whose second ECO round
+stopped on a router error (RSZ-0074) and was run again in the same checkout
+with the repair of commit `cb5a215`. The sign-off and project checks below
+read that layout, so they are a development result and not a sign-off of one
+commit. Limits are those of `signoff/bpu_900.limits.toml` and
+`signoff/bpu_part_900.limits.toml`, the locked text with the grade's period
+and shares (`doc/plan.rst`, 900 MHz grade).
+
+| Target | Limit | Result at 900 MHz | Source |
+|---|---|---|---|
+| Bench at 1.111 ns: latency, back to back, refused updates | 6 cycles, 100%, 0 | 5 cycles, 100%, 0 | sign-off bench, r14 |
+| Partition sign-off | SIGNOFF PASS | PASS (`bpu_part_900`, 28 checks): setup +75.4 ps (SS), hold +8.6 ps (FF), clock slew 27.3 ps (TT), port skew 14.1 ps, IR 0.35%, 18.20 mW | r14 |
+| Top sign-off | SIGNOFF PASS | FAIL (`bpu_900`, 26 of 29 pass): setup +6.7 ps (SS), hold +17.6 ps (SS) and +14.0 ps (FF) in the functional mode; fails: shift-mode output hold at `scan_out[19]` (-26.9 ps), a stale crossing entry, 2 M6 spacing markers between `clknet_update_242` and `net10667` | r14 |
+| The same layout with main's constraints and configuration (`9016a8f`) | slack and crossings pass | slack 36 of 36, crossings 6 of 6 | `signoff run --only crossings,slack,sdc,constrained,exceptions` on r14's layout |
+| Top static IR, power | 1.5% | 0.84%, 92.55 mW (SRAMs at 1.35 and 2.8125 mW, estimates) | r14 |
+| Top clock | 75 ps clock-path slew (SDC), port skew 55.6 ps | clock slew 31.3 ps (TT, register pins), insertion 467 ps, skew 71.3 ps, port skew 41.0 ps | r14 |
+| drc, lvs | pass | pass, pass | r14 |
+| Cells | | 34,787 top, 19,211 a partition | r14 |
+
 ## What is closed and what is open
 
 Closed:
 - The specification (`doc/interface.rst`) and the plan (`doc/plan.rst`), with
-  the review findings DR-1 to DR-19 (`doc/design_review.rst`).
-- The RTL of both levels at full size, frozen at commit `31c9424`.
+  the review findings DR-1 to DR-26 (`doc/design_review.rst`; DR-24 and
+  DR-26 stay open, below).
+- The RTL of both levels at full size, frozen for release 1.1 at commit
+  `31c9424`; two changes for the 900 MHz grade since, each named with its
+  path and report (`runs/grade900_trial.rst`, `runs/grade900_runs.rst`).
+- The 900 MHz grade's build: `make signoff GRADE=900` into `build/grade900`
+  with its own limits and configurations, the SDCs taking the period and
+  the port budgets from `BPU_PERIOD_PS`, and each grade's hand-off views in
+  its own folder.
 - The reference model, and a bench that checks every prediction and ready
   output against the model in every cycle.
 - The 3:2 outline: the partition reshaped to 149.472 x 113.940 um at 54%
@@ -93,15 +121,32 @@ Closed:
 - `make signoff` from a clean checkout at the pinned thread counts, with
   `make handoff` at its end (release 1.1, 2 h 32 min).
 - `make ci` with coverage (19 minutes from a clean clone on a busy machine).
+- Flat timing takes the reference register of the top's port budgets from
+  sign-off's own constraints as read, so both time the ports alike (on
+  release 1.1's outputs: setup +10.4 ps and hold +7.7 ps as before).
 
-Open, none of which fails a check:
-- The top's clock-path slew is 1.9 ps inside its limit (73.1 ps at SS at
-  `clkbuf_update_429/A`). The long inner clock nets carry the wide clock
-  rule, which applies on M6 and M7 only, but the global route put them on M4
-  and M5 at the default width; a probe read this on a development layout
-  of the same placement (`runs/bpu_top_run_time.rst`). Holding these nets
-  to M6 and M7 failed in two tries, so any change to the top's placement
-  or routing should watch this figure.
+Open:
+- The 900 MHz grade is not signed off. On r14's layout the top fails only
+  sign-off's routing check (2 M6 spacing markers beside the wide clock net
+  `clknet_update_242`) once main's constraints are read; the shift-mode
+  hold at `scan_out[19]` and the stale crossing entry are fixed on main
+  (`9016a8f`) and checked on that layout, not in a whole run. Main also
+  routes the inner clock nets on M6 and M7 (`2b0e644`), which has not run
+  in a whole flow.
+- The 800 MHz grade is not signed off on main: both RTL changes, the
+  constraints and the flow changed since release 1.1, and the 800 MHz run
+  of r14 was stopped at detailed routing, after placement at +63.1 ps, the
+  clock tree at +3.0 ps and global routing at +0.3 ps. Release 1.1 stays
+  the signed-off 800 MHz design.
+- The inner clock nets on M6 and M7: on a copy of release 1.1's tree the
+  worst clock-path slew fell from 73.1 to 26.6 ps, and global routing read
+  setup 6 ps worse (`runs/bpu_top_clock_layers.rst`). In release 1.1 and
+  r14 these nets lay on M4 and M5 (95% of their length), and release 1.1's
+  clock-path slew stood 1.9 ps inside its 75 ps limit.
+- At 900 MHz the bench holds both resets for 48 cycles of `clk`, 53.3 ns,
+  under the 60 ns minimum, and the X-after-reset check runs at 1.25 ns only;
+  the bench is locked (DR-24). The grade's limits files are the project's
+  own, not locked (DR-26).
 - Sign-off's drc reads 185 of the top's 925 windows, as the command samples
   a die of this size. Five draws (the release run's and seeds 1 to 4) all
   passed, but their joint coverage was not counted (`runs/release_1_1.rst`).
@@ -115,9 +160,6 @@ Open, none of which fails a check:
   half-adder arcs from the slow library (STA-1111); the ECO keeps 10 ps of
   hold margin for this, and sign-off and flat timing read each corner's
   own library (`doc/plan.rst`).
-- Flat timing picks the reference register of the top's port budgets in its
-  own session, and it need not be sign-off's. In release 1.0 its worst hold
-  (+3.5 ps at the output `pred_meta[54]`, shift mode, FF) came from that.
 - A bench at 6 and 10 weight tables: only elaboration is checked there
   (`scripts/elaborate_sizes.py`), because the vectors are generated for 8.
 
@@ -128,8 +170,10 @@ Version 1.1 is commit `0e216ba`. Its figures come from one
 --release` on each level (`runs/release_1_1.rst`). The hand-off views are
 those that run's `make handoff` wrote. `git checkout 0e216ba && make signoff`
 rebuilds it at the pinned thread counts (`THREADS=4`, `ROUTE_THREADS=14`).
-The commits after it change only records, documents and `signoff/pending`
-(now empty).
+The commits after it, up to `870d8c4`, change only records, documents and
+`signoff/pending`. The commits after `870d8c4` add the 900 MHz grade and
+change the RTL, the constraints and the flow for both grades; no release
+has been made of them.
 
 Version 1.0 is commit `30461a7` (`runs/release_1_0.rst`). It was not
 signed off: the top gave SIGNOFF FAIL on four data pins over the
@@ -161,6 +205,8 @@ Other targets:
 | `make top-routed-picture` | The routed top's picture in `runs/` (needs ImageMagick) |
 | `make top-eco` (after `make top-final`) | The timing ECO on the routed top in two rounds, flow variants `eco` and `eco2`, each on sign-off's parasitics of the layout before it (`signoff run --only parasitics`); `make signoff-top` judges `eco2` |
 | `make signoff` | Both levels from a clean checkout to GDS, the timing ECO, `signoff run` of each (recorded in `runs/signoff.csv`), every project check and the hand-off views; takes hours |
+| `make signoff GRADE=900` (and any target with `GRADE=900`) | The same for the 900 MHz grade, in `build/grade900` with `signoff/bpu_900.toml` and `signoff/bpu_part_900.toml` |
+| `make report-clock-layers` | The routed length by layer of the top's wide clock nets |
 | `make handoff` (after `make signoff-part` and `make signoff-top`) | The hand-off views in `build/handoff` (below) |
 | `make signoff-part`, `make signoff-top` | The full sign-off run of one level on the routed layout |
 | `make check-scan`, `check-x-reset`, `check-flat-timing`, `check-idle-power`, `check-layout` | One project check |
