@@ -11,9 +11,14 @@ on the east edge, and you feed its supply mesh from bumps. The behaviour at
 the ports is specified in ``doc/interface.rst`` and the structure behind it
 in ``doc/plan.rst``.
 
-The unit is signed off. In release 1.1 both levels, the partition and the
-top, give SIGNOFF PASS, and every project check passes (flat timing, scan
-shift, unknown outputs after reset, layout targets and idle power).
+The 800 MHz grade is signed off. In release 1.1 both levels, the partition
+and the top, give SIGNOFF PASS, and every project check passes (flat timing,
+scan shift, unknown outputs after reset, layout targets and idle power). The
+900 MHz grade (Speed grades) is not signed off yet, and the changes made
+for it since release 1.1 (two in the RTL, the constraints of the
+``sensor_clk`` scan chain and ``sensor_rst_n``, and the clock routing) have
+not been signed off at 800 MHz either. Unless a table says otherwise, the
+figures below are release 1.1's.
 
 The figures in this guide come from this run:
 

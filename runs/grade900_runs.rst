@@ -164,7 +164,17 @@ slack (36 of 36) and crossings (6 of 6). The routing markers are open.
    * - ``make check-x-reset``
      - PASS, 4 control outputs known from cycle 2 (at 1.25 ns, DR-24)
    * - ``make check-scan``
-     - PASS (partition 4 chains of 439; top in the log below)
+     - PASS: partition 4 chains of 439 flops; top 20 chains of 34 to 565
+   * - ``make check-flat-timing``
+     - FAIL: setup +6.7 ps, hold -26.9 ps at ``scan_out[19]`` in shift mode
+       at FF (-24.6 ps at SS), the same path as sign-off's
+   * - ``make handoff GRADE=900``
+     - PASS: 68 files in ``build/grade900/handoff``; every SDC read back
+       alike, 824 and 343 signal ports alike in netlist, LEF and Liberty
+   * - ``make check-idle-power``
+     - FAIL: 15.7% (idle 5.374 mW, full 34.175 mW at TT) against 15%; the
+       idle window's largest cells are the free-running register tree's
+       buffers
    * - ``make check-layout``
      - FAIL, 11 of 12: ``clock_slew_bpu`` 100.2 ps at SS at
        ``clkbuf_regs_223/A`` (96.6 ps TT, 96.8 ps FF) against 75 ps; the
@@ -175,3 +185,11 @@ slack (36 of 36) and crossings (6 of 6). The routing markers are open.
 clock net of the run, 134.4 um with 51.8 um on M4 and 81.4 um on M5 and
 none on M6 or M7 (``make report-clock-layers``). Main now routes such nets
 on M6 and M7 (``runs/bpu_top_clock_layers.rst``).
+
+The idle ratio was 11.7% in release 1.1 (idle 3.46 mW, full 29.73 mW). The
+update port register's 640 flops now take the free clock, and with them the
+register tree grew, so idle power rose by 1.9 mW. The port register needs a
+clock of its own that idles: a gate for it alone, beside its flops, with
+``upd_valid`` as the enable and a shallow tree, so that the enable keeps the
+time that the update gate's could not.
+

@@ -30,6 +30,8 @@ detailed routing.
 
 ## Targets and results
 
+### The 800 MHz grade (release 1.1)
+
 Figures come from the release 1.1 run of commit `0e216ba` (RTL frozen at
 `31c9424`): `make signoff` from a clean clone, which ran both levels to GDS,
 the timing ECO, `signoff run` of each level (recorded in
@@ -85,6 +87,12 @@ and shares (`doc/plan.rst`, 900 MHz grade).
 | Top static IR, power | 1.5% | 0.84%, 92.55 mW (SRAMs at 1.35 and 2.8125 mW, estimates) | r14 |
 | Top clock | 75 ps clock-path slew (SDC), port skew 55.6 ps | clock slew 31.3 ps (TT, register pins), insertion 467 ps, skew 71.3 ps, port skew 41.0 ps | r14 |
 | drc, lvs | pass | pass, pass | r14 |
+| Flat timing, both levels (own check) | met | FAIL: setup +6.7 ps, hold -26.9 ps at `scan_out[19]` in shift mode (sign-off's path) | `make check-flat-timing`, r14 |
+| Scan shift (own check) | every chain shifts | PASS: partition 4 chains of 439, top 20 chains of 34 to 565 | `make check-scan`, r14 |
+| Layout targets (own check) | 12 of 12 | FAIL, 11 of 12: clock-path slew 100.2 ps at SS at `clkbuf_regs_223/A` against 75 ps (`clknet_regs_222` on M4 and M5); outline, halo, SLVT (unit 15.3%), utilization, sensor IR 0.41% pass | `make check-layout`, r14 |
+| Idle-to-full standard-cell power (own check) | at most 15% | FAIL: 15.7% (idle 5.374 mW, full 34.175 mW at TT): the update port register on the free clock | `make check-idle-power`, r14 |
+| No control output unknown after reset (own check, RTL) | none unknown | PASS (at 1.25 ns) | `make check-x-reset`, r14 |
+| Hand-off views | built into the grade's folder | PASS: 68 files in `build/grade900/handoff` | `make handoff GRADE=900`, r14 |
 | Cells | | 34,787 top, 19,211 a partition | r14 |
 
 ## What is closed and what is open
@@ -126,13 +134,17 @@ Closed:
   release 1.1's outputs: setup +10.4 ps and hold +7.7 ps as before).
 
 Open:
-- The 900 MHz grade is not signed off. On r14's layout the top fails only
-  sign-off's routing check (2 M6 spacing markers beside the wide clock net
-  `clknet_update_242`) once main's constraints are read; the shift-mode
-  hold at `scan_out[19]` and the stale crossing entry are fixed on main
-  (`9016a8f`) and checked on that layout, not in a whole run. Main also
-  routes the inner clock nets on M6 and M7 (`2b0e644`), which has not run
-  in a whole flow.
+- The 900 MHz grade is not signed off (`signoff/pending`). On r14's layout
+  the top fails sign-off's routing check (2 M6 spacing markers beside the
+  wide clock net `clknet_update_242`) once main's constraints are read, and
+  two project checks: clock-path slew (100.2 ps against 75 ps on a long
+  inner clock net on M4 and M5) and idle power (15.7% against 15%, since the
+  update port register runs on the free clock). The shift-mode hold at
+  `scan_out[19]` and the stale crossing entry are fixed on main (`9016a8f`)
+  and checked on that layout, not in a whole run. Main also routes the
+  inner clock nets on M6 and M7 (`2b0e644`), not yet in a whole flow. The
+  port register's clock is the next change: a gate of its own beside its
+  flops, enabled by `upd_valid`.
 - The 800 MHz grade is not signed off on main: both RTL changes, the
   constraints and the flow changed since release 1.1, and the 800 MHz run
   of r14 was stopped at detailed routing, after placement at +63.1 ps, the
