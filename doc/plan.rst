@@ -247,7 +247,10 @@ whole tree toggling. Every gate's test enable is ``test_mode``. The update
 port register runs on the free clock and loads on every edge, so that no
 port reaches a gate's enable: the update gate opens for the port register's
 valid bit and the commands after it. Its 640 flops then take clock power in
-idle too.
+idle too, which in r14 at 900 MHz took the idle ratio to 15.7%, over the
+15% limit (``runs/grade900_runs.rst``). The port register therefore needs
+a gate of its own beside its flops, enabled by ``upd_valid``, with a
+shallow tree, so that the gate's clock comes late enough for the port.
 
 The top's ``clk`` tree is built by the flow's own scripts, not by the tree
 builder, because the tree builder's branches in the narrow column left long
