@@ -10,7 +10,7 @@ built in ASAP7 at the slow corner (SS, 0.63 V, 100 C) in two speed grades,
 in the corners of the die and a top level (`bpu`) in the column between them,
 with the analog team's droop and thermal sensor at the centre.
 
-![Top level, routed](runs/bpu_routed.png)
+![Top level, routed (release 1.1, 800 MHz)](runs/bpu_routed.png)
 
 The 800 MHz grade is **signed off in release 1.1**, commit `0e216ba`, built
 by one `make signoff` from a clean clone in 2 h 32 min
@@ -68,6 +68,8 @@ rest on the sensor's views.
 | Mutants caught | 85% and 70% | top 96.7% (control 90.0%), partition 90.0% (control 85.0%); survivors in `doc/verification.rst` | release 1.1 |
 
 ### The 900 MHz grade
+
+![Top level at 900 MHz, routed (r14)](runs/bpu_routed_900.png)
 
 Figures of r14 at 900 MHz (`runs/grade900_runs.rst`): `make signoff
 GRADE=900` of commit `cd2a8c4` from a clean clone, whose second ECO round
