@@ -160,6 +160,7 @@ module bpu
   logic                                         predict_clk;
   logic                                         update_clock_enable;
   logic                                         update_clk;
+  logic                                         port_clk;
   logic [PART_SCAN_BITS-1:0]                    part_scan_out;
 
   // synchronize resets and count init
@@ -192,6 +193,15 @@ module bpu
     .enable      (update_clock_enable),
     .test_enable (test_mode),
     .gated_clk   (update_clk)
+  );
+
+  // gate the update port's fields, open on an offered transfer; the gate
+  // sits beside its flops, so upd_valid reaches its enable late in the tree
+  bpu_clock_gate u_port_clock_gate (
+    .clk         (clk),
+    .enable      (upd_valid),
+    .test_enable (test_mode),
+    .gated_clk   (port_clk)
   );
 
   // gate each partition beside its clock pin
@@ -257,6 +267,7 @@ module bpu
   // register the update port
   bpu_update_port u_update_port (
     .clk           (clk),
+    .field_clk     (port_clk),
     .core_reset    (core_reset),
     .upd_valid     (upd_valid),
     .upd_ready     (upd_ready),

@@ -4,6 +4,7 @@ module bpu_update_port
   import bpu_pkg::*;
 (
   input  logic                    clk,
+  input  logic                    field_clk,
   input  logic                    core_reset,
 
   input  logic                    upd_valid,
@@ -40,10 +41,11 @@ module bpu_update_port
       port_valid <= accept;
   end
 
-  // The fields load on every edge without an enable. Edges without an
-  // acceptance load values that nothing reads, because every consumer
-  // qualifies them with port_valid.
-  always_ff @(posedge clk) begin
+  // The fields load on every edge of field_clk, which the top gates open
+  // while upd_valid is 1, so they idle with the port. Edges without an
+  // acceptance (upd_valid without upd_ready) load values that nothing reads,
+  // because every consumer qualifies them with port_valid.
+  always_ff @(posedge field_clk) begin
     port_pc <= upd_pc;
     port_history <= upd_history;
     port_branch <= upd_branch;
