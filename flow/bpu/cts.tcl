@@ -3,9 +3,11 @@
 # Estimate clock wires as M5 (19 ohm/um) in place of the platform's 51 ohm/um
 set_wire_rc -clock -layer M5
 
-# Move every clock gate that drives a macro (a partition or an SRAM) beside the macro's
-# clock pin, outside its edge, and make it LVT like the clock buffers.
+# Move each port buffer that drives a clock gate's enable to its pin, and every clock gate
+# that drives a macro (a partition or an SRAM) beside the macro's clock pin, outside its
+# edge, as an LVT cell like the clock buffers.
 source $::env(PROJECT_DIR)/flow/common/clock_tree.tcl
+place_enable_buffers_at_ports
 place_gates_beside_macros
 
 set block [ord::get_db_block]

@@ -137,6 +137,51 @@ proc repeat_slow_clock_nets {slew_limit} {
 
 # Move every clock gate that drives a macro (a partition or an SRAM) beside the macro's
 # clock pin, outside its edge, as an LVT ICGx2 like the clock buffers, and legalize.
+# Move each port input buffer that drives a clock gate's enable to its port's pin, inside
+# the core. The placer pulls such a buffer towards its other loads: in a trial at 900 MHz
+# (runs/grade900_runs.rst, t15), upd_valid's buffer stood 122 um north of its pin on the
+# die's south edge, the port's driving cell took 114 ps over that wire, and the buffer sent
+# the enable back south to the port register's gate, which missed its setup by 65.6 ps
+# after the tree's timing repair; with the buffer at the pin it had +47.3 ps.
+proc place_enable_buffers_at_ports {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set enable [[$gate findITerm ENA] getNet]
+    if {$enable eq "NULL"} {
+      continue
+    }
+    set driver NULL
+    foreach iterm [$enable getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inputs [lmap iterm [$driver getITerms] {
+      expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
+    }]
+    if {[llength $inputs] != 1 || [llength [[lindex $inputs 0] getBTerms]] != 1} {
+      continue
+    }
+    set port [lindex [[lindex $inputs 0] getBTerms] 0]
+    set box [$port getBBox]
+    set master [$driver getMaster]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    set x [expr {$x / double($units)}]
+    set y [expr {$y / double($units)}]
+    place_inst -name [$driver getName] -location [list $x $y] -status PLACED
+    puts "enable buffer [$driver getName] of port [$port getName] (gate [$gate getName]) moved to its pin at ($x, $y)"
+  }
+}
+
 proc place_gates_beside_macros {} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
