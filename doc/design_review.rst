@@ -266,9 +266,13 @@ a miter of the two ``bpu_history`` modules) and ran the bench at both periods.
        (55.6 ps) from 62.5 ps. A ``pred_*`` register moved 49 ps later
        could break it.
      - medium
-     - The update gate's enable reads no port any more (the port register
-       is on the free clock). The plan gives the port-skew bar of each
-       grade, and the prediction gate keeps its enable from ``req_valid``.
+     - The update gate's enable reads no port any more. The port
+       register's fields have a gate of their own, enabled by ``upd_valid``
+       and balanced like the other trees by delay in front of the gate
+       (trial t15 at 900 MHz: port registers 447 to 495 ps against a mean of
+       484 ps over all registers, before routing). The plan gives the
+       port-skew bar of each grade, and the prediction gate keeps its enable
+       from ``req_valid``.
      - sign-off's clocks check (port skew) of the grade's top
    * - DR-24
      - The reset minimum of 48 cycles of ``clk`` is 60 ns only at 800 MHz.

@@ -244,13 +244,21 @@ reset, or while a buffer holds an entry or a credit is on its way back. In
 idle the tree therefore stops next to its root, which is what holds idle
 standard-cell power under 15% of full load: leaf gates alone would leave the
 whole tree toggling. Every gate's test enable is ``test_mode``. The update
-port register runs on the free clock and loads on every edge, so that no
-port reaches a gate's enable: the update gate opens for the port register's
-valid bit and the commands after it. Its 640 flops then take clock power in
-idle too, which in r14 at 900 MHz took the idle ratio to 15.7%, over the
-15% limit (``runs/grade900_runs.rst``). The port register therefore needs
-a gate of its own beside its flops, enabled by ``upd_valid``, with a
-shallow tree, so that the gate's clock comes late enough for the port.
+port register's valid bit, and the history's 16 copies of it, run on the free
+clock, and its 637 field flops take a gate of their own,
+``u_port_clock_gate``, open while ``upd_valid`` is 1, so that no port reaches
+the update gate's enable: the update gate opens for the commands after the
+port register. On the free clock the field flops took the idle ratio to
+15.7% in r14 at 900 MHz, over the 15% limit (``runs/grade900_runs.rst``).
+The port gate stands at the centre of its flops, near the south edge, and
+its tree is balanced like the others by delay in front of the gate, so its
+clock comes about 260 ps before its flops' (trial t15 at 900 MHz: 221 ps
+against a mean of 481 ps). ``upd_valid`` arrives 605 ps after the reference
+register's clock at 900 MHz and needs about 60 ps to the enable, which
+leaves about 50 ps, but only with the port's input buffer at its pin: the
+placer had pulled it 122 um north towards its other loads, and the enable
+then missed by 65.6 ps after the tree's repair (t15). The tree step moves
+each port buffer that drives a gate's enable to its pin.
 
 The top's ``clk`` tree is built by the flow's own scripts, not by the tree
 builder, because the tree builder's branches in the narrow column left long
@@ -458,7 +466,8 @@ test, and is listed with it in ``runs/``. The 900 MHz grade made two, each
 named with its path and report in its commit and in
 ``runs/grade900_trial.rst`` and ``runs/grade900_runs.rst``: the history's
 fold source selects on copies of ``port_valid``, and the update port
-register runs on the free clock. Both grades carry them. The outline stays
+register's fields take a clock gate of their own, enabled by ``upd_valid``,
+in place of the update gate. Both grades carry them. The outline stays
 that of the freeze.
 
 The outline follows from the frozen RTL at 54% starting utilization of the
@@ -759,8 +768,9 @@ Port skew
 Sign-off holds the registers on port paths within 5% of the period of their
 mean arrival: 62.5 ps at 800 MHz and 55.6 ps at 900 MHz. Release 1.1 had
 29.3 ps at the top. Delaying a gated tree for its enable moves the port
-registers below its gate too, so the update port register now runs on the
-free clock and its gate's enable reads registers only.
+registers below its gate too, so the update port register now has a gate
+of its own, enabled by ``upd_valid`` alone, and the update gate's enable
+reads registers only.
 
 What each failing class needs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -799,7 +809,8 @@ from ``clk`` and now counts from ``sensor_clk``. With the routed trees:
        read -305 ps before repair and -123.5 ps after it, once the
        acceptance also loaded the history's select copies. The gate's clock
        comes a whole subtree (up to 375 ps) ahead of its leaves, so the port
-       register moves to the free clock and the update gate's enable reads
+       register takes a gate of its own, enabled by ``upd_valid`` alone with
+       the port's buffer at its pin, and the update gate's enable reads
        registers only.
    * - Partition SRAM reads and partition pins
      - none

@@ -193,3 +193,34 @@ clock of its own that idles: a gate for it alone, beside its flops, with
 ``upd_valid`` as the enable and a shallow tree, so that the enable keeps the
 time that the update gate's could not.
 
+
+r15: commit ed58ef6, stopped in the partitions' routing, and trial t15
+-----------------------------------------------------------------------
+
+Commit ``cf65412`` gave the update port register's 637 field flops a gate
+of their own (``u_port_clock_gate``, enable ``upd_valid``), and ``ed58ef6``
+set the wide clock rule's spacing on M6 and M7 to the LEF's 72 nm. r15
+started both grades of ``ed58ef6`` at 08:49Z. Beside it, trial t15 took r14's
+routed 900 MHz partition and its views into a scratch checkout of the same
+RTL and ran the top's synthesis, placement and clock tree at 1,111 ps
+(``make top-place top-cts GRADE=900``, 4 threads).
+
+t15's tree step (``4_1_cts.log``): the new ``port`` tree took 628 flops
+under a gate at (178.5, 31.7) um with 203 delay buffers over its 70 leaves;
+the regs tree, without the port flops, took 94 (350 in r14). After the
+trees' balance the gate's enable read -24.4 ps before timing repair and
+-65.6 ps after it, the only failing endpoint; every other endpoint met.
+The path (``report_checks -format full_clock_expanded`` on ``4_cts.odb``):
+``upd_valid`` arrives 605 ps after the reference register's clock (487 ps),
+then 114 ps of the port's driving cell over 23.8 fF to its buffer
+``input692``, which the placer had put 122 um north of the pin at (205.4,
+122.3) um, beside its other loads, and 35 ps back south to the gate, whose
+clock comes at 221 ps, 260 ps before its flops. With ``input692`` moved to
+the pin and the cells legalized on the same database, the enable had
++47.3 ps and ``upd_valid``'s other paths +80.5 ps. Commit ``b805370`` makes
+that move in the tree step for every port buffer that drives a gate's
+enable; on t15's placement it moved ``input692`` alone.
+
+r15 was stopped after 46 minutes, in the partitions' routing, since its top
+would have carried the failing enable at both grades (at 800 MHz the same
+path has 64 ps more: about -2 ps).

@@ -67,3 +67,6 @@ r14-800,bpu_part,make signoff of cd2a8c4: partition SIGNOFF PASS,+163.8,0.0,+6.2
 r14-800,bpu,make signoff of cd2a8c4: 3_place +63.1 ps; 4_cts +3.0 ps; 5_1_grt +0.3 ps; stopped at detailed route,+0.3,,,0,4146.1,,12.3,grade900_runs.rst
 r14-900,bpu_part,make signoff GRADE=900 of cd2a8c4: partition SIGNOFF PASS (bpu_part_900),+75.4,0.0,+8.6 (FF),0,,,,grade900_runs.rst
 r14-900,bpu,make signoff GRADE=900 of cd2a8c4 with the second ECO round run again by cb5a215: SIGNOFF FAIL (shift hold at scan_out[19]; stale crossing entry; 2 M6 spacing markers),+6.7,0.0,-26.9 (FF; shift),0,,,,grade900_runs.rst
+t15-900,bpu,top placement and clock tree of cf65412 at 1111 ps on r14's routed partition: 4_cts with u_port_clock_gate's enable at -65.6 ps after repair (upd_valid's buffer 122 um from its pin); +47.3 ps with the buffer moved,-65.6,,,,,,,grade900_runs.rst
+r15-900,bpu_part,make signoff GRADE=900 of ed58ef6: stopped in the partition's routing after t15,,,,,,,,grade900_runs.rst
+r15-800,bpu_part,make signoff of ed58ef6: stopped in the partition's routing after t15,,,,,,,,grade900_runs.rst
