@@ -224,3 +224,10 @@ enable; on t15's placement it moved ``input692`` alone.
 r15 was stopped after 46 minutes, in the partitions' routing, since its top
 would have carried the failing enable at both grades (at 800 MHz the same
 path has 64 ps more: about -2 ps).
+
+t15's tree step was run again with ``b805370``'s tree step on the same
+placement: ``input692`` moved to (206.748, 0.54) um, the port gate's
+enable read +106.4 ps before timing repair, and the repair ended with every
+endpoint met (worst +1.4 ps, at ``u_dispatch.part_update_weight_index[227]``);
+the prediction gate's enable read -162.5 ps before repair in both t15 runs
+and met after it. t15 was stopped in hold repair.
