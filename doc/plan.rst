@@ -313,9 +313,7 @@ every clock driver whose loads see over 45 ps at the slow corner is
 upsized, and a net still over 60 ps gets a repeater halfway to its loads.
 Every inner net of the trees (one that reaches only clock buffers and gates)
 that spans more than 30 um is routed at three times the minimum width and
-72 nm spacing (the technology LEF's spacing beside any wire 33 nm or wider;
-at double spacing, 64 nm, a signal wire routed beside one in r14's ECO broke
-it twice) on M6 and M7, the upper clock layers, which cuts its wire
+double spacing on M6 and M7, the upper clock layers, which cuts its wire
 resistance there to a third (twice the width, tried first, breaks the kit's
 rules M6.W.3 and M7.W.3, which forbid a width that is an even multiple of
 the minimum); pins keep

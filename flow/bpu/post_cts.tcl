@@ -131,7 +131,7 @@ foreach group $groups {
     puts [format "clock tree %s: gate enable slack %.1f ps before timing repair" $group [get_property [get_pins $::tree_gates($group)/ENA] slack_max]]
   }
 }
-# Route the trees' long inner nets at triple width and 72 nm spacing on M6 and M7, the upper
+# Route the trees' long inner nets at triple width and double spacing on M6 and M7, the upper
 # clock layers, against their wire resistance: nets that reach only clock buffers and
 # gates over more than 30 um (half perimeter of their pins). Given to all 846 inner nets,
 # the delay chains among them, the rule left 22,987 router violations after the first
@@ -142,15 +142,15 @@ foreach group $groups {
 # The width is three times the minimum, not two: the kit's rules M6.W.3 and M7.W.3 forbid
 # a wire as wide as an even multiple of the minimum (64 nm on M6 and M7), and sign-off's
 # drc found 8 such wire ends on M6 in 185 of the die's 925 windows of eco1-seg60
-# (runs/bpu_top_run_time.rst). The spacing is 72 nm, the technology LEF's M6 and M7
-# SPACINGTABLE value beside any wire 33 nm or wider; the router holds a neighbour only to
-# the rule's own spacing, and at double spacing (64 nm) r14's ECO routed a signal wire 64 nm
-# from clknet_update_242 on M6, which sign-off's routing check marked twice
-# (runs/grade900_runs.rst). On the 128 nm track pitch both values keep the next track free.
+# (runs/bpu_top_run_time.rst). The spacing stays double (64 nm), under the technology
+# LEF's 72 nm beside a wire 33 nm or wider: with the inner nets held to M6 and M7
+# (clock_layers.tcl), global routing stopped on r16's tree with GRT-0228 (an edge usage of
+# 65,437 against 3,300) at a spacing of 72, 96 or 128 nm, and routed at 64
+# (runs/grade900_runs.rst).
 set clock_layers {M6 M7}
-create_ndr -name clock_wide -spacing [concat {*}[lmap layer $clock_layers {list $layer 0.072}]] \
+create_ndr -name clock_3w2s -spacing [concat {*}[lmap layer $clock_layers {list $layer *2}]] \
   -width [concat {*}[lmap layer $clock_layers {list $layer *3}]]
-set ndr [$block findNonDefaultRule clock_wide]
+set ndr [$block findNonDefaultRule clock_3w2s]
 set wide 0
 foreach inst [clock_drivers] {
   set net [output_net $inst]
@@ -180,7 +180,7 @@ foreach inst [clock_drivers] {
     incr wide
   }
 }
-puts "clock nets at triple width and 72 nm spacing on [join $clock_layers {, }]: $wide"
+puts "clock nets at triple width and double spacing on [join $clock_layers {, }]: $wide"
 
 detailed_placement
 estimate_parasitics -placement

@@ -7,12 +7,12 @@ set block [ord::get_db_block]
 set names {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] eq "clock_wide"} {
+  if {$rule ne "NULL" && [$rule getName] eq "clock_3w2s"} {
     lappend names [$net getName]
   }
 }
 if {$names eq {}} {
-  utl::error FLW 990 "no net carries the rule clock_wide in $::env(LAYERS_ODB)"
+  utl::error FLW 990 "no net carries the rule clock_3w2s in $::env(LAYERS_ODB)"
 }
 
 # Report each net's routed length by layer
