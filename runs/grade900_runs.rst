@@ -231,3 +231,29 @@ enable read +106.4 ps before timing repair, and the repair ended with every
 endpoint met (worst +1.4 ps, at ``u_dispatch.part_update_weight_index[227]``);
 the prediction gate's enable read -162.5 ps before repair in both t15 runs
 and met after it. t15 was stopped in hold repair.
+
+r16: commit b805370, stopped at the top's global routing
+--------------------------------------------------------
+
+r16 started both grades of ``b805370`` at 09:36Z. Both partitions gave
+SIGNOFF PASS (``bpu_part_900``: setup +75.4 ps, hold +8.6 ps at FF;
+``bpu_part``: +163.8 ps, +6.2 ps). The tops placed at +5.8 ps (900 MHz) and
+met after the tree's repair at both grades (worst +0.012 ns at 900 MHz,
++2.1 ps at 800 MHz). The port gate's enable read +137.0 ps (900 MHz) and
++198.2 ps (800 MHz) before repair, with ``input692`` at its pin; the port
+registers' clocks came at 446 to 489 ps against a mean of 484 ps over all
+registers at 900 MHz.
+
+Global routing then stopped at both grades with GRT-0228 or GRT-0229 (an
+edge usage of 65,437 or 65,448 against a limit of 3,300 or 3,400) before its
+first iteration. The wide clock rule's spacing was 72 nm (``ed58ef6``), with
+the inner clock nets held to M6 and M7. On r16's 900 MHz tree, global
+routing with the rule's spacing set to 96 or 128 nm stopped the same way,
+and at 64 nm it ran into its extra iterations; commit ``104c02d`` sets the
+spacing back to 64 nm. The markers that the 72 nm spacing was meant to
+prevent (2 in r14, from a signal wire that the ECO routed 64 nm from a wide
+clock wire) are therefore not prevented on main. A probe on r14's layout
+found that OpenROAD's own checker reports no marker there even with the
+rule's spacing raised to 72 nm, and 3 once the wide wire is read back from
+the DEF as a plain rectangle, so the rule's spacing may not govern that case
+at all.
