@@ -238,7 +238,7 @@ r16: commit b805370, stopped at the top's global routing
 r16 started both grades of ``b805370`` at 09:36Z. Both partitions gave
 SIGNOFF PASS (``bpu_part_900``: setup +75.4 ps, hold +8.6 ps at FF;
 ``bpu_part``: +163.8 ps, +6.2 ps). The tops placed at +5.8 ps (900 MHz) and
-met after the tree's repair at both grades (worst +0.012 ns at 900 MHz,
+met after the tree's repair at both grades (worst +0.01 ps at 900 MHz,
 +2.1 ps at 800 MHz). The port gate's enable read +137.0 ps (900 MHz) and
 +198.2 ps (800 MHz) before repair, with ``input692`` at its pin; the port
 registers' clocks came at 446 to 489 ps against a mean of 484 ps over all

@@ -71,6 +71,6 @@ t15-900,bpu,top placement and clock tree of cf65412 at 1111 ps on r14's routed p
 r15-900,bpu_part,make signoff GRADE=900 of ed58ef6: stopped in the partition's routing after t15,,,,,,,,grade900_runs.rst
 r15-800,bpu_part,make signoff of ed58ef6: stopped in the partition's routing after t15,,,,,,,,grade900_runs.rst
 r16-900,bpu_part,make signoff GRADE=900 of b805370: partition SIGNOFF PASS (bpu_part_900),+75.4,0.0,+8.6 (FF),0,,,,grade900_runs.rst
-r16-900,bpu,make signoff GRADE=900 of b805370: 3_place +5.8 ps; 4_cts +0.012 ns; global route stopped on GRT-0228 (wide clock rule at 72 nm spacing),+0.0,,,,,,,grade900_runs.rst
+r16-900,bpu,make signoff GRADE=900 of b805370: 3_place +5.8 ps; 4_cts +0.01 ps; global route stopped on GRT-0228 (wide clock rule at 72 nm spacing),+0.0,,,,,,,grade900_runs.rst
 r16-800,bpu_part,make signoff of b805370: partition SIGNOFF PASS,+163.8,0.0,+6.2 (FF),0,,,,grade900_runs.rst
 r16-800,bpu,make signoff of b805370: 4_cts +2.1 ps; global route stopped on GRT-0229 (wide clock rule at 72 nm spacing),+2.1,,,,,,,grade900_runs.rst
