@@ -257,3 +257,53 @@ found that OpenROAD's own checker reports no marker there even with the
 rule's spacing raised to 72 nm, and 3 once the wide wire is read back from
 the DEF as a plain rectangle, so the rule's spacing may not govern that case
 at all.
+
+r17: commit 104c02d, stopped in the timing ECO (900 MHz) and at detailed routing (800 MHz)
+------------------------------------------------------------------------------------------
+
+r17 started both grades of ``104c02d`` at 10:56Z, each from a clean clone
+at the pinned thread counts. Both partitions gave SIGNOFF PASS again
+(``bpu_part_900`` and ``bpu_part``, 28 checks each). The two tops' detailed
+routing ran side by side with the local CI run and took over an hour; the
+800 MHz run was stopped at 13:07Z, after its first detailed-routing
+iterations (15,162 and 2,699 violations), so that the 900 MHz run could go
+further before this record was written. The 800 MHz top had placed at
++44.8 ps, met after the tree's repair (+2.1 ps) and after global routing's
+repair (+1.2 ps).
+
+The 900 MHz top, stage by stage (``5_1_grt.log``, ``6_finish.rpt`` and the
+ECO's ``run.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - Placement
+     - +5.8 ps
+   * - Clock tree
+     - ``input692`` at ``upd_valid``'s pin; port gate enable +137.0 ps before
+       repair; port tree 202 delay buffers over 69 leaves, regs tree 96;
+       after repair every endpoint met (+0.01 ps); 65 inner nets wide on
+       M6 and M7; register clocks 194 to 515 ps (mean 484), port registers
+       446 to 489 ps
+   * - Global routing, inner clock nets held to M6 and M7
+     - 0 overflow; the router dropped the wide rule on 7 nets
+       (``clknet_port_gate_511``, ``clknet_parts_north_leaf_637``,
+       ``clknet_port_603``, ``clknet_regs_121``, ``clknet_regs_222``,
+       ``clknet_regs_227``, ``clknet_regs_221``; GRT-0273); setup -0.5 ps
+       after its repair; 26 min
+   * - Detailed routing
+     - 15,515, 2,814, 2,106, 48, 11, 10, 5, 5 and 0 violations; 62 min
+       beside the 800 MHz run and CI
+   * - Routed (``base``)
+     - setup -43.0 ps (``u_history.history[143]`` to
+       ``u_dispatch.part_update_weight_index[227]``, the class of r14's
+       -62.2 ps), TNS -3,987 ps; hold +14.6 ps
+   * - Wide clock nets' layers (``make report-clock-layers`` on ``base``)
+     - 65 nets, 3,875 um: M6 1,669.9 um and M7 1,819.5 um (90%), M5
+       214.4 um, M4 129.8 um (r14: 95% on M4 and M5)
+   * - ECO round 1, on sign-off's parasitics of ``base``
+     - before repair setup -43.0 ps, hold +14.6 ps; 361 setup endpoints;
+       103 new, resized or moved cells, 132 swapped to another threshold,
+       5 hold buffers, 171 nets unrouted

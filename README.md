@@ -22,11 +22,15 @@ both levels.
 The 900 MHz grade is **not signed off**. It is built by `make signoff
 GRADE=900` (`doc/plan.rst`, 900 MHz grade). It needed two RTL changes, which
 both grades carry on main: the history's fold source selects on copies of
-`port_valid`, and the update port register runs on the free clock, so that
-no port reaches a clock gate's enable. Its last run, r14 of commit `cd2a8c4`
-(`runs/grade900_runs.rst`), is summarized below. The 800 MHz grade has not
-been signed off again on main since those changes: its r14 run was stopped at
-detailed routing.
+`port_valid`, and the update port register's fields take a clock gate of
+their own, open while `upd_valid` is 1, so that no port reaches the update
+gate's enable while the port idles with the rest. The last run that reached
+sign-off, r14 of commit `cd2a8c4`, is summarized below; r17 of commit
+`104c02d`, the first whole run with the port register's gate and the inner
+clock nets on M6 and M7, is summarized after it (`runs/grade900_runs.rst`).
+The 800 MHz grade has not been signed off again on main since those
+changes: its runs of r14, r16 and r17 were stopped before sign-off of the
+top, and its partition gave SIGNOFF PASS in r16 and r17.
 
 ## Targets and results
 
