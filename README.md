@@ -86,6 +86,7 @@ and shares (`doc/plan.rst`, 900 MHz grade).
 
 | Target | Limit | Result at 900 MHz | Source |
 |---|---|---|---|
+| Whole run of main's RTL and flow (r17, commit `104c02d`) | SIGNOFF PASS | not reached: partition SIGNOFF PASS; top placed +5.8 ps, met after the tree, -0.5 ps after global routing, routed -43.0 ps; stopped in the first ECO round | r17 |
 | Bench at 1.111 ns: latency, back to back, refused updates | 6 cycles, 100%, 0 | 5 cycles, 100%, 0 | sign-off bench, r14 |
 | Partition sign-off | SIGNOFF PASS | PASS (`bpu_part_900`, 28 checks): setup +75.4 ps (SS), hold +8.6 ps (FF), clock slew 27.3 ps (TT), port skew 14.1 ps, IR 0.35%, 18.20 mW | r14 |
 | Top sign-off | SIGNOFF PASS | FAIL (`bpu_900`, 26 of 29 pass): setup +6.7 ps (SS), hold +17.6 ps (SS) and +14.0 ps (FF) in the functional mode; fails: shift-mode output hold at `scan_out[19]` (-26.9 ps), a stale crossing entry, 2 M6 spacing markers between `clknet_update_242` and `net10667` | r14 |
@@ -108,8 +109,10 @@ Closed:
   the review findings DR-1 to DR-26 (`doc/design_review.rst`; DR-24 and
   DR-26 stay open, below).
 - The RTL of both levels at full size, frozen for release 1.1 at commit
-  `31c9424`; two changes for the 900 MHz grade since, each named with its
-  path and report (`runs/grade900_trial.rst`, `runs/grade900_runs.rst`).
+  `31c9424`; changes for the 900 MHz grade since, each named with its path
+  and report (`runs/grade900_trial.rst`, `runs/grade900_runs.rst`): the
+  fold source's select copies, and the update port register's own clock
+  gate (bench, coverage, mutants and X after reset pass on main).
 - The 900 MHz grade's build: `make signoff GRADE=900` into `build/grade900`
   with its own limits and configurations, the SDCs taking the period and
   the port budgets from `BPU_PERIOD_PS`, and each grade's hand-off views in
@@ -140,30 +143,29 @@ Closed:
   release 1.1's outputs: setup +10.4 ps and hold +7.7 ps as before).
 
 Open:
-- The 900 MHz grade is not signed off (`signoff/pending`). On r14's layout
-  the top fails sign-off's routing check (2 M6 spacing markers beside the
-  wide clock net `clknet_update_242`) once main's constraints are read, and
-  two project checks: clock-path slew (100.2 ps against 75 ps on a long
-  inner clock net on M4 and M5) and idle power (15.7% against 15%, since the
-  update port register runs on the free clock). The shift-mode hold at
-  `scan_out[19]` and the stale crossing entry are fixed on main (`9016a8f`)
-  and checked on that layout, not in a whole run. Main also routes the
-  inner clock nets on M6 and M7 (`2b0e644`), not yet in a whole flow. The
-  port register's clock is the next change: a gate of its own beside its
-  flops, enabled by `upd_valid`.
-- The 800 MHz grade is not signed off on main: both RTL changes, the
-  constraints and the flow changed since release 1.1, and the 800 MHz run
-  of r14 was stopped at detailed routing, after placement at +63.1 ps, the
-  clock tree at +3.0 ps and global routing at +0.3 ps. Release 1.1 stays
-  the signed-off 800 MHz design.
-- The inner clock nets on M6 and M7: on a copy of release 1.1's tree the
-  worst clock-path slew fell from 73.1 to 26.6 ps, and global routing read
-  setup 6 ps worse (`runs/bpu_top_clock_layers.rst`). In release 1.1 and
-  r14 these nets lay on M4 and M5 (95% of their length), and release 1.1's
-  clock-path slew stood 1.9 ps inside its 75 ps limit.
+- The 900 MHz grade is not signed off (`signoff/pending`). r14's layout
+  failed sign-off's routing check (2 M6 spacing markers beside the wide
+  clock net `clknet_update_242`, from a signal wire that the ECO routed 64 nm
+  from it, where the LEF wants 72 nm) and two project checks: clock-path
+  slew (100.2 ps against 75 ps on a long inner clock net on M4 and M5) and
+  idle power (15.7% against 15%, with the update port register on the free
+  clock). Main has since given the port register's fields a gate of their
+  own, moved the port buffer that drives that gate's enable to its pin, held
+  the inner clock nets to M6 and M7 in global routing (in r17 90% of their
+  wire lay there), and counts chain 19's scan ports from `sensor_clk`. No
+  run of main has yet reached sign-off: r17 was stopped in its timing ECO,
+  routed at -43.0 ps before the ECO (r14: -62.2 ps, met after two rounds).
+  The M6 spacing case is not prevented: a 72 nm spacing on the wide rule
+  stopped global routing (GRT-0228, r16), so the rule keeps 64 nm.
+- The 800 MHz grade is not signed off on main: the RTL, the constraints and
+  the flow changed since release 1.1, and the 800 MHz runs of r14, r16 and
+  r17 were stopped before the top's sign-off (r17: placed +44.8 ps, +1.2 ps
+  after global routing's repair; the partition SIGNOFF PASS). Release 1.1
+  stays the signed-off 800 MHz design.
 - At 900 MHz the bench holds both resets for 48 cycles of `clk`, 53.3 ns,
   under the 60 ns minimum, and the X-after-reset check runs at 1.25 ns only;
-  the bench is locked (DR-24). The grade's limits files are the project's
+  the bench is locked, and the change it needs is listed in
+  `signoff/pending` (DR-24). The grade's limits files are the project's
   own, not locked (DR-26).
 - Sign-off's drc reads 185 of the top's 925 windows, as the command samples
   a die of this size. Five draws (the release run's and seeds 1 to 4) all
