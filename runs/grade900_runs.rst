@@ -307,3 +307,19 @@ ECO's ``run.log``):
      - before repair setup -43.0 ps, hold +14.6 ps; 361 setup endpoints;
        103 new, resized or moved cells, 132 swapped to another threshold,
        5 hold buffers, 171 nets unrouted
+   * - ECO round 1, detailed route
+     - 4,741, 272, 145, 3, 2, 2 and 0 violations
+
+Two project checks were run by hand on r17's routed ``base`` layout at
+900 MHz (not on the ECO's), reading the outputs of its ``signoff run
+--only parasitics`` (``build/grade900/signoff/bpu_base``):
+
+* ``scripts/idle_power.py``: PASS, 10.9% (idle 3.517 mW, full 32.322 mW at
+  TT), against 15.7% in r14 with the port register on the free clock.
+* ``scripts/layout_targets.py``: 11 of 12 pass. Clock-path slew 49.1 ps at
+  SS (at ``u_predict_tables_u_tables_g_bimodal_0__u_sram_u_ram_clkbuf6085/Y``;
+  37.3 ps TT, 36.5 ps FF) against 75 ps, from r14's 100.2 ps; skew over
+  every ``clk`` register and SRAM 77 ps at SS (426 to 504 ps); SLVT 10.75%
+  top, 15.14% of all cells; outline, halo and utilization pass. Sensor IR
+  is not measured there, since a parasitics run has no IR figure, and the
+  check fails on that, as it should.
