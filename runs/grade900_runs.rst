@@ -323,3 +323,23 @@ Two project checks were run by hand on r17's routed ``base`` layout at
   top, 15.14% of all cells; outline, halo and utilization pass. Sensor IR
   is not measured there, since a parasitics run has no IR figure, and the
   check fails on that, as it should.
+
+The first ECO round's own repair reached setup +10.1 ps on its estimate,
+then put 5 hold buffers on 7 hold endpoints (the worst -26.9 ps, at
+``u_sensor_bridge.u_readout.sensor_readout[15]``'s scan input, and
+``u_update_port.port_history[48]``, an input path to the port register,
+whose flops now sit at the end of the port gate's tree). Once routed, the
+round's final report (``eco/6_finish.rpt``, the flow's own extraction) read
+setup -99.75 ps: one of those buffers, ``hold10772`` (HB4xp67, 185 ps at
+150 ps of slew into 8 fF), stands on ``upd_repair``'s input path, which
+also reaches ``u_dispatch.req_ready_q`` through ``input683`` and two gates.
+The ECO's hold repair reads new nets without parasitics (EST-0027), so it
+did not see that delay on the shared path; the second round repairs setup
+with buffer removal off. r17 was stopped in the second round when this
+record was written, and no sign-off was run on it.
+
+What r17 leaves for the next run: hold at the update port register's
+inputs should be met where the paths split, before the shared input buffer,
+or by the flow's repair after the tree, so that the ECO's hold buffers do
+not land on a port path that also feeds ``req_ready_q``; and the M6 case
+stays open.
