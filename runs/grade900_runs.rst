@@ -334,9 +334,13 @@ setup -99.75 ps: one of those buffers, ``hold10772`` (HB4xp67, 185 ps at
 150 ps of slew into 8 fF), stands on ``upd_repair``'s input path, which
 also reaches ``u_dispatch.req_ready_q`` through ``input683`` and two gates.
 The ECO's hold repair reads new nets without parasitics (EST-0027), so it
-did not see that delay on the shared path; the second round repairs setup
-with buffer removal off. r17 was stopped in the second round when this
-record was written, and no sign-off was run on it.
+did not see that delay on the shared path. The second round read setup
+-99.8 ps and hold +14.2 ps with sign-off's parasitics of the first round's
+layout, and its repair reached +10.1 ps on its own estimate with no hold
+endpoint left (17 new, resized or moved cells, 30 threshold swaps, 23 nets
+unrouted); its detailed route had 929, 56 and 28 violations after its first
+iterations when this record was written. r17 was stopped there, and no
+sign-off was run on it.
 
 What r17 leaves for the next run: hold at the update port register's
 inputs should be met where the paths split, before the shared input buffer,
