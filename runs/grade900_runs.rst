@@ -338,9 +338,11 @@ did not see that delay on the shared path. The second round read setup
 -99.8 ps and hold +14.2 ps with sign-off's parasitics of the first round's
 layout, and its repair reached +10.1 ps on its own estimate with no hold
 endpoint left (17 new, resized or moved cells, 30 threshold swaps, 23 nets
-unrouted); its detailed route had 929, 56 and 28 violations after its first
-iterations when this record was written. r17 was stopped there, and no
-sign-off was run on it.
+unrouted); its detailed route had 929, 56, 28, 1, 1 and 0 violations, and
+its final report (the flow's own extraction) read setup -23.86 ps, from
+``req_valid`` to ``u_history.history[384]`` (r14's second round read +6.69
+ps there, and +6.7 ps in sign-off). r17 was stopped at 14:27Z, before its
+sign-off, and no sign-off was run on its layout.
 
 What r17 leaves for the next run: hold at the update port register's
 inputs should be met where the paths split, before the shared input buffer,

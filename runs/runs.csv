@@ -75,6 +75,6 @@ r16-900,bpu,make signoff GRADE=900 of b805370: 3_place +5.8 ps; 4_cts +0.01 ps; 
 r16-800,bpu_part,make signoff of b805370: partition SIGNOFF PASS,+163.8,0.0,+6.2 (FF),0,,,,grade900_runs.rst
 r16-800,bpu,make signoff of b805370: 4_cts +2.1 ps; global route stopped on GRT-0229 (wide clock rule at 72 nm spacing),+2.1,,,,,,,grade900_runs.rst
 r17-900,bpu_part,make signoff GRADE=900 of 104c02d: partition SIGNOFF PASS (bpu_part_900),+75.4,0.0,+8.6 (FF),0,,,,grade900_runs.rst
-r17-900,bpu,make signoff GRADE=900 of 104c02d: 3_place +5.8 ps; 5_1_grt -0.5 ps; base routed -43.0 ps; ECO round 1 -99.75 ps (a hold buffer on upd_repair's shared input path); stopped in ECO round 2,-99.75,,+14.6,0,,,,grade900_runs.rst
+r17-900,bpu,make signoff GRADE=900 of 104c02d: 3_place +5.8 ps; 5_1_grt -0.5 ps; base routed -43.0 ps; ECO round 1 -99.75 ps (a hold buffer on upd_repair's shared input path); ECO round 2 -23.86 ps (flow extraction); stopped before sign-off,-23.86,,+14.6,0,,,,grade900_runs.rst
 r17-800,bpu_part,make signoff of 104c02d: partition SIGNOFF PASS,+163.8,0.0,+6.2 (FF),0,,,,grade900_runs.rst
 r17-800,bpu,make signoff of 104c02d: 3_place +44.8 ps; 4_cts +2.1 ps; 5_1_grt +1.2 ps; stopped at detailed route,+1.2,,,0,,,,grade900_runs.rst

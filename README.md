@@ -86,7 +86,7 @@ and shares (`doc/plan.rst`, 900 MHz grade).
 
 | Target | Limit | Result at 900 MHz | Source |
 |---|---|---|---|
-| Whole run of main's RTL and flow (r17, commit `104c02d`) | SIGNOFF PASS | not reached: partition SIGNOFF PASS; top placed +5.8 ps, met after the tree, -0.5 ps after global routing, routed -43.0 ps, -99.75 ps after the first ECO round (a hold buffer on `upd_repair`'s shared input path); stopped in the second round. On the routed layout before the ECO (own checks by hand): idle power 10.9%, clock-path slew 49.1 ps | r17 |
+| Whole run of main's RTL and flow (r17, commit `104c02d`) | SIGNOFF PASS | not reached: partition SIGNOFF PASS; top placed +5.8 ps, met after the tree, -0.5 ps after global routing, routed -43.0 ps, -99.75 ps after the first ECO round (a hold buffer on `upd_repair`'s shared input path), -23.86 ps after the second (flow extraction, `req_valid` to `u_history.history[384]`); stopped before sign-off. On the routed layout before the ECO (own checks by hand): idle power 10.9%, clock-path slew 49.1 ps | r17 |
 | Bench at 1.111 ns: latency, back to back, refused updates | 6 cycles, 100%, 0 | 5 cycles, 100%, 0 | sign-off bench, r14 |
 | Partition sign-off | SIGNOFF PASS | PASS (`bpu_part_900`, 28 checks): setup +75.4 ps (SS), hold +8.6 ps (FF), clock slew 27.3 ps (TT), port skew 14.1 ps, IR 0.35%, 18.20 mW | r14 |
 | Top sign-off | SIGNOFF PASS | FAIL (`bpu_900`, 26 of 29 pass): setup +6.7 ps (SS), hold +17.6 ps (SS) and +14.0 ps (FF) in the functional mode; fails: shift-mode output hold at `scan_out[19]` (-26.9 ps), a stale crossing entry, 2 M6 spacing markers between `clknet_update_242` and `net10667` | r14 |
