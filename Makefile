@@ -197,7 +197,7 @@ signoff-part: macro-views grade-designs
 	signoff run signoff/bpu_part$(GRADE_SUFFIX).toml -D work=$(SIGNOFF_WORK) --out $(SIGNOFF_OUT)/bpu_part $(RECORD)
 
 # The top's flow variant that sign-off reads: the timing ECO's
-TOP_VARIANT ?= eco2
+TOP_VARIANT ?= eco3
 
 signoff-top: macro-views grade-designs
 	signoff run signoff/bpu$(GRADE_SUFFIX).toml -D work=$(SIGNOFF_WORK) -D variant=$(TOP_VARIANT) \

@@ -148,17 +148,18 @@ top-route-report:
 
 
 # The routed top's picture in runs/, from the flow's final routing image (ImageMagick)
-TOP_VARIANT ?= eco2
+TOP_VARIANT ?= eco3
 
 top-routed-picture:
 	convert $(ROUTE_WORK)/reports/asap7/bpu/$(TOP_VARIANT)/final_routing.webp.png -resize 800x \
 		$(ROOT)/runs/bpu_routed.png
 
-# Timing ECO on the routed top in two rounds, each a flow variant of its own
-# (flow/common/eco_timing.tcl): eco from base, then eco2 from eco. Each round reads
-# sign-off's parasitics of the variant before it, extracted by the sign-off command alone
-# (--only parasitics). The second round sees the first round's new nets as routed, which
-# the first could only guess (EST-0027). Sign-off judges eco2.
+# Timing ECO on the routed top in up to three rounds, each a flow variant of its own
+# (flow/common/eco_timing.tcl): eco from base, eco2 from eco and eco3 from eco2. Each
+# round reads sign-off's parasitics of the variant before it, extracted by the sign-off
+# command alone (--only parasitics). A later round sees the round before's new nets as
+# routed, which that round could only estimate. The second and third rounds repair only a
+# layout that misses the round's targets, and otherwise copy it. Sign-off judges eco3.
 SIGNOFF_OUT ?= $(BUILD)/signoff
 TOP_RESULTS = $(ROUTE_WORK)/results/asap7/bpu
 ECO_SETUP_MARGIN ?= 10
@@ -169,7 +170,8 @@ ECO_HOLD_MARGIN ?= 10
 top-base-parasitics: $(SIGNOFF_OUT)/bpu_base/parasitics/FF.spef
 top-eco-parasitics: $(SIGNOFF_OUT)/bpu_eco/parasitics/FF.spef
 
-ECO_PARASITICS = $(SIGNOFF_OUT)/bpu_base/parasitics/FF.spef $(SIGNOFF_OUT)/bpu_eco/parasitics/FF.spef
+ECO_PARASITICS = $(SIGNOFF_OUT)/bpu_base/parasitics/FF.spef $(SIGNOFF_OUT)/bpu_eco/parasitics/FF.spef \
+	$(SIGNOFF_OUT)/bpu_eco2/parasitics/FF.spef
 
 $(ECO_PARASITICS): $(SIGNOFF_OUT)/bpu_%/parasitics/FF.spef: $(TOP_RESULTS)/%/6_final.gds
 	signoff run signoff/bpu$(GRADE_SUFFIX).toml --only parasitics -D work=$(ROUTE_WORK) -D variant=$* \
@@ -208,7 +210,7 @@ define eco_round
 endef
 
 top-eco1: $(TOP_RESULTS)/eco/6_final.gds
-top-eco: $(TOP_RESULTS)/eco2/6_final.gds
+top-eco: $(TOP_RESULTS)/eco3/6_final.gds
 
 $(TOP_RESULTS)/eco/6_final.gds: $(TOP_RESULTS)/base/6_final.gds $(SIGNOFF_OUT)/bpu_base/parasitics/FF.spef \
 		$(ROOT)/flow/common/eco_timing.tcl $(ROOT)/flow/common/eco_route.tcl
@@ -217,3 +219,7 @@ $(TOP_RESULTS)/eco/6_final.gds: $(TOP_RESULTS)/base/6_final.gds $(SIGNOFF_OUT)/b
 $(TOP_RESULTS)/eco2/6_final.gds: $(TOP_RESULTS)/eco/6_final.gds $(SIGNOFF_OUT)/bpu_eco/parasitics/FF.spef \
 		$(ROOT)/flow/common/eco_timing.tcl $(ROOT)/flow/common/eco_route.tcl
 	$(call eco_round,eco,eco2,1)
+
+$(TOP_RESULTS)/eco3/6_final.gds: $(TOP_RESULTS)/eco2/6_final.gds $(SIGNOFF_OUT)/bpu_eco2/parasitics/FF.spef \
+		$(ROOT)/flow/common/eco_timing.tcl $(ROOT)/flow/common/eco_route.tcl
+	$(call eco_round,eco2,eco3,1)

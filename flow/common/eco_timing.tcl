@@ -17,6 +17,13 @@ set block [ord::get_db_block]
 # Sign-off's parasitics, one file a corner
 read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
 read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
+# Nets that the repair makes or changes get placement estimates, and the others keep
+# sign-off's parasitics. With no estimate source set, the repair read each new net as a
+# bare pin load (EST-0027, "using wire load models"): in r17 at 900 MHz the first round
+# reached +10.1 ps on its estimate and -99.75 ps once routed, and the second round +10.1
+# and -23.86 ps. On r17's routed layout this setting leaves the slack before repair as it
+# was (-43.0 and +14.6 ps), so the read parasitics stay in use.
+est::set_parasitics_src placement
 
 # Read the constraints after the parasitics, as sign-off does, so that the port budgets
 # count from the same reference registers. Read before them, from the written 6_final.sdc,
@@ -168,7 +175,9 @@ if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
 # too, an HB1xp67 became a wire buffer that drove 25 fF with 484 ps of slew once routed
 # (top-eco-2).
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+# A hold buffer must leave the round's setup margin on every path through it: in r17 at
+# 900 MHz one stood on upd_repair's input path, which also reaches u_dispatch.req_ready_q.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
   -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
 # Resized cells grow in place, so they are unlocked for the legalization; the first run
 # of this stage kept them locked, and six of them overlapped their neighbours.

@@ -227,7 +227,7 @@ Other targets:
 | `make part-views` | The routed partition's LEF and Liberty views, one corner a session |
 | `make top-final` (after `make top-place` and `make part-views`) | Clock tree, routing and GDS of the top |
 | `make top-routed-picture` | The routed top's picture in `runs/` (needs ImageMagick) |
-| `make top-eco` (after `make top-final`) | The timing ECO on the routed top in two rounds, flow variants `eco` and `eco2`, each on sign-off's parasitics of the layout before it (`signoff run --only parasitics`); `make signoff-top` judges `eco2` |
+| `make top-eco` (after `make top-final`) | The timing ECO on the routed top in up to three rounds, flow variants `eco`, `eco2` and `eco3` (the last two only where the layout before misses the round's targets), each on sign-off's parasitics of the layout before it (`signoff run --only parasitics`); `make signoff-top` judges `eco3` |
 | `make signoff` | Both levels from a clean checkout to GDS, the timing ECO, `signoff run` of each (recorded in `runs/signoff.csv`), every project check and the hand-off views; takes hours |
 | `make signoff GRADE=900` (and any target with `GRADE=900`) | The same for the 900 MHz grade, in `build/grade900` with `signoff/bpu_900.toml` and `signoff/bpu_part_900.toml` |
 | `make report-clock-layers` | The routed length by layer of the top's wide clock nets |
