@@ -320,7 +320,12 @@ the minimum); pins keep
 the default width, since the rule on all 846 inner nets and every layer left
 22,987 router violations after the first pass, and on M4 and M5 the rule left
 108 rectangle violations (the technology LEF's RECTONLY rule) that the router did not
-clear.
+clear. The rule's 64 nm spacing is under the LEF's 72 nm beside an M6 or M7
+wire wider than 32 nm, and the detailed router keeps default-width wires at
+64 nm beside the wide ones, so sign-off's routing check finds spacing
+markers there (r18: 20 at 800 MHz, 61 at 900 MHz; ``runs/grade900_runs.rst``).
+This is open: 72 nm in the rule stopped global routing, and raised after
+routing it did not move the router's neighbours.
 The trees are then balanced at the slow corner, first the leaves
 of each register tree (delay buffers in front of a leaf whose registers
 come more than 20 ps before the tree's 95th percentile) and then the trees

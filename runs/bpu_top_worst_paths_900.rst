@@ -1,6 +1,101 @@
 Worst paths of the 900 MHz top
 ==============================
 
+Excerpts copied from sign-off's timing reports of the top at 900 MHz. Times
+are in ns, capacitance in fF.
+
+r18: setup, func, SS: -35.0 ps
+------------------------------
+
+From r18 (``make signoff GRADE=900`` of ``6041a94`` from a clean clone;
+``runs/grade900_runs.rst``), ``build/grade900/signoff/bpu/timing/func/SS/setup.rpt``,
+the clk path of least slack. The request's valid bit, through the request
+enable's buffer tree, the ECO's ``wire10741`` to 107 loads and two gates,
+into a lookup weight index register of the history. The input's budget
+counts from a port register of the port gate's tree (473.1 ps); the capture
+clock arrives at 414.1 ps. 72 endpoints miss, all of this class.
+
+::
+
+   Startpoint: req_valid (input port clocked by clk)
+   Endpoint: u_history.lookup_weight_index[194]$_DFFE_PP_
+             (rising edge-triggered flip-flop clocked by clk)
+   Path Group: clk
+   Path Type: max
+   
+   Fanout       Cap      Slew     Delay      Time   Description
+   -------------------------------------------------------------------------------------
+                                 0.0000    0.0000   clock clk (rise edge)
+                                 0.0000    0.0000   clock source latency
+        1    2.5346    0.0245    0.0099    0.0099 ^ clk (in)
+        1    6.9852    0.0142    0.0227    0.0326 ^ clk_root_clkbuf6082/Y (BUFx12f_ASAP7_75t_L)
+        1    9.7502    0.0175    0.0246    0.0572 ^ clkbuf_trunk_1/Y (BUFx12f_ASAP7_75t_L)
+        1    4.9477    0.0116    0.0263    0.0836 ^ clkbuf_trunk_2/Y (BUFx12f_ASAP7_75t_L)
+        6   23.3600    0.0280    0.0271    0.1107 ^ clkbuf_clk_root/Y (BUFx16f_ASAP7_75t_L)
+        1   12.4251    0.0212    0.0377    0.1484 ^ clkbuf_port_gate_511/Y (BUFx12f_ASAP7_75t_L)
+        1    8.9749    0.0173    0.0340    0.1824 ^ clkbuf_port_gate_512/Y (BUFx12f_ASAP7_75t_L)
+        1    2.0998    0.0123    0.0322    0.2146 ^ clkbuf_port_delay6480/Y (BUFx8_ASAP7_75t_L)
+        1    2.4596    0.0154    0.0221    0.2367 ^ u_port_clock_gate.u_cell/GCLK (ICGx3_ASAP7_75t_L)
+        4   23.9819    0.0287    0.0280    0.2647 ^ clkbuf_port_635/Y (BUFx16f_ASAP7_75t_L)
+        4   15.1677    0.0232    0.0330    0.2978 ^ clkbuf_port_599/Y (BUFx12f_ASAP7_75t_L)
+        2    5.7274    0.0124    0.0251    0.3228 ^ clkbuf_port_584/Y (BUFx12f_ASAP7_75t_L)
+        2    1.5787    0.0076    0.0181    0.3409 ^ clkbuf_port_580/Y (BUFx12f_ASAP7_75t_L)
+        1    0.7166    0.0115    0.0248    0.3657 ^ clkbuf_port_skew6119/Y (BUFx4_ASAP7_75t_L)
+        1    0.8757    0.0119    0.0261    0.3918 ^ clkbuf_port_skew6120/Y (BUFx4_ASAP7_75t_L)
+        1    0.6823    0.0114    0.0260    0.4179 ^ clkbuf_port_skew6121/Y (BUFx4_ASAP7_75t_L)
+        1    0.9318    0.0121    0.0262    0.4441 ^ clkbuf_port_skew6122/Y (BUFx4_ASAP7_75t_L)
+       10    6.1535    0.0179    0.0287    0.4728 ^ clkbuf_port_leaf_579/Y (BUFx8_ASAP7_75t_L)
+                       0.0179    0.0003    0.4731 ^ u_update_port.port_history[145]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                 0.4450    0.9181 v input external delay
+        1    1.5682    0.0156    0.0055    0.9236 v req_valid (in)
+        2    3.1744    0.0202    0.0294    0.9530 v input43/Y (BUFx2_ASAP7_75t_L)
+        2    1.2865    0.0242    0.0213    0.9744 ^ _36834_/Y (INVx1_ASAP7_75t_R)
+        2    7.1272    0.0461    0.0305    1.0048 ^ _36835_/Y (OR4x2_ASAP7_75t_SL)
+        7    7.6381    0.0283    0.0202    1.0250 v _36842_/Y (INVx4_ASAP7_75t_SL)
+        2   26.5386    0.0437    0.0328    1.0578 v place5061/Y (BUFx6f_ASAP7_75t_L)
+        2    1.9152    0.0174    0.0841    1.1419 v place5060/Y (BUFx12f_ASAP7_75t_SL)
+       16   39.5882    0.0482    0.0354    1.1772 v place5059/Y (BUFx10_ASAP7_75t_L)
+        2    3.4694    0.0248    0.0911    1.2684 v place5058/Y (BUFx24_ASAP7_75t_SL)
+      107   92.8250    0.0266    0.0336    1.3020 v wire10741/Y (BUFx24_ASAP7_75t_SL)
+        1    1.0713    0.0719    0.1498    1.4518 ^ _37312_/Y (NAND2x1_ASAP7_75t_R)
+        1    0.5590    0.0218    0.0455    1.4973 ^ _37313_/Y (OA21x2_ASAP7_75t_R)
+                       0.0218    0.0000    1.4973 ^ u_history.lookup_weight_index[194]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+                                           1.4973   data arrival time
+   
+                                 1.1110    1.1110   clock clk (rise edge)
+                                 0.0000    1.1110   clock source latency
+        1    2.0024    0.0208    0.0071    1.1181 ^ clk (in)
+        1    6.4530    0.0134    0.0197    1.1378 ^ clk_root_clkbuf6082/Y (BUFx12f_ASAP7_75t_L)
+        1    9.2180    0.0167    0.0215    1.1593 ^ clkbuf_trunk_1/Y (BUFx12f_ASAP7_75t_L)
+        1    4.3366    0.0108    0.0230    1.1823 ^ clkbuf_trunk_2/Y (BUFx12f_ASAP7_75t_L)
+        6   21.1660    0.0271    0.0236    1.2059 ^ clkbuf_clk_root/Y (BUFx16f_ASAP7_75t_L)
+        1    0.7088    0.0113    0.0365    1.2424 ^ clkbuf_regs_delay6481/Y (BUFx8_ASAP7_75t_L)
+        1    0.6387    0.0102    0.0216    1.2640 ^ clkbuf_regs_delay6482/Y (BUFx8_ASAP7_75t_L)
+        1    0.7083    0.0103    0.0213    1.2853 ^ clkbuf_regs_delay6483/Y (BUFx8_ASAP7_75t_L)
+        1    1.1219    0.0109    0.0217    1.3070 ^ clkbuf_regs_delay6484/Y (BUFx8_ASAP7_75t_L)
+        1    1.7799    0.0118    0.0225    1.3294 ^ clkbuf_regs_delay6485/Y (BUFx8_ASAP7_75t_L)
+        1    3.8976    0.0100    0.0165    1.3459 ^ clkbuf_regs_228/Y (BUFx12f_ASAP7_75t_L)
+        4   20.8617    0.0268    0.0235    1.3694 ^ clkbuf_regs_222/Y (BUFx16f_ASAP7_75t_L)
+        1   11.0362    0.0195    0.0291    1.3985 ^ clkbuf_regs_225/Y (BUFx12f_ASAP7_75t_L)
+        4   20.2864    0.0295    0.0317    1.4302 ^ clkbuf_regs_108/Y (BUFx12f_ASAP7_75t_L)
+        4   11.1005    0.0186    0.0272    1.4574 ^ clkbuf_regs_94/Y (BUFx12f_ASAP7_75t_L)
+        2    1.8825    0.0082    0.0185    1.4759 ^ clkbuf_regs_90/Y (BUFx12f_ASAP7_75t_L)
+        1    0.6406    0.0113    0.0225    1.4985 ^ clkbuf_regs_skew6351/Y (BUFx4_ASAP7_75t_L)
+       11    6.9019    0.0192    0.0262    1.5247 ^ clkbuf_regs_leaf_89/Y (BUFx8_ASAP7_75t_L)
+                       0.0192    0.0004    1.5251 ^ u_history.lookup_weight_index[194]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                                -0.0380    1.4871   clock uncertainty
+                                 0.0000    1.4871   clock reconvergence pessimism
+                                -0.0248    1.4623   library setup time
+                                           1.4623   data required time
+   -------------------------------------------------------------------------------------
+                                           1.4623   data required time
+                                          -1.4973   data arrival time
+   -------------------------------------------------------------------------------------
+                                          -0.0350   slack (VIOLATED)
+
+r14
+---
+
 Excerpts copied from sign-off's timing reports of the top in r14 at 900 MHz
 (``make signoff GRADE=900`` of ``cd2a8c4``, its second ECO round run again
 with the repair of ``cb5a215``; ``runs/grade900_runs.rst``):
@@ -9,7 +104,7 @@ least slack, and ``timing/shift/FF/hold.rpt``, the one failing hold path.
 Times are in ns, capacitance in fF.
 
 Setup, func, SS: +6.7 ps
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 A copy of the rewind's shift select through the rewound history, the fold
 unit and the update hash into a weight index register of the update
@@ -101,7 +196,7 @@ capture clock through the update gate.
                                            0.0067   slack (MET)
 
 Hold, shift, FF: -26.9 ps
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The last flop of the ``sensor_clk`` chain to ``scan_out[19]``, whose shift
 budget counted from ``clk``'s reference register while the functional

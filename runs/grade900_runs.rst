@@ -349,3 +349,156 @@ inputs should be met where the paths split, before the shared input buffer,
 or by the flow's repair after the tree, so that the ECO's hold buffers do
 not land on a port path that also feeds ``req_ready_q``; and the M6 case
 stays open.
+
+r18: commit 6041a94, both grades to sign-off
+--------------------------------------------
+
+Commit ``6041a94`` changed the timing ECO alone
+(``flow/common/eco_timing.tcl``, ``flow/route.mk``): after reading
+sign-off's parasitics the repair sets the placement estimate as its
+parasitics source (``est::set_parasitics_src placement``), so that a net it
+makes or changes gets a Steiner estimate instead of a bare pin load
+(EST-0027); hold repair keeps the round's setup margin
+(``-setup_margin 10``); and a third round, ``eco3``, repairs a layout that
+still misses the round's targets, which sign-off then judges. r18 started
+both grades of ``6041a94`` at 14:49Z, each from a clean clone, side by side:
+``make signoff GRADE=900 ROUTE_THREADS=8`` and ``make signoff
+ROUTE_THREADS=7`` (``THREADS=4`` each), so that the two together used 15
+threads in the routing stages.
+
+Before the launch, the changed first round was tried on r17's routed 900 MHz
+layout (``base``, the same database that r18 later routed again, violation
+for violation): its slack before repair stayed -43.0 ps and +14.6 ps, the
+setup repair reached +10.1 ps on its estimate and left no hold endpoint
+(r17's round had 7, and put a delay cell on ``upd_repair``'s shared input
+path), and once routed its final report read -33.81 ps (r17's round
+-99.75 ps). r18's first round at 900 MHz gave exactly that layout.
+
+.. list-table:: r18 top, stage by stage (flow reports and sign-off)
+   :header-rows: 1
+
+   * - Stage
+     - 900 MHz
+     - 800 MHz
+   * - Partition sign-off
+     - SIGNOFF PASS, 28 checks; +75.4 ps (SS), +8.6 ps (FF)
+     - SIGNOFF PASS, 28 checks; +163.8 ps (SS), +6.2 ps (FF)
+   * - Clock tree: gate enables before repair (prediction, update, port);
+       hold buffers
+     - -172.5, +106.3, +137.0 ps; 72
+     - -30.5, +346.0, +198.2 ps; 3,980
+   * - Global routing: setup after repair, hold buffers
+     - +0.007 ps, 108
+     - +1.2 ps, 93
+   * - Detailed routing: violations after each iteration
+     - 15,515, 2,814, 2,106, 48, 11, 10, 5, 5, 0 (as r17)
+     - 15,162, 2,699, 2,108, 90, 6, 6, 0
+   * - Routed ``base`` (flow extraction)
+     - -42.97 ps, TNS -3,987 ps
+     - -37.10 ps, TNS -142 ps
+   * - ECO round 1: endpoints, estimate after repair, routed
+     - 387; +10.1 ps; -33.81 ps (87 cells changed, 35 threshold swaps,
+       23 buffers, 0 hold buffers)
+     - 18; +10.4 ps; -32.89 ps (47 cells changed, 9 swaps, 3 buffers,
+       1 hold buffer)
+   * - ECO round 2
+     - 248; +10.0 ps; -39.07 ps
+     - 13; +11.3 ps; +10.41 ps
+   * - ECO round 3
+     - 180; +10.6 ps; -34.17 ps
+     - nothing to repair (+10.4 ps with sign-off's parasitics)
+   * - ECO rounds' detailed route (wall time each)
+     - 26, 20 and 23 min
+     - 23 and 23 min
+   * - Top sign-off
+     - SIGNOFF FAIL, 27 passed; slack and routing fail
+     - SIGNOFF FAIL, 28 passed; routing fails
+
+Sign-off of the tops (``build/signoff/bpu/report.json`` of each grade):
+
+.. list-table:: r18 top sign-off
+   :header-rows: 1
+
+   * - Item
+     - 900 MHz (``bpu_900``)
+     - 800 MHz (``bpu``)
+   * - Setup, func, SS / TT / FF
+     - -35.0 / +88.2 / +147.8 ps; 72 of 8,773 endpoints miss at SS, TNS
+       -1.475 ns
+     - +10.4 / +170.3 / +250.3 ps
+   * - Hold, SS / FF (both modes)
+     - +15.9 / +13.1 ps
+     - +13.0 / +14.9 ps
+   * - routing
+     - 45 markers Metal_Spacing/M6, 16 Metal_Spacing/M7
+     - 14 markers Metal_Spacing/M6, 6 Metal_Spacing/M7
+   * - Other items
+     - the pending row for shift-mode output hold names nothing that
+       fails, and sign-off fails it until the row goes
+     - none
+   * - Clocks
+     - pass: clock slew 27.2 ps (TT), skew 74.1 ps, port skew 44.3 ps
+     - pass: clock slew 28.2 ps (TT), skew 63.5 ps, port skew 31.6 ps
+   * - drc, lvs, crossings, ir, power
+     - pass; IR 0.79%, 91.1 mW
+     - pass; IR 0.80%, 81.07 mW
+   * - Project checks
+     - flat timing FAIL (setup -35.0 ps, hold +13.1 ps); scan shift, X
+       after reset, layout targets (12 of 12: clock-path slew 49.1 ps at
+       SS, SLVT 15.18% of all cells, sensor IR 0.402%) and idle power
+       (12.0%) PASS
+     - flat timing PASS (+10.4 ps, +7.7 ps); scan shift, X after reset,
+       layout targets (12 of 12: clock-path slew 48.8 ps at SS, SLVT
+       15.01%, sensor IR 0.380%) and idle power (12.0%) PASS
+   * - Run time
+     - 14:49Z to 18:41Z (log)
+     - 14:49Z to 18:13Z (log)
+
+The 900 MHz grade's limiting path is ``req_valid`` into the history's
+lookup weight index registers (``runs/bpu_top_worst_paths_900.rst``). The
+input's budget counts from the reference register of sign-off's
+``at_mean_arrival``, which is a port register of the port gate's tree at
+473.1 ps, while the capturing register ``lookup_weight_index[194]`` is
+clocked at 414.1 ps, early on the register tree (late insertion of the top
+registers 426 to 504 ps at SS in the project's layout check). The two
+clocks differ by 59 ps, more than the path's miss of 35 ps. On the data
+side, the first ECO round's slew repair put a BUFx24, ``wire10741``, on the
+request enable's branch to 107 loads; routed, that net carries 92.8 fF and
+its far loads see 238 ps of slew and 79 ps of wire delay, which the
+placement estimate did not foresee. The second and third rounds read that
+net's routed parasitics, still estimated +10.0 and +10.6 ps after their
+repairs, and routed at -39.07 and -34.17 ps, with ``wire10741`` unchanged.
+A net whose cells the repair changes is estimated from placement again,
+which would explain the gap; that was not shown. The 800 MHz grade's first
+round built the same structure (``wire10260``, 55 loads, -32.89 ps), and
+its second round brought the grade to +10.41 ps.
+
+Both tops fail sign-off's routing check on spacing beside the wide clock
+nets, which r17 moved to M6 and M7: the wide rule gives them 96 nm of width
+and 64 nm of spacing, the LEF wants 72 nm beside any wire wider than 32 nm
+on M6 and M7, and the detailed router holds a neighbour to the rule's
+64 nm. The markers lie both on wires of the first detailed route and on
+wires that the ECO routed (``eco_split_net10255``). OpenROAD's own
+checker does not report them. Two repairs were tried on r18's 800 MHz
+layouts after the run (below).
+
+The first repair was an ECO stage on the 800 MHz top's final layout
+(``eco3``, copied as flow variant ``space`` in r18's checkout, by a script
+that was not committed): it raised the wide rule's spacing on M6 and M7
+from 64 to 72 nm in the database (the LEF's figure for a 96 nm wire,
+``dbTechLayer::getSpacing``), removed the wires of the 10 signal nets that
+sign-off's 20 markers name, routed them again (incremental global route,
+then detailed route: 200, 15, 14, 3, 3 and 0 violations) and made the
+flow's final report (setup +9.22 ps) and GDS. A full ``signoff run
+signoff/bpu.toml`` of that layout (``-D variant=space``, not recorded) read
+20 markers again, 13 on M6 and 7 on M7, at the same places: ``_06604_``
+came back on the M6 track at y = 37.328 um, 128 nm (two tracks) from the
+centre of ``clknet_parts_south_leaf_631``'s 96 nm wire at y = 37.456 um,
+which leaves 64 nm between them. The detailed router keeps a default-width
+wire that it routes beside a wide wire at 64 nm whatever the rule's
+spacing, and its own check found no violation there.
+
+The second, raising the rule's spacing ahead of the top's first detailed
+route (``PRE_DETAIL_ROUTE_TCL`` on r18's 800 MHz ``5_1_grt.odb``, flow
+variant ``dr72``), was started after the run; its outcome is given below
+if it finished before this record was written.

@@ -78,3 +78,7 @@ r17-900,bpu_part,make signoff GRADE=900 of 104c02d: partition SIGNOFF PASS (bpu_
 r17-900,bpu,make signoff GRADE=900 of 104c02d: 3_place +5.8 ps; 5_1_grt -0.5 ps; base routed -43.0 ps; ECO round 1 -99.75 ps (a hold buffer on upd_repair's shared input path); ECO round 2 -23.86 ps (flow extraction); stopped before sign-off,-23.86,,+14.6,0,,,,grade900_runs.rst
 r17-800,bpu_part,make signoff of 104c02d: partition SIGNOFF PASS,+163.8,0.0,+6.2 (FF),0,,,,grade900_runs.rst
 r17-800,bpu,make signoff of 104c02d: 3_place +44.8 ps; 4_cts +2.1 ps; 5_1_grt +1.2 ps; stopped at detailed route,+1.2,,,0,,,,grade900_runs.rst
+r18-900,bpu_part,make signoff GRADE=900 of 6041a94: partition SIGNOFF PASS (bpu_part_900),+75.4,0.0,+8.6 (FF),0,,,17.1,grade900_runs.rst
+r18-900,bpu,make signoff GRADE=900 of 6041a94: base routed -43.0 ps; ECO rounds -33.81/-39.07/-34.17 ps (flow); sign-off FAIL: setup -35.0 ps (72 endpoints) and 61 M6/M7 spacing markers; project checks pass but flat timing,-35.0,-1475,+13.1 (FF),0,,88.5,10.9,grade900_runs.rst
+r18-800,bpu_part,make signoff of 6041a94: partition SIGNOFF PASS,+163.8,0.0,+6.2 (FF),0,,,,grade900_runs.rst
+r18-800,bpu,make signoff of 6041a94: base routed -37.1 ps; ECO rounds -32.89/+10.41 ps; sign-off FAIL on 20 M6/M7 spacing markers only (setup +10.4 ps); every project check passes,+10.4,0.0,+13.0 (SS),0,,,,grade900_runs.rst

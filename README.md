@@ -24,13 +24,21 @@ GRADE=900` (`doc/plan.rst`, 900 MHz grade). It needed two RTL changes, which
 both grades carry on main: the history's fold source selects on copies of
 `port_valid`, and the update port register's fields take a clock gate of
 their own, open while `upd_valid` is 1, so that no port reaches the update
-gate's enable while the port idles with the rest. The last run that reached
-sign-off, r14 of commit `cd2a8c4`, is summarized below; r17 of commit
-`104c02d`, the first whole run with the port register's gate and the inner
-clock nets on M6 and M7, is summarized after it (`runs/grade900_runs.rst`).
-The 800 MHz grade has not been signed off again on main since those
-changes: its runs of r14, r16 and r17 were stopped before sign-off of the
-top, and its partition gave SIGNOFF PASS in r16 and r17.
+gate's enable while the port idles with the rest.
+
+Main is **not signed off at either grade**. The last whole runs, r18 of
+commit `6041a94` (`make signoff` and `make signoff GRADE=900`, each from a
+clean clone; `runs/grade900_runs.rst`), reached sign-off at both grades:
+- 800 MHz: partition SIGNOFF PASS; top SIGNOFF FAIL on sign-off's routing
+  check alone (20 spacing markers between signal wires and the wide clock
+  nets on M6 and M7), with setup +10.4 ps and every project check passing.
+- 900 MHz: partition SIGNOFF PASS; top SIGNOFF FAIL on setup (-35.0 ps, 72
+  endpoints from `req_valid` into the history's lookup weight index
+  registers) and on the same routing check (61 markers); every project
+  check but flat timing passes, idle power (12.0%) and clock-path slew
+  (49.1 ps) among them.
+
+Release 1.1 stays the signed-off 800 MHz design.
 
 ## Targets and results
 
@@ -73,34 +81,32 @@ rest on the sensor's views.
 
 ### The 900 MHz grade
 
-![Top level at 900 MHz, routed (r14)](runs/bpu_routed_900.png)
+![Top level at 900 MHz, routed (r18)](runs/bpu_routed_900.png)
 
-Figures of r14 at 900 MHz (`runs/grade900_runs.rst`): `make signoff
-GRADE=900` of commit `cd2a8c4` from a clean clone, whose second ECO round
-stopped on a router error (RSZ-0074) and was run again in the same checkout
-with the repair of commit `cb5a215`. The sign-off and project checks below
-read that layout, so they are a development result and not a sign-off of one
-commit. Limits are those of `signoff/bpu_900.limits.toml` and
+Figures of r18 at 900 MHz (`runs/grade900_runs.rst`): `make signoff
+GRADE=900` of commit `6041a94` from a clean clone, started at 14:49Z and
+ended at 18:41Z on 2026-12-27, beside the 800 MHz run of the same commit.
+Limits are those of `signoff/bpu_900.limits.toml` and
 `signoff/bpu_part_900.limits.toml`, the locked text with the grade's period
-and shares (`doc/plan.rst`, 900 MHz grade).
+and shares (`doc/plan.rst`, 900 MHz grade). The same commit's 800 MHz run
+is in the last row.
 
 | Target | Limit | Result at 900 MHz | Source |
 |---|---|---|---|
-| Whole run of main's RTL and flow (r17, commit `104c02d`) | SIGNOFF PASS | not reached: partition SIGNOFF PASS; top placed +5.8 ps, met after the tree, -0.5 ps after global routing, routed -43.0 ps, -99.75 ps after the first ECO round (a hold buffer on `upd_repair`'s shared input path), -23.86 ps after the second (flow extraction, `req_valid` to `u_history.history[384]`); stopped before sign-off. On the routed layout before the ECO (own checks by hand): idle power 10.9%, clock-path slew 49.1 ps | r17 |
-| Bench at 1.111 ns: latency, back to back, refused updates | 6 cycles, 100%, 0 | 5 cycles, 100%, 0 | sign-off bench, r14 |
-| Partition sign-off | SIGNOFF PASS | PASS (`bpu_part_900`, 28 checks): setup +75.4 ps (SS), hold +8.6 ps (FF), clock slew 27.3 ps (TT), port skew 14.1 ps, IR 0.35%, 18.20 mW | r14 |
-| Top sign-off | SIGNOFF PASS | FAIL (`bpu_900`, 26 of 29 pass): setup +6.7 ps (SS), hold +17.6 ps (SS) and +14.0 ps (FF) in the functional mode; fails: shift-mode output hold at `scan_out[19]` (-26.9 ps), a stale crossing entry, 2 M6 spacing markers between `clknet_update_242` and `net10667` | r14 |
-| The same layout with main's constraints and configuration (`9016a8f`) | slack and crossings pass | slack 36 of 36, crossings 6 of 6 | `signoff run --only crossings,slack,sdc,constrained,exceptions` on r14's layout |
-| Top static IR, power | 1.5% | 0.84%, 92.55 mW (SRAMs at 1.35 and 2.8125 mW, estimates) | r14 |
-| Top clock | 75 ps clock-path slew (SDC), port skew 55.6 ps | clock slew 31.3 ps (TT, register pins), insertion 467 ps, skew 71.3 ps, port skew 41.0 ps | r14 |
-| drc, lvs | pass | pass, pass | r14 |
-| Flat timing, both levels (own check) | met | FAIL: setup +6.7 ps, hold -26.9 ps at `scan_out[19]` in shift mode (sign-off's path) | `make check-flat-timing`, r14 |
-| Scan shift (own check) | every chain shifts | PASS: partition 4 chains of 439, top 20 chains of 34 to 565 | `make check-scan`, r14 |
-| Layout targets (own check) | 12 of 12 | FAIL, 11 of 12: clock-path slew 100.2 ps at SS at `clkbuf_regs_223/A` against 75 ps (`clknet_regs_222` on M4 and M5); outline, halo, SLVT (unit 15.3%), utilization, sensor IR 0.41% pass | `make check-layout`, r14 |
-| Idle-to-full standard-cell power (own check) | at most 15% | FAIL: 15.7% (idle 5.374 mW, full 34.175 mW at TT): the update port register on the free clock | `make check-idle-power`, r14 |
-| No control output unknown after reset (own check, RTL) | none unknown | PASS (at 1.25 ns) | `make check-x-reset`, r14 |
-| Hand-off views | built into the grade's folder | PASS: 68 files in `build/grade900/handoff` | `make handoff GRADE=900`, r14 |
-| Cells | | 34,787 top, 19,211 a partition | r14 |
+| Bench at 1.111 ns: latency, back to back, refused updates | 6 cycles, 100%, 0 | 5 cycles, 100%, 0 | sign-off bench, r18 |
+| Partition sign-off | SIGNOFF PASS | PASS (`bpu_part_900`, 28 checks): setup +75.4 ps (SS), hold +8.6 ps (FF), 18.19 mW | r18 |
+| Top sign-off | SIGNOFF PASS | FAIL (`bpu_900`, 27 checks pass): setup -35.0 ps (SS, 72 endpoints, `req_valid` to `u_history.lookup_weight_index`), +88.2 ps (TT), +147.8 ps (FF); hold +15.9 ps (SS), +13.1 ps (FF) in both modes; routing: 45 M6 and 16 M7 spacing markers beside the wide clock nets; a stale pending row (shift-mode output hold, met now) | r18 |
+| Top static IR, power | 1.5% | 0.79%, 91.1 mW (SRAMs at 1.35 and 2.8125 mW, estimates) | r18 |
+| Top clock | 75 ps clock-path slew (SDC), port skew 55.6 ps | clock slew 27.2 ps (TT, register pins), insertion 442 ps, skew 74.1 ps, port skew 44.3 ps | r18 |
+| drc, lvs, crossings | pass | pass | r18 |
+| Flat timing, both levels (own check) | met | FAIL: setup -35.0 ps (sign-off's path), hold +13.1 ps | `make check-flat-timing`, r18 |
+| Scan shift (own check) | every chain shifts | PASS: partition 4 chains of 439, top 20 chains of 34 to 565 | `make check-scan`, r18 |
+| Layout targets (own check) | 12 of 12 | PASS: clock-path slew 49.1 ps at SS (75 ps), skew over every clk register and SRAM 78 ps at SS, SLVT 15.18% of all cells, sensor IR 0.402%, outline, halo, utilization | `make check-layout`, r18 |
+| Idle-to-full standard-cell power (own check) | at most 15% | PASS: 12.0% (idle 3.922 mW, full 32.739 mW at TT) | `make check-idle-power`, r18 |
+| No control output unknown after reset (own check, RTL) | none unknown | PASS (at 1.25 ns) | `make check-x-reset`, r18 |
+| Hand-off views | built into the grade's folder | PASS: 68 files in `build/grade900/handoff` | `make signoff GRADE=900`, r18 |
+| Cells | | 34,978 top, 19,211 a partition | r18 |
+| The 800 MHz grade of the same commit | SIGNOFF PASS | partition PASS (28 checks, +163.8 ps); top FAIL (28 checks pass) on 14 M6 and 6 M7 spacing markers alone: setup +10.4 ps (SS), hold +13.0 ps (SS) and +14.9 ps (FF), IR 0.80%, 81.07 mW; flat timing (+10.4, +7.7 ps), scan shift, X after reset, layout targets 12 of 12 (clock-path slew 48.8 ps) and idle power (12.0%) PASS; hand-off views built | `make signoff`, r18 |
 
 ## What is closed and what is open
 
@@ -127,8 +133,10 @@ Closed:
 - The top's power grid (IR 0.68% against 1.5%), its clock trees built by the
   flow's own scripts with every clock-path pin within the SDC's 75 ps, the
   sensor's abstract (no router marker), and scan chains of at most 564 flops.
-- The timing ECO as two scripted rounds inside `make signoff`, each on
-  sign-off's parasitics of the layout before it.
+- The timing ECO as up to three scripted rounds inside `make signoff`, each
+  on sign-off's parasitics of the layout before it, the later two only where
+  the layout before misses the round's targets (in r18 at 800 MHz the third
+  round found nothing to repair and copied the second's layout).
 - The bump plan and the user guide for integration (`doc/integration.rst`,
   `signoff/bpu_bumps.toml`), and the SRAM and sensor power that sign-off
   counts (1.2, 2.5 and 0.4 mW).
@@ -143,29 +151,26 @@ Closed:
   release 1.1's outputs: setup +10.4 ps and hold +7.7 ps as before).
 
 Open:
-- The 900 MHz grade is not signed off (`signoff/pending`). r14's layout
-  failed sign-off's routing check (2 M6 spacing markers beside the wide
-  clock net `clknet_update_242`, from a signal wire that the ECO routed 64 nm
-  from it, where the LEF wants 72 nm) and two project checks: clock-path
-  slew (100.2 ps against 75 ps on a long inner clock net on M4 and M5) and
-  idle power (15.7% against 15%, with the update port register on the free
-  clock). Main has since given the port register's fields a gate of their
-  own, moved the port buffer that drives that gate's enable to its pin, held
-  the inner clock nets to M6 and M7 in global routing (in r17 90% of their
-  wire lay there), and counts chain 19's scan ports from `sensor_clk`. No
-  run of main has yet reached sign-off: r17 was stopped in its timing ECO,
-  routed at -43.0 ps before the ECO (r14: -62.2 ps, met after two rounds);
-  its first round's hold repair put a delay cell on `upd_repair`'s input
-  path, shared with a path to `req_ready_q`, which read -99.75 ps once
-  routed. On r17's routed layout before the ECO, idle power read 10.9% and
-  the clock-path slew 49.1 ps (project checks run by hand).
-  The M6 spacing case is not prevented: a 72 nm spacing on the wide rule
-  stopped global routing (GRT-0228, r16), so the rule keeps 64 nm.
-- The 800 MHz grade is not signed off on main: the RTL, the constraints and
-  the flow changed since release 1.1, and the 800 MHz runs of r14, r16 and
-  r17 were stopped before the top's sign-off (r17: placed +44.8 ps, +1.2 ps
-  after global routing's repair; the partition SIGNOFF PASS). Release 1.1
-  stays the signed-off 800 MHz design.
+- Neither grade is signed off on main (`signoff/pending`). In r18 of
+  `6041a94` both tops fail sign-off's routing check on spacing beside the
+  wide clock nets, which main routes on M6 and M7 since r17 (release 1.1 had
+  them on M4 and M5): the wide rule gives them 96 nm of width and 64 nm of
+  spacing, the LEF wants 72 nm beside any M6 or M7 wire wider than 32 nm,
+  and the detailed router keeps neighbours at the rule's 64 nm (20 markers
+  at 800 MHz, 61 at 900 MHz, on wires of the first route and of the ECO).
+  OpenROAD's own check does not see them. Global routing stopped with the
+  rule at 72 nm (GRT-0228, r16), and raising the rule to 72 nm on r18's
+  routed 800 MHz layout and routing the marked nets again left the same 20
+  markers (`runs/grade900_runs.rst`): the router keeps a default-width wire
+  at 64 nm beside a wide one whatever the rule's spacing. No fix is on main.
+- The 900 MHz grade misses setup by 35.0 ps at SS (r18, 72 endpoints), all
+  on `req_valid` into the history's lookup weight index registers: the
+  input's budget counts from a port register of the port gate's tree
+  (473.1 ps) while those registers are clocked at 414.1 ps, and the ECO's
+  slew repair put a BUFx24 on the request enable's branch to 107 loads whose
+  routed net is slower than the repair estimated. Three whole runs with
+  different fixes have missed the grade (r14; r17, stopped in its ECO at
+  -23.86 ps; r18); the misses are listed in `signoff/pending`.
 - At 900 MHz the bench holds both resets for 48 cycles of `clk`, 53.3 ns,
   under the 60 ns minimum, and the X-after-reset check runs at 1.25 ns only;
   the bench is locked, and the change it needs is listed in
@@ -174,12 +179,11 @@ Open:
 - Sign-off's drc reads 185 of the top's 925 windows, as the command samples
   a die of this size. Five draws (the release run's and seeds 1 to 4) all
   passed, but their joint coverage was not counted (`runs/release_1_1.rst`).
-- The second ECO round's branch that copies the first round's layout, when
-  nothing is left to repair, has run only as the Makefile's shell branch on
-  a development run's files, not in a whole run (in release 1.1 the second
-  round repaired one setup endpoint under its 10 ps margin).
-- The ECO's repair sees no parasitics on the nets it adds (EST-0027); the
-  second round sees them routed and extracted.
+- The ECO's repair estimates the nets it makes or changes from placement
+  (Steiner trees); at 900 MHz in r18 each round's estimate after repair
+  was 44 to 49 ps better than its routed result, on paths through a long
+  net with 107 loads, although the later rounds read the routed nets'
+  extracted parasitics.
 - Fast-corner hold inside the flow's sessions reads some RVT XOR, XNOR and
   half-adder arcs from the slow library (STA-1111); the ECO keeps 10 ps of
   hold margin for this, and sign-off and flat timing read each corner's
