@@ -325,7 +325,9 @@ wire wider than 32 nm, and the detailed router keeps default-width wires at
 64 nm beside the wide ones, so sign-off's routing check finds spacing
 markers there (r18: 20 at 800 MHz, 61 at 900 MHz; ``runs/grade900_runs.rst``).
 This is open: 72 nm in the rule stopped global routing, and raised after
-routing it did not move the router's neighbours.
+routing it did not move the router's neighbours. Routing obstructions from
+32 to 64 nm beside the wide wires hold a neighbour a track further out
+(``make top-keepout``, on trial and not yet part of ``make signoff``).
 The trees are then balanced at the slow corner, first the leaves
 of each register tree (delay buffers in front of a leaf whose registers
 come more than 20 ps before the tree's 95th percentile) and then the trees

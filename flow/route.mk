@@ -223,3 +223,27 @@ $(TOP_RESULTS)/eco2/6_final.gds: $(TOP_RESULTS)/eco/6_final.gds $(SIGNOFF_OUT)/b
 $(TOP_RESULTS)/eco3/6_final.gds: $(TOP_RESULTS)/eco2/6_final.gds $(SIGNOFF_OUT)/bpu_eco2/parasitics/FF.spef \
 		$(ROOT)/flow/common/eco_timing.tcl $(ROOT)/flow/common/eco_route.tcl
 	$(call eco_round,eco2,eco3,1)
+
+# The keep-out stage on the last round's layout (make top-keepout): obstructions and nets
+# from its routed DEF (flow/common/wide_keepout.py), then the flow's final report and
+# GDS, as flow variant keepout. It routes again the signal nets beside the wide clock
+# wires with obstructions that hold them 72 nm or more from those wires
+# (flow/common/eco_keepout.tcl). It is on trial and not part of make signoff, whose
+# sign-off judges eco3: sign-off reads it with -D variant=keepout.
+KEEPOUT = $(TOP_RESULTS)/keepout
+
+.PHONY: top-keepout
+top-keepout: $(KEEPOUT)/6_final.gds
+
+$(KEEPOUT)/6_final.gds: $(TOP_RESULTS)/eco3/6_final.gds $(ROOT)/flow/common/eco_keepout.tcl \
+		$(ROOT)/flow/common/wide_keepout.py
+	mkdir -p $(KEEPOUT)
+	cp -p $(addprefix $(TOP_RESULTS)/eco3/,1_2_yosys.v 1_synth.sdc 5_route.sdc 6_final.odb 6_final.sdc) \
+		$(KEEPOUT)/
+	python3 $(ROOT)/flow/common/wide_keepout.py $(TOP_RESULTS)/eco3/6_final.def \
+		$(KEEPOUT)/keepouts.txt $(KEEPOUT)/keepout_nets.txt
+	ECO_KEEPOUTS=$(KEEPOUT)/keepouts.txt ECO_KEEPOUT_NETS=$(KEEPOUT)/keepout_nets.txt \
+		$(orfs_top_route) FLOW_VARIANT=keepout RUN_LOG_NAME_STEM=keepout run \
+		RUN_SCRIPT=$(ROOT)/flow/common/eco_keepout.tcl
+	$(orfs_top_route) FLOW_VARIANT=keepout do-6_final.sdc do-6_report
+	$(orfs_top_route) FLOW_VARIANT=keepout do-gds

@@ -498,7 +498,36 @@ which leaves 64 nm between them. The detailed router keeps a default-width
 wire that it routes beside a wide wire at 64 nm whatever the rule's
 spacing, and its own check found no violation there.
 
-The second, raising the rule's spacing ahead of the top's first detailed
+A second try, raising the rule's spacing ahead of the top's first detailed
 route (``PRE_DETAIL_ROUTE_TCL`` on r18's 800 MHz ``5_1_grt.odb``, flow
-variant ``dr72``), was started after the run; its outcome is given below
-if it finished before this record was written.
+variant ``dr72``), was stopped in its first iteration (15,165 violations
+after it, against 15,162 at 64 nm) to free the machine: after the first
+try, the router was not expected to hold neighbours to the raised spacing.
+
+The third try put routing obstructions on M6 and M7 along both sides of
+every wide wire, from 32 to 64 nm beyond its edge, so that a neighbour
+that keeps the LEF's 32 nm from an obstruction stands at least 96 nm from
+the wide wire (variant ``space2``, from ``eco3``, by a script not
+committed; 952 obstructions from the 476 wide segments of the routed DEF).
+It removed the wires of the same 10 nets, routed them again (242, 22, 20,
+4, 4 and 0 violations), removed the obstructions and made the final report
+(+9.17 ps) and GDS. ``signoff run signoff/bpu.toml --only routing,slack``
+on it read 1 marker, on M6 between ``_14304_`` and ``clknet_port_627`` at
+the end of a wide wire, where no obstruction stood; slack passed (setup
++11.4 ps, hold +13.0 ps).
+
+The committed stage, ``flow/common/wide_keepout.py`` and
+``flow/common/eco_keepout.tcl`` (``make top-keepout``, on ``eco3``'s layout,
+as variant ``keepout``; not part of ``make signoff``), adds
+obstructions across both ends of each wide wire where no wide wire of any
+net lies within 32 nm, and routes again every signal net with an M6 or M7
+wire within 88 nm of a wide wire (72 nm and a via's enclosure), not only
+those that sign-off marked. On r18's layouts it listed 1,822 obstructions
+and 45 nets at 800 MHz, and 1,908 obstructions and 70 nets at 900 MHz.
+Run so on r18's two layouts after the run (the 800 MHz one at 14 threads,
+the 900 MHz one at 6 beside it), its detailed route had 1,659 and 1,091
+violations after its first two iterations at 800 MHz, and 2,352 after the
+first at 900 MHz, by 20:03Z, when this record was written: the wider set of
+obstructions and nets gives the router far more to repair than the third
+try's 242. Whether it ends clean, and what sign-off reads on it, is not
+known; the stage stays out of ``make signoff`` until a run shows that.

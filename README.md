@@ -162,7 +162,13 @@ Open:
   rule at 72 nm (GRT-0228, r16), and raising the rule to 72 nm on r18's
   routed 800 MHz layout and routing the marked nets again left the same 20
   markers (`runs/grade900_runs.rst`): the router keeps a default-width wire
-  at 64 nm beside a wide one whatever the rule's spacing. No fix is on main.
+  at 64 nm beside a wide one whatever the rule's spacing. Obstructions from
+  32 to 64 nm beside each wide wire, with the 10 marked nets routed again,
+  left 1 marker (at a wire's end) and slack met. A stage that also covers
+  the ends and routes every nearby signal net again is on main as
+  `make top-keepout`, on trial and not part of `make signoff`: its first
+  runs on r18's layouts had not finished their detailed route when this was
+  written.
 - The 900 MHz grade misses setup by 35.0 ps at SS (r18, 72 endpoints), all
   on `req_valid` into the history's lookup weight index registers: the
   input's budget counts from a port register of the port gate's tree
@@ -232,6 +238,7 @@ Other targets:
 | `make top-final` (after `make top-place` and `make part-views`) | Clock tree, routing and GDS of the top |
 | `make top-routed-picture` | The routed top's picture in `runs/` (needs ImageMagick) |
 | `make top-eco` (after `make top-final`) | The timing ECO on the routed top in up to three rounds, flow variants `eco`, `eco2` and `eco3` (the last two only where the layout before misses the round's targets), each on sign-off's parasitics of the layout before it (`signoff run --only parasitics`); `make signoff-top` judges `eco3` |
+| `make top-keepout` (after `make top-eco`) | On trial, not part of `make signoff`: routes the signal nets beside the wide clock wires of `eco3` again, with obstructions that hold them at least 72 nm away, as flow variant `keepout` (`runs/grade900_runs.rst`, r18) |
 | `make signoff` | Both levels from a clean checkout to GDS, the timing ECO, `signoff run` of each (recorded in `runs/signoff.csv`), every project check and the hand-off views; takes hours |
 | `make signoff GRADE=900` (and any target with `GRADE=900`) | The same for the 900 MHz grade, in `build/grade900` with `signoff/bpu_900.toml` and `signoff/bpu_part_900.toml` |
 | `make report-clock-layers` | The routed length by layer of the top's wide clock nets |
