@@ -525,9 +525,13 @@ wire within 88 nm of a wide wire (72 nm and a via's enclosure), not only
 those that sign-off marked. On r18's layouts it listed 1,822 obstructions
 and 45 nets at 800 MHz, and 1,908 obstructions and 70 nets at 900 MHz.
 Run so on r18's two layouts after the run (the 800 MHz one at 14 threads,
-the 900 MHz one at 6 beside it), its detailed route had 1,659 and 1,091
-violations after its first two iterations at 800 MHz, and 2,352 after the
-first at 900 MHz, by 20:03Z, when this record was written: the wider set of
-obstructions and nets gives the router far more to repair than the third
-try's 242. Whether it ends clean, and what sign-off reads on it, is not
-known; the stage stays out of ``make signoff`` until a run shows that.
+the 900 MHz one at 6 beside it), neither finished. At 800 MHz its detailed
+route had 1,659 and 1,091 violations after its first two iterations and
+then stopped with DRT-1231 (no access point for the scan enable pin of
+``u_predict_tables.u_chooser_buffer.entry_feature3[7][5]``), which
+``flow/common/eco_route.tcl`` meets by removing that pin's net's wires and
+routing again, and which the stage does not do yet. The 900 MHz one had
+2,352 violations after its first iteration and was stopped to free the
+machine. The wider set of obstructions and nets gives the router far more
+to repair than the third try's 242; the stage stays out of ``make signoff``
+until a run shows it ending clean and sign-off passing on it.

@@ -58,6 +58,8 @@ foreach name $nets {
 puts "keep-out: [llength $keepouts] obstructions, $unrouted nets unrouted"
 global_route -end_incremental
 
+# Unlike flow/common/eco_route.tcl, this does not yet route again after DRT-1231 (a pin
+# without an access point), on which its first run on r18's 800 MHz layout stopped.
 detailed_route -output_drc $::env(REPORTS_DIR)/6_1_keepout_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 foreach keepout $keepouts {

@@ -166,9 +166,10 @@ Open:
   32 to 64 nm beside each wide wire, with the 10 marked nets routed again,
   left 1 marker (at a wire's end) and slack met. A stage that also covers
   the ends and routes every nearby signal net again is on main as
-  `make top-keepout`, on trial and not part of `make signoff`: its first
-  runs on r18's layouts had not finished their detailed route when this was
-  written.
+  `make top-keepout`, on trial and not part of `make signoff`: on r18's
+  800 MHz layout its detailed route stopped on DRT-1231 (a pin without an
+  access point, which the ECO's route retries and this stage does not yet),
+  and its 900 MHz run was stopped unfinished.
 - The 900 MHz grade misses setup by 35.0 ps at SS (r18, 72 endpoints), all
   on `req_valid` into the history's lookup weight index registers: the
   input's budget counts from a port register of the port gate's tree
