@@ -196,8 +196,8 @@ RECORD ?= --record
 signoff-part: macro-views grade-designs
 	signoff run signoff/bpu_part$(GRADE_SUFFIX).toml -D work=$(SIGNOFF_WORK) --out $(SIGNOFF_OUT)/bpu_part $(RECORD)
 
-# The top's flow variant that sign-off reads: the timing ECO's
-TOP_VARIANT ?= eco3
+# The top's flow variant that sign-off reads: the keep-out stage's, after the timing ECO
+TOP_VARIANT ?= keepout
 
 signoff-top: macro-views grade-designs
 	signoff run signoff/bpu$(GRADE_SUFFIX).toml -D work=$(SIGNOFF_WORK) -D variant=$(TOP_VARIANT) \

@@ -6,7 +6,7 @@ GRADE_SUFFIX ?=
 
 # The routed flow's work folder, the top's sign-off variant and sign-off's parasitics
 HANDOFF_WORK ?= $(GRADE_FOLDER)/flow_route
-TOP_VARIANT ?= eco3
+TOP_VARIANT ?= keepout
 SIGNOFF_OUT ?= $(GRADE_FOLDER)/signoff
 HANDOFF_TOP_PARASITICS ?= $(SIGNOFF_OUT)/bpu/parasitics
 HANDOFF_PART_PARASITICS ?= $(SIGNOFF_OUT)/bpu_part/parasitics

@@ -148,7 +148,7 @@ top-route-report:
 
 
 # The routed top's picture in runs/, from the flow's final routing image (ImageMagick)
-TOP_VARIANT ?= eco3
+TOP_VARIANT ?= keepout
 
 top-routed-picture:
 	convert $(ROUTE_WORK)/reports/asap7/bpu/$(TOP_VARIANT)/final_routing.webp.png -resize 800x \
@@ -159,9 +159,11 @@ top-routed-picture:
 # round reads sign-off's parasitics of the variant before it, extracted by the sign-off
 # command alone (--only parasitics). A later round sees the round before's new nets as
 # routed, which that round could only estimate. The second and third rounds repair only a
-# layout that misses the round's targets, and otherwise copy it. Sign-off judges eco3.
+# layout that misses the round's targets, and otherwise copy it. The keep-out stage below
+# follows eco3, and sign-off judges its variant, keepout.
 SIGNOFF_OUT ?= $(BUILD)/signoff
 TOP_RESULTS = $(ROUTE_WORK)/results/asap7/bpu
+KEEPOUT = $(TOP_RESULTS)/keepout
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 10
 
@@ -210,7 +212,7 @@ define eco_round
 endef
 
 top-eco1: $(TOP_RESULTS)/eco/6_final.gds
-top-eco: $(TOP_RESULTS)/eco3/6_final.gds
+top-eco: $(KEEPOUT)/6_final.gds
 
 $(TOP_RESULTS)/eco/6_final.gds: $(TOP_RESULTS)/base/6_final.gds $(SIGNOFF_OUT)/bpu_base/parasitics/FF.spef \
 		$(ROOT)/flow/common/eco_timing.tcl $(ROOT)/flow/common/eco_route.tcl
@@ -224,26 +226,43 @@ $(TOP_RESULTS)/eco3/6_final.gds: $(TOP_RESULTS)/eco2/6_final.gds $(SIGNOFF_OUT)/
 		$(ROOT)/flow/common/eco_timing.tcl $(ROOT)/flow/common/eco_route.tcl
 	$(call eco_round,eco2,eco3,1)
 
-# The keep-out stage on the last round's layout (make top-keepout): obstructions and nets
-# from its routed DEF (flow/common/wide_keepout.py), then the flow's final report and
-# GDS, as flow variant keepout. It routes again the signal nets beside the wide clock
-# wires with obstructions that hold them 72 nm or more from those wires
-# (flow/common/eco_keepout.tcl). It is on trial and not part of make signoff, whose
-# sign-off judges eco3: sign-off reads it with -D variant=keepout.
-KEEPOUT = $(TOP_RESULTS)/keepout
+# The keep-out stage on the last round's layout (make top-keepout, part of make top-eco):
+# up to three passes, each listing from the DEF before it the signal nets nearer than
+# 72 nm to a wide clock wire and obstructions beside those wires
+# (flow/common/wide_keepout.py) and routing those nets again with the obstructions in
+# (flow/common/eco_keepout.tcl); a pass that lists no net ends it, and a pass stopped by
+# DRT-1231 is routed again with the named pins' nets (three times at most). Then the
+# flow's final report and GDS, as flow variant keepout, which sign-off judges.
+TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 .PHONY: top-keepout
 top-keepout: $(KEEPOUT)/6_final.gds
 
 $(KEEPOUT)/6_final.gds: $(TOP_RESULTS)/eco3/6_final.gds $(ROOT)/flow/common/eco_keepout.tcl \
 		$(ROOT)/flow/common/wide_keepout.py
+	rm -rf $(KEEPOUT)
 	mkdir -p $(KEEPOUT)
-	cp -p $(addprefix $(TOP_RESULTS)/eco3/,1_2_yosys.v 1_synth.sdc 5_route.sdc 6_final.odb 6_final.sdc) \
-		$(KEEPOUT)/
-	python3 $(ROOT)/flow/common/wide_keepout.py $(TOP_RESULTS)/eco3/6_final.def \
-		$(KEEPOUT)/keepouts.txt $(KEEPOUT)/keepout_nets.txt
-	ECO_KEEPOUTS=$(KEEPOUT)/keepouts.txt ECO_KEEPOUT_NETS=$(KEEPOUT)/keepout_nets.txt \
-		$(orfs_top_route) FLOW_VARIANT=keepout RUN_LOG_NAME_STEM=keepout run \
-		RUN_SCRIPT=$(ROOT)/flow/common/eco_keepout.tcl
+	cp -p $(addprefix $(TOP_RESULTS)/eco3/,1_2_yosys.v 1_synth.sdc 5_route.sdc 6_final.sdc) $(KEEPOUT)/
+	cp -p $(TOP_RESULTS)/eco3/6_final.odb $(KEEPOUT)/keepout_0.odb
+	cp -p $(TOP_RESULTS)/eco3/6_final.def $(KEEPOUT)/keepout_0.def
+	pass=0; stops=0; \
+	while true; do \
+		python3 $(ROOT)/flow/common/wide_keepout.py --lef $(TECH_LEF) $(KEEPOUT)/keepout_$$pass.def \
+			$(KEEPOUT)/keepouts_$$pass.txt $(KEEPOUT)/keepout_nets_$$pass.txt || exit 1; \
+		test -s $(KEEPOUT)/keepout_nets_$$pass.txt -a $$pass -lt 3 || break; \
+		rm -f $(KEEPOUT)/keepout_route_again; \
+		if ECO_KEEPOUT_INPUT=$(KEEPOUT)/keepout_$$pass.odb ECO_KEEPOUT_OUTPUT=$(KEEPOUT)/keepout_$$((pass + 1)) \
+			ECO_KEEPOUTS=$(KEEPOUT)/keepouts_$$pass.txt ECO_KEEPOUT_NETS=$(KEEPOUT)/keepout_nets_$$pass.txt \
+			$(orfs_top_route) FLOW_VARIANT=keepout RUN_LOG_NAME_STEM=keepout_$${pass}_$$stops run \
+			RUN_SCRIPT=$(ROOT)/flow/common/eco_keepout.tcl; then \
+			pass=$$((pass + 1)); rm -f $(KEEPOUT)/keepout_no_access.txt; \
+		else \
+			stops=$$((stops + 1)); \
+			test -e $(KEEPOUT)/keepout_route_again -a $$stops -lt 3 || exit 1; \
+		fi; \
+	done; \
+	echo "keep-out: $$pass passes"; \
+	cp -p $(KEEPOUT)/keepout_$$pass.odb $(KEEPOUT)/6_1_fill.odb
+	cp -p $(KEEPOUT)/6_final.sdc $(KEEPOUT)/6_1_fill.sdc
 	$(orfs_top_route) FLOW_VARIANT=keepout do-6_final.sdc do-6_report
 	$(orfs_top_route) FLOW_VARIANT=keepout do-gds

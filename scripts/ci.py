@@ -34,7 +34,7 @@ SIGNOFF_STEPS = [
     ("top placement on the routed partition's views",
      "make top-place PART_VIEWS=$PWD/{build}/flow_route/bpu_part/views", False),
     ("top clock tree, routing and GDS", "make top-final", False),
-    ("top timing ECO on the routed database, up to three rounds", "make top-eco", False),
+    ("top timing ECO on the routed database (up to three rounds), then the keep-out stage", "make top-eco", False),
     # read the flow's netlists and the RTL, not sign-off's outputs
     ("scan shift", "make check-scan", True),
     ("unknown outputs after reset", "make check-x-reset", True),

@@ -1,14 +1,17 @@
-# Spacing repair beside the wide clock wires of the routed top
+# Spacing repair beside the wide clock wires of the routed top: one pass
 
-# flow/common/wide_keepout.py, run on the variant's routed DEF, lists routing obstructions
-# from 32 to 64 nm beyond each side and end of each wide clock wire on M6 and M7, and
-# the signal nets with a wire within reach of one (ECO_KEEPOUTS, ECO_KEEPOUT_NETS). This
-# stage puts the obstructions in, removes those nets' wires, routes them again (an
-# incremental global route, then the detailed router, which keeps 32 nm from an
+# flow/common/wide_keepout.py, run on the pass's input DEF, lists the signal nets nearer
+# than 72 nm to a wide clock wire on M6 or M7 (ECO_KEEPOUT_NETS) and routing obstructions
+# beside the wide wires (ECO_KEEPOUTS). This pass reads the input database
+# (ECO_KEEPOUT_INPUT), puts the obstructions in, removes those nets' wires, routes them
+# again (an incremental global route, then the detailed router, which keeps 32 nm from an
 # obstruction and so puts a neighbour at least a track further out), takes the
-# obstructions out and writes 6_1_fill.odb, whose final report and GDS the flow then makes.
+# obstructions out and writes the database and DEF named by ECO_KEEPOUT_OUTPUT (.odb,
+# .def). As in flow/common/eco_route.tcl, the router can stop with DRT-1231 (a pin
+# without an access point): the pass then lists the pins in keepout_no_access.txt, marks
+# keepout_route_again and fails, and the next pass removes those pins' nets' wires too.
 source $::env(SCRIPTS_DIR)/load.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
+read_db $::env(ECO_KEEPOUT_INPUT)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
@@ -38,10 +41,8 @@ if {$keepouts eq {}} {
   error "keep-out: no obstruction listed"
 }
 
-global_route -start_incremental
-set unrouted 0
-set nets [read_lines $::env(ECO_KEEPOUT_NETS)]
-foreach name $nets {
+set nets {}
+foreach name [read_lines $::env(ECO_KEEPOUT_NETS)] {
   if {$name eq ""} {
     continue
   }
@@ -49,6 +50,29 @@ foreach name $nets {
   if {$net eq "NULL"} {
     error "keep-out: no net $name"
   }
+  lappend nets $net
+}
+set listed $::env(RESULTS_DIR)/keepout_no_access.txt
+if {[file exists $listed]} {
+  foreach pin_name [read_lines $listed] {
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "keep-out: DRT-1231 named $pin_name, whose instance is not in the block"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL"} {
+      error "keep-out: DRT-1231 named $pin_name, which its instance does not have"
+    }
+    if {[$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+}
+
+global_route -start_incremental
+set unrouted 0
+foreach net $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -58,13 +82,28 @@ foreach name $nets {
 puts "keep-out: [llength $keepouts] obstructions, $unrouted nets unrouted"
 global_route -end_incremental
 
-# Unlike flow/common/eco_route.tcl, this does not yet route again after DRT-1231 (a pin
-# without an access point), on which its first run on r18's 800 MHz layout stopped.
-detailed_route -output_drc $::env(REPORTS_DIR)/6_1_keepout_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+utl::teeStringBegin
+set failed [catch {
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_1_keepout_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+} message]
+set route_log [utl::teeStringEnd]
+if {$failed} {
+  set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+  if {$found ne {}} {
+    close [open $::env(RESULTS_DIR)/keepout_route_again w]
+    set file [open $listed a]
+    foreach {line pin_name} $found {
+      puts $file $pin_name
+    }
+    close $file
+    puts "keep-out: detailed route stopped with DRT-1231 on [expr {[llength $found] / 2}] pins, listed in $listed"
+  }
+  error "keep-out: detailed route failed: $message"
+}
 foreach keepout $keepouts {
   odb::dbObstruction_destroy $keepout
 }
 puts "keep-out: obstructions removed"
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(ECO_KEEPOUT_OUTPUT).odb
+write_def $::env(ECO_KEEPOUT_OUTPUT).def

@@ -238,8 +238,8 @@ Other targets:
 | `make part-views` | The routed partition's LEF and Liberty views, one corner a session |
 | `make top-final` (after `make top-place` and `make part-views`) | Clock tree, routing and GDS of the top |
 | `make top-routed-picture` | The routed top's picture in `runs/` (needs ImageMagick) |
-| `make top-eco` (after `make top-final`) | The timing ECO on the routed top in up to three rounds, flow variants `eco`, `eco2` and `eco3` (the last two only where the layout before misses the round's targets), each on sign-off's parasitics of the layout before it (`signoff run --only parasitics`); `make signoff-top` judges `eco3` |
-| `make top-keepout` (after `make top-eco`) | On trial, not part of `make signoff`: routes the signal nets beside the wide clock wires of `eco3` again, with obstructions that hold them at least 72 nm away, as flow variant `keepout` (`runs/grade900_runs.rst`, r18) |
+| `make top-eco` (after `make top-final`) | The timing ECO on the routed top in up to three rounds, flow variants `eco`, `eco2` and `eco3` (the last two only where the layout before misses the round's targets), each on sign-off's parasitics of the layout before it (`signoff run --only parasitics`), then the keep-out stage (`make top-keepout`); `make signoff-top` judges the keep-out stage's variant `keepout` |
+| `make top-keepout` (after the ECO rounds) | Up to three passes on `eco3`: lists the signal nets nearer than 72 nm to a wide clock wire on M6 or M7 (`flow/common/wide_keepout.py`) and routes them again with obstructions beside those wires (`flow/common/eco_keepout.tcl`), as flow variant `keepout` |
 | `make signoff` | Both levels from a clean checkout to GDS, the timing ECO, `signoff run` of each (recorded in `runs/signoff.csv`), every project check and the hand-off views; takes hours |
 | `make signoff GRADE=900` (and any target with `GRADE=900`) | The same for the 900 MHz grade, in `build/grade900` with `signoff/bpu_900.toml` and `signoff/bpu_part_900.toml` |
 | `make report-clock-layers` | The routed length by layer of the top's wide clock nets |
