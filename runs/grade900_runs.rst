@@ -535,3 +535,34 @@ routing again, and which the stage does not do yet. The 900 MHz one had
 machine. The wider set of obstructions and nets gives the router far more
 to repair than the third try's 242; the stage stays out of ``make signoff``
 until a run shows it ending clean and sign-off passing on it.
+
+The keep-out stage of ``dc56a66``
+---------------------------------
+
+``dc56a66`` lists only the nets that are too near: ``wide_keepout.py`` now
+measures each M6 and M7 shape of the signal nets, wires and the M6 and M7
+enclosures of their vias (read from the tech LEF), against each wide clock
+wire, edge to edge where they run side by side and corner to corner where
+they do not, and lists a net nearer than 72 nm. On r18's 800 MHz ``eco3``
+DEF it listed the same 10 nets and 15 pairs of nets as sign-off's 20
+markers, and on the third try's ``space2`` DEF the one net left there
+(``_14304_``, beyond a wide wire's end). Obstructions stand along both
+sides of every wide wire, as in the third try, and across only those ends
+that a listed net comes near. The stage runs in passes, each from the DEF
+that the pass before wrote, until a pass lists no net (three at most), and
+after DRT-1231 routes again with the named pins' nets, as the ECO's route
+does. ``make top-eco`` ends with it, and sign-off, scan shift, layout
+targets and hand-off read its variant ``keepout``.
+
+Run on r18's 800 MHz layout (``make top-keepout`` with ``eco3`` taken as
+made, 4 threads, beside the two r19 runs' partitions): the first pass
+listed 10 nets, 1 wire end and 953 obstructions; its detailed route had 243,
+23, 21, 5, 5 and then 1 violation in each later iteration, the one
+between the end obstruction and ``clknet_port_627``'s own wire 32 nm away,
+which goes with the obstruction; the second pass's listing found no net
+nearer than 72 nm, so the stage ended after one pass (47 minutes). The
+flow's final report and GDS followed. ``signoff run signoff/bpu.toml
+--only routing,slack -D variant=keepout`` on it: routing PASS (6 of 6, no
+marker) and slack PASS (36 of 36, setup +11.4 ps, hold +13.0 ps). The
+900 MHz layout's listing had 30 nets and 2 wire ends (998 obstructions);
+its run was stopped in the first iteration to free the machine for r19.
