@@ -324,10 +324,13 @@ clear. The rule's 64 nm spacing is under the LEF's 72 nm beside an M6 or M7
 wire wider than 32 nm, and the detailed router keeps default-width wires at
 64 nm beside the wide ones, so sign-off's routing check finds spacing
 markers there (r18: 20 at 800 MHz, 61 at 900 MHz; ``runs/grade900_runs.rst``).
-This is open: 72 nm in the rule stopped global routing, and raised after
-routing it did not move the router's neighbours. Routing obstructions from
-32 to 64 nm beside the wide wires hold a neighbour a track further out
-(``make top-keepout``, on trial and not yet part of ``make signoff``).
+72 nm in the rule stopped global routing, and raised after routing it did
+not move the router's neighbours. The keep-out stage at the end of ``make
+top-eco`` (``make top-keepout``) lists the signal nets nearer than 72 nm to
+a wide wire and routes them again with routing obstructions from 32 to
+64 nm beside the wide wires, which hold a neighbour a track further out; in
+r19 it left no marker at either grade (10 nets at 800 MHz, 30 at 900 MHz,
+one pass each).
 The trees are then balanced at the slow corner, first the leaves
 of each register tree (delay buffers in front of a leaf whose registers
 come more than 20 ps before the tree's 95th percentile) and then the trees

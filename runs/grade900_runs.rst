@@ -566,3 +566,45 @@ flow's final report and GDS followed. ``signoff run signoff/bpu.toml
 marker) and slack PASS (36 of 36, setup +11.4 ps, hold +13.0 ps). The
 900 MHz layout's listing had 30 nets and 2 wire ends (998 obstructions);
 its run was stopped in the first iteration to free the machine for r19.
+
+r19: commit dc56a66, both grades to sign-off
+--------------------------------------------
+
+r19 started both grades of ``dc56a66`` at 20:39Z on 2026-12-27, each from a
+clean clone (``make signoff ROUTE_THREADS=7`` and ``make signoff GRADE=900
+ROUTE_THREADS=8``), side by side; the keep-out stage's trial above ran
+beside them for their first 50 minutes. ``dc56a66`` adds the keep-out stage
+to ``make top-eco``; every stage before it is r18's, and both grades
+repeated r18 up to their third ECO round: the same router violation counts
+(800 MHz top: 15,162, 2,699, 2,108, 90, 6, 6, 0; 900 MHz top: 15,515,
+2,814, 2,106, 48, 11, 10, 5, 5, 0), the same ECO figures and the same
+partitions (SIGNOFF PASS at both grades).
+
+800 MHz: the run ended at 01:15:03Z. The keep-out stage listed 10 nets and
+ended after one pass; ``signoff run bpu`` failed only on the two pending
+rows of the 800 MHz spacing markers, under which nothing failed any more.
+``d714d48`` removes them, and the top's sign-off, run again at ``d714d48``
+on the same databases, gives SIGNOFF PASS; this is release 1.2
+(``runs/release_1_2.rst``).
+
+900 MHz: the three ECO rounds, as in r18 (before repair: -33.9 ps in the
+second round and -39.1 ps in the third; their routes had 3,535, 1,165 and
+851 violations after iteration 0 and 0 at the end). The keep-out stage
+listed 30 signal nets and 2 wire ends (998 obstructions); its route had
+751, 40, 24, 3, 3 and then 2 violations in each later iteration (the end
+obstructions against the clock nets' own wires, which go with the
+obstructions), and the second pass listed no net. The flow's final report
+after it reads setup -35.8 ps. Sign-off (``bpu_900``): SIGNOFF FAIL, 27
+checks passed; slack open under its pending row (setup -35.5 ps at SS, 73
+endpoints, ``req_valid`` to ``u_history.lookup_weight_index[194]``, 1.51 ns
+in all; TT +88.6 ps, FF +148.0 ps; hold +15.6 ps SS, +14.3 ps FF); routing
+ERROR: one of its tiles' OpenROAD processes was killed by the kernel for
+memory (exit -9), while the 800 MHz grade's sign-off and ``--release``
+runs shared the machine. ``signoff run signoff/bpu_900.toml --only routing``, run again alone
+on the same layout with its own ``--out``, found no marker and failed only
+on the two pending rows of r18's 900 MHz spacing markers, which are now
+removed.
+Project checks at 900 MHz: scan shift PASS (partition 4 chains of 439, top
+20 chains of 34 to 565), X after reset PASS, layout targets PASS (12 of
+12: clock-path slew 49.1 ps at SS, unit skew 78 ps at SS, SLVT 15.18%,
+sensor IR 0.402%), flat timing FAIL (setup -35.5 ps, sign-off's path; hold +13.2 ps), idle power PASS (12.0%: idle 3.921 mW, full 32.739 mW), hand-off views built (150 s).

@@ -82,3 +82,8 @@ r18-900,bpu_part,make signoff GRADE=900 of 6041a94: partition SIGNOFF PASS (bpu_
 r18-900,bpu,make signoff GRADE=900 of 6041a94: base routed -43.0 ps; ECO rounds -33.81/-39.07/-34.17 ps (flow); sign-off FAIL: setup -35.0 ps (72 endpoints) and 61 M6/M7 spacing markers; project checks pass but flat timing,-35.0,-1475,+13.1 (FF),0,,88.5,10.9,grade900_runs.rst
 r18-800,bpu_part,make signoff of 6041a94: partition SIGNOFF PASS,+163.8,0.0,+6.2 (FF),0,,,,grade900_runs.rst
 r18-800,bpu,make signoff of 6041a94: base routed -37.1 ps; ECO rounds -32.89/+10.41 ps; sign-off FAIL on 20 M6/M7 spacing markers only (setup +10.4 ps); every project check passes,+10.4,0.0,+13.0 (SS),0,,,,grade900_runs.rst
+r18-800-keepout,bpu,keep-out stage of dc56a66 on r18's 800 MHz eco3 layout (4 threads): 10 nets in one pass; signoff --only routing and slack PASS (0 markers),+11.4,,+13.0 (SS),0,,,,grade900_runs.rst
+r19-800,bpu_part,make signoff of dc56a66: partition SIGNOFF PASS (--release PASS at d714d48),+163.8,0.0,+6.2 (FF),0,,55.4,17.0,release_1_2.rst
+r19-800,bpu,make signoff of dc56a66 with sign-off again at d714d48 (pending rows only): keep-out stage cleared the 20 spacing markers; SIGNOFF PASS and --release PASS; every project check passes (release 1.2),+11.4,0.0,+13.0 (SS),0,,88.5,10.5,release_1_2.rst
+r19-900,bpu_part,make signoff GRADE=900 of dc56a66: partition SIGNOFF PASS (bpu_part_900),+75.4,0.0,+8.6 (FF),0,,,17.1,grade900_runs.rst
+r19-900,bpu,make signoff GRADE=900 of dc56a66: keep-out stage cleared the 61 spacing markers (routing check run alone); sign-off FAIL on setup -35.5 ps (73 endpoints); project checks pass but flat timing,-35.5,-1510,+14.3 (FF),0,,88.7,10.9,grade900_runs.rst

@@ -14,11 +14,11 @@ bpu,core_area_um2,85884.4
 bpu,die_area_um2,86561.4
 bpu,excepted_endpoints,120
 bpu,exceptions,32
-bpu,hold_slack_ns,0.013008
+bpu,hold_slack_ns,0.012975
 bpu,max_delays_ns,1.25
 bpu,period_ns,1.25
-bpu,power_mw,81.0734
-bpu,setup_slack_ns,0.010415
+bpu,power_mw,81.0733
+bpu,setup_slack_ns,0.011361
 bpu,synth_cells,30048
 bpu,timed_endpoints,17770
 bpu,wire_length_um,394272
@@ -37,14 +37,14 @@ bpu_900,core_area_um2,85884.4
 bpu_900,die_area_um2,86561.4
 bpu_900,excepted_endpoints,120
 bpu_900,exceptions,32
-bpu_900,hold_slack_ns,0.013089
+bpu_900,hold_slack_ns,0.01434
 bpu_900,max_delays_ns,1.111
 bpu_900,period_ns,1.111
-bpu_900,power_mw,91.1051
-bpu_900,setup_slack_ns,-0.035029
+bpu_900,power_mw,91.1049
+bpu_900,setup_slack_ns,-0.0355
 bpu_900,synth_cells,30048
 bpu_900,timed_endpoints,17770
-bpu_900,wire_length_um,400627
+bpu_900,wire_length_um,400637
 bpu_part,bench_back_to_back_accept_pct,100
 bpu_part,bench_cycles,3906
 bpu_part,bench_full_end_ns,2643.12
