@@ -202,8 +202,8 @@ top's sign-off, the checks that read sign-off's outputs and `make handoff`
 ran again on those databases, then `signoff run --release` on each level.
 `git checkout d714d48 && make signoff ROUTE_THREADS=7` rebuilds it (r19's
 thread count; the Makefile's default is 14). The 900 MHz grade of the same
-commit is not signed off. The commits after `d714d48` change only records
-and documents.
+commit is not signed off. The commits after `d714d48` change only records,
+documents and the 900 MHz grade's rows of `signoff/pending`.
 
 Version 1.1 is commit `0e216ba`. Its figures come from one
 `make signoff` from a clean clone of that commit, then `signoff run
