@@ -29,8 +29,10 @@ a miter of the two ``bpu_history`` modules) and ran the bench at both periods.
        starts at 0 leaves reset with random buffer entries and a stuck
        credit, and the top then overfills its buffer.
      - high
-     - The synchronized reset is ORed into every clock gate's enable. The
-       minimum reset length covers every gated branch.
+     - The synchronized reset is ORed into every clock gate's enable
+       except the update port's field gate, whose flops have no reset and
+       are read only with the port's valid bit. The
+       minimum reset length covers every gated branch that is reset.
      - ``reset_both`` (resets from a running state); the sign-off gate-level
        runs of the top's synthesized netlist from three random starts and
        from all ones (top-signoff-1, gatesim passes); the four-state Icarus

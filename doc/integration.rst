@@ -1149,7 +1149,8 @@ and the SDC derates the sensor's arcs by 10%.
    * - ``views/droop_thermal_sensor_{ss,tt,ff}.lib``
      - One figure per arc at every corner, 0.4 mW as leakage
    * - ``views/droop_thermal_sensor.v``
-     - Simulation model that returns the trim and a sample count
+     - Simulation model: ``data`` holds the trim in bits 15:8 and, in bits
+       7:0, a count that goes up by one for each sample taken while enabled
 
 Replace them with the analog team's views when they arrive, and run
 sign-off again.

@@ -12,9 +12,10 @@ cycle, so that a model built from it predicts every output exactly.
 
 A cycle is numbered by the rising edge of ``clk`` that starts it. A transfer
 is accepted at edge ``n`` when ``valid`` and ``ready`` are both 1 just before
-that edge. All outputs on ``clk`` come from registers, so they change only
-after a rising edge. The two ready outputs are gated by the synchronized
-core reset, which is a register too.
+that edge. The unit acts only on accepted transfers, so ``valid`` may fall
+again before its transfer is accepted. All outputs on ``clk`` come from
+registers, so they change only after a rising edge. The two ready outputs
+are gated by the synchronized core reset, which is a register too.
 
 Ports
 -----
@@ -344,9 +345,9 @@ slot's byte of ``upd_meta``:
        +1 if ``t`` else -1
    * - Tagged counter
      - ``p`` from 1 to 4
-     - In tagged table ``p-1``, the way that holds the update's tag and slot
-       ``s`` moves ``ctr`` by +1 if ``t`` else -1. With no such way, nothing
-       changes
+     - In tagged table ``p-1``, the lowest-numbered way that holds the
+       update's tag and slot ``s`` moves ``ctr`` by +1 if ``t`` else -1.
+       With no such way, nothing changes
    * - Useful bit
      - ``p`` from 1 to 4 and ``tage_pred != alt_pred``
      - That way's ``useful`` becomes ``tage_pred == t``
@@ -368,11 +369,12 @@ Each tagged table takes at most one allocation from one update, for the
 lowest slot that asks for one there. Allocation is decided when the set is
 read, not from the metadata. If a way already holds the update's tag and the
 allocated slot, its counter moves as for a counter update, and no entry is
-added, so the same tag and slot never occupy two ways. Otherwise the lowest
-way whose ``useful`` bit is 0, as read, receives ``tag``, the slot, ``ctr``
-4 if ``t`` else 3, and ``useful`` 0. If every way's ``useful`` bit is 1, all
-four are cleared instead and nothing is allocated. Counter and useful-bit
-changes of other slots in the same command apply first, to the row as read.
+added, so an allocation never adds a second way with a tag and slot that
+the set already holds. Otherwise the lowest way whose ``useful`` bit is 0,
+as read, receives ``tag``, the slot, ``ctr`` 4 if ``t`` else 3, and
+``useful`` 0. If every way's ``useful`` bit is 1, all four useful bits are
+cleared instead and nothing is allocated. Counter and useful-bit changes of
+other slots in the same command apply first, to the row as read.
 
 An update whose ``upd_repair`` is 1 trains as above and also repairs the
 history.
@@ -418,19 +420,20 @@ Ready and back-pressure
 The top counts free entries ``avail(b)`` for each of the six buffers. It
 falls by one at edge ``m+1`` for each command of an update accepted at edge
 ``m``, and rises by one at the edge after the buffer reports that an entry
-has left (a partition reports it in the cycle after edge ``w+1``, so
-``avail`` rises at edge ``w+2``). ``age(b)`` is a register that is cleared at an edge
-before which ``avail(b)`` was 8 or a credit was reported, and otherwise
-counts up by one, up to 63. It therefore counts the cycles since the buffer
+has left (each buffer reports it in the cycle after edge ``w+1``, so
+``avail`` rises at edge ``w+2``). ``age(b)`` is a register that is cleared
+at an edge before which ``avail(b)`` was 8 or a credit was reported, and
+otherwise counts up by one, up to 63. It therefore counts the cycles since the buffer
 last reported an entry leaving, while the buffer is in use.
 
 The unit throttles requests while some buffer is at least half full
 (``avail(b) <= 4``) or its head has waited long (``age(b) >= 24``). A 2-bit
-phase counter is 0 after reset and advances every cycle. While throttling,
-``req_ready`` is 0 in each cycle whose phase is 3, which leaves every SRAM
-one idle cycle in four. An entry that has waited 24 cycles therefore leaves
-within another 12, and a full buffer drains even with a request offered in
-every cycle.
+phase counter is 0 in the cycle that begins at the edge at which the
+synchronized reset falls (``e+1`` in Reset) and advances every cycle. While
+throttling, ``req_ready`` is 0 in each cycle whose phase is 3, which leaves
+every SRAM one idle cycle in four. An entry that has waited 24 cycles
+therefore leaves within another 12, and a full buffer drains even with a
+request offered in every cycle.
 
 The ready outputs come from registers. The value of ``req_ready`` in cycle
 ``c`` is 1 exactly when all of these hold:
@@ -472,7 +475,8 @@ When the front end discards requests that it had already sent, for example
 the sequential blocks behind a block that is now predicted taken, it removes
 their path bits with a rewind. A rewind is offered on the request port with
 ``req_rewind`` = 1 and ``req_rewind_count`` = K (0 to 7), and is accepted
-like a request. It gives no prediction and shifts in no path bits.
+like a request. It gives no prediction, reads no SRAM and shifts in no path
+bits.
 
 A rewind accepted at edge ``n`` reloads ``H`` with its 2K newest bits
 removed: the new ``H[i]`` is the old ``H[i+2K]``, and 0 where ``i+2K`` is
@@ -482,14 +486,14 @@ edge ``n+1``, unless an update or configuration packet was accepted at edge
 ``upd_ready`` are 0 from cycle ``n`` until the cycle after the reload. A
 repair accepted at edge ``n`` takes precedence and the rewind is dropped.
 
-Rewinding more requests than have been accepted since the last reset,
-repair or rewind shifts in zeros.
+The formula holds whatever was accepted since the last reset, repair or
+rewind, and zeros enter only from beyond bit 525.
 
 Configuration packets
 ---------------------
 
 A transfer with ``upd_config`` = 1 writes the register at address
-``upd_pc[12:5]`` (byte address bits 12 to 5) with data ``upd_history[31:0]``
+``upd_pc[7:0]`` (byte address bits 12 to 5) with data ``upd_history[31:0]``
 at edge ``m+1``. It trains nothing, repairs nothing, and uses no buffer
 entry. Packets and updates are applied in the order accepted: an update
 accepted before a packet was decoded with the old values, and one accepted
@@ -532,7 +536,9 @@ write of ``sensor_control`` is held on the core side and sent when the
 previous transfer has been acknowledged. If several writes arrive while a
 transfer is in flight, only the newest is sent next, so the last write
 always reaches the sensor. The sensor side launches ``trim`` and ``enable``
-from registers on the falling edge of ``sensor_clk``.
+from registers on the falling edge of ``sensor_clk``, within 80 ns (eight
+cycles of ``sensor_clk``) of the edge that accepts the packet, unless a reset
+intervenes.
 
 Reset
 -----
@@ -565,18 +571,26 @@ both ends of every crossing.
 
 The lengths cover the synchronizers, the crossing of each reset into the
 other domain, and three cycles of the slower clock afterwards. The clock
-gates are open during reset, so every gated branch sees clock edges.
+gates are open during reset, so every gated branch sees clock edges, except
+the update port's field gate, which opens on ``upd_valid`` alone: its flops
+have no reset, and every reader qualifies them with the port's valid bit,
+which is reset.
 
 After ``rst_n`` rises, the core's synchronized reset falls at the second
 rising edge of ``clk`` that samples ``rst_n`` high. The unit then writes 0
-to every row of all 43 SRAMs and keeps both ready outputs at 0. If that
-first edge is ``e``, ``req_ready`` and ``upd_ready`` are first 1 in cycle
-``e + 265``. A cleared tagged entry has tag 0, slot 0, counter 0 and useful
-bit 0, so a lookup whose tag is 0 hits it for slot 0. Cleared weights are 0,
-so the first predictions choose the perceptron with a sum of 0, which is
-taken. Transfers offered while either ready output is 0 are not accepted.
-A transfer accepted before the synchronized reset takes effect is discarded
-without a response.
+to every row of all 43 SRAMs and keeps both ready outputs at 0. If the
+first edge that samples ``rst_n`` high is ``e``, ``req_ready`` and
+``upd_ready`` are first 1 in cycle ``e + 265``. A cleared tagged entry has
+tag 0, slot 0, counter 0 and useful bit 0, so a lookup whose tag is 0 hits
+it for slot 0. Cleared weights are 0, so the first predictions choose the
+perceptron with a sum of 0, which is taken. Transfers offered while either
+ready output is 0 are not accepted.
+When ``rst_n`` falls, the synchronized reset rises at the second rising edge
+of ``clk`` that samples it low, ``x``. Both ready outputs are 0 from cycle
+``x``, and the pipelines and the registers behind ``pred_valid``,
+``sensor_readout`` and ``sensor_readout_valid`` are cleared at edge ``x+1``.
+A prediction due in cycle ``x`` or earlier still appears, and a request
+accepted at edge ``x-3`` or later gets none.
 
 After a sensor reset alone, the current ``trim`` and ``enable`` are sent
 again as soon as both sides are out of reset, ``sensor_readout`` keeps its

@@ -229,7 +229,9 @@ flat timing against its own sign-off.
 Each domain's reset is synchronized by two flops in its own domain and used
 as a synchronous reset, so every flop can be a scan flop. Each synchronized
 reset is also synchronized into the other domain. The synchronized reset is
-ORed into the enable of every clock gate. The reset lengths and their
+ORed into the enable of every clock gate except the update port's field
+gate, which opens on ``upd_valid`` alone: its flops have no reset and are
+read only with the port's valid bit. The reset lengths and their
 derivation are in ``doc/interface.rst``.
 
 Clock structure and gating
